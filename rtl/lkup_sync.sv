@@ -1,0 +1,15 @@
+module lkup_sync (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+
+  // two stages, no reset, so the crossing sees only the foreign signal
+  always_ff @(posedge clk) begin
+    first_stage <= data_in;
+    data_out <= first_stage;
+  end
+
+endmodule
