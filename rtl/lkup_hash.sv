@@ -8,8 +8,8 @@ module lkup_hash (
 
   always_comb begin
     for (int bit_index = 0; bit_index < 11; bit_index++) begin
-      north_loc[bit_index] = ^(key & NORTH_MASK[bit_index]);
-      south_loc[bit_index] = ^(key & SOUTH_MASK[bit_index]);
+      north_loc[bit_index] = ^(key & NORTH_MASKS[56 * bit_index +: 56]);
+      south_loc[bit_index] = ^(key & SOUTH_MASKS[56 * bit_index +: 56]);
     end
   end
 
