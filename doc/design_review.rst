@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design by working concrete cases through it, and the
+faults found were fixed in the plan. Rows A and B come from a second review of the
+APB handshake and the mover's error handling. The bench runs named below are those of
+tb/lkup_tb.sv (+test=NAME). A row is open until the runs that cover it have passed.
+The bench runs are written but wait for the top RTL, the synthesis and placement
+records in runs/ and the IR run wait for the layout, and the fill run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-1
+     - With random keys placed in the emptier of two four-slot buckets and the stash
+       used only when both are full, the eight-entry stash is full at about 64%
+       load, and the next both-full insert fails with about 5,900 slots free.
+     - critical
+     - A both-full insert first displaces entries along a walk of up to 32 steps, a
+       depth chosen with the reference model, and uses the stash only when the walk
+       fails.
+     - Fill run (python3 model/fill.py): first failure at 92.2% to 93.7% over seeds
+       1 to 20, figures in the specification, section Load. +test=displace
+       (tests/cases/displace.hex).
+     - fill run passed, bench open
+   * - DR-2
+     - res0 stalled with res1 ready lets a younger result leave first, and the
+       opposite case lets a refilled res0 leave beside res1 as if older. Holding
+       res1_valid on res0_ready would need a port-to-port path.
+     - critical
+     - res1 is taken only together with res0, and a result left on res1 moves to
+       res0 after res0 is taken alone.
+     - +test=backpressure (independent random ready on each lane, order and count
+       checked).
+     - open
+   * - DR-3
+     - A heavy flow sending one key on both lanes needs the same two banks for every
+       copy, so only one copy is granted a cycle and the rate falls to 1.0.
+     - major
+     - A key equal to the key accepted just before it is flagged in the queue and
+       rides the second grant slot, sharing its predecessor's bank reads and stash
+       outcome.
+     - +test=workload (FIGURE keys_per_cycle at least 1.8), +test=repeat_key (two
+       keys a cycle).
+     - open
+   * - DR-4
+     - A register spent on the request path or the busy path moves the write edge or
+       the blocked grant by one cycle, so a lookup read lands on a write edge.
+     - major
+     - The grant-to-SRAM path is exactly three cycles and the busy flags reach the
+       matcher unregistered. Spare latency goes only ahead of the queue or after the
+       bank capture register.
+     - Murphi bank-pipeline model (make model). Assertion in lkup_bank "no SRAM edge
+       carries both a read and a write", active in every bench run.
+     - open
+   * - DR-5
+     - With toggle handshakes, presetn alone makes the core see a request edge and
+       run a command nobody issued. rst_n alone loses a command or runs it after
+       pslverr.
+     - major
+     - Four-phase level handshake with idle low on both sides. The core answers a
+       request seen before core_ready with an error acknowledge, and the APB side
+       ends a pending command with pslverr on the core's reset status.
+     - +test=core_reset, +test=apb_reset (each reset alone during a command and
+       during key traffic, then an APB transfer and a key in the first cycle after
+       release).
+     - open
+   * - DR-6
+     - A double-bit error in slot 1 of a word is re-encoded as good data when slot 0
+       is written, which creates a valid entry with a wrong key and hides the error.
+     - major
+     - A read-modify-write re-encodes only its own slot and passes the other slot's
+       stored bits and check bits through.
+     - +test=rmw_pass_through, +test=ecc (tests/cases/ecc.hex).
+     - open
+   * - DR-7
+     - Reset asserted just after an edge leaves the registered key0_ready or
+       res0_valid high until the next edge, which completes a transfer into logic in
+       reset, so a key is lost.
+     - major
+     - keyN_ready, resN_valid and pready are gated by the asynchronously asserted
+       reset of their domain.
+     - +test=core_reset, +test=apb_reset (reset asserted between edges with keys
+       and results valid).
+     - open
+   * - DR-8
+     - Adding the full 5 mW and 3 mW per SRAM to Liberty power that already holds
+       2.3 mW gives 50 mW of SRAM power a tile and a top IR drop of about 2.1%.
+     - major
+     - SRAM clocks run free, power.macro_mw adds only 2.7 mW and 0.7 mW, and the 2%
+       limit is shared as 0.4% in the tile and 1.6% at the top.
+     - Power and IR checks of sign-off at both levels, and the first IR run of the
+       placed top grid, which sizes the M8 and M9 straps.
+     - open, not run
+   * - DR-9
+     - With thresholds near the mean fill, every bank stays above the start
+       threshold, and the mover moves entries back and forth without end and delays
+       every command.
+     - minor
+     - An entry moves only into a bank below the start threshold, full buckets are
+       scanned first, and a scan with no move disarms relocation until the next
+       command.
+     - +test=relocate (thresholds near the mean fill, mover goes idle, commands end
+       within the stated bound).
+     - open
+   * - DR-10
+     - An injection armed for "the next write" hits the new copy of an entry that
+       the mover is moving, and the clear of its clean old copy then loses it.
+     - minor
+     - Injection is a field of the INSERT command and applies only to that
+       command's write of its own key.
+     - +test=ecc (injection while the mover relocates).
+     - open
+   * - DR-11
+     - STASH_DEPTH set from a synthesised cell count against a placed estimate
+       cannot absorb hold buffers, scan and tree growth of 8 to 24%.
+     - minor
+     - STASH_DEPTH is set at the first synthesis, and each level's placed count is
+       then compared with its estimate, which is corrected where it differs.
+     - First synthesis and first placement records in runs/ (not yet made).
+     - open, no record yet
+   * - A
+     - presetn during a command drops the request, the APB side raises the next
+       command's request, and the old command's acknowledge then completes the new
+       command, which is never executed.
+     - major
+     - The core side records that the request fell while the mover was busy, lets
+       the running operation finish without acknowledge, and treats a request seen
+       afterwards as a new command, which returns its own status.
+     - +test=apb_reset (presetn in the middle of an INSERT, then a DELETE of another
+       key at once).
+     - open
+   * - B
+     - Relocation copies an entry whose result codeword is uncorrectable, re-encodes
+       the uncorrected bits in the new place and clears the old copy, so a detected
+       error becomes a valid hit with a wrong result.
+     - major
+     - The mover never copies a slot whose key or result codeword is uncorrectable:
+       relocation skips it and a displacement that picks it ends. Only an INSERT of
+       that key rewrites it (UPDATED).
+     - +test=ecc (relocation over damaged slots, tests/cases/ecc.hex for the
+       displacement).
+     - open

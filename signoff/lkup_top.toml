@@ -1,0 +1,41 @@
+include = "signoff/lkup_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/lkup_top/1_synth.v"
+odb = "build/lkup_top/6_final.odb"
+gds = "build/lkup_top/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "lkup_tile"
+lef = "build/lkup_tile/views/lkup_tile.lef"
+gds = "build/lkup_tile/6_final.gds"
+lib = { slow = "build/lkup_tile/views/lkup_tile_ss.lib", typical = "build/lkup_tile/views/lkup_tile_tt.lib", fast = "build/lkup_tile/views/lkup_tile_ff.lib" }
+report = "build/signoff/lkup_tile/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lkup_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lkup_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through lkup_reset_sync"
