@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/lkup_top/1_synth.v"
-odb = "build/lkup_top/6_final.odb"
-gds = "build/lkup_top/6_final.gds"
+synth = "build/flow/lkup_top/synth.v"
+odb = "build/flow/lkup_top/final.odb"
+gds = "build/flow/lkup_top/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -15,9 +15,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "lkup_tile"
-lef = "build/lkup_tile/views/lkup_tile.lef"
-gds = "build/lkup_tile/6_final.gds"
-lib = { slow = "build/lkup_tile/views/lkup_tile_ss.lib", typical = "build/lkup_tile/views/lkup_tile_tt.lib", fast = "build/lkup_tile/views/lkup_tile_ff.lib" }
+lef = "build/flow/lkup_tile/views/lkup_tile.lef"
+gds = "build/flow/lkup_tile/final.gds"
+lib = { slow = "build/flow/lkup_tile/views/lkup_tile_ss.lib", typical = "build/flow/lkup_tile/views/lkup_tile_tt.lib", fast = "build/flow/lkup_tile/views/lkup_tile_ff.lib" }
 report = "build/signoff/lkup_tile/report.json"
 
 [[mode]]

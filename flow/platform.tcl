@@ -1,0 +1,68 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# the first flavour gives flops, clock buffers, ties, taps and fill
+set vt_list {LVT RVT SLVT}
+set vt_tags {L R SL}
+set primary_tag [lindex $vt_tags 0]
+
+# synthesis maps logic onto these, and SLVT is left to timing repair, which swaps it in path by path
+set mapped_vt_list {LVT RVT}
+
+set sram_masters {fakeram_256x128 fakeram_256x64}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_$primary_tag
+set tie_high_master TIEHIx1_ASAP7_75t_$primary_tag
+set tie_low_master TIELOx1_ASAP7_75t_$primary_tag
+set buffer_master BUFx2_ASAP7_75t_$primary_tag
+
+# never mapped: weak cells, flops without a scan twin, scan flops and clock gates before the swap
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
+
+proc liberty_files {corner {flavours {}}} {
+    global platform_dir vt_list sram_masters
+    if {$flavours eq ""} {
+        set flavours $vt_list
+    }
+    set dir $platform_dir/lib/NLDM
+    set files {}
+    foreach vt $flavours {
+        lappend files $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend files $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend files $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    # the SRAMs have a typical view only
+    foreach master $sram_masters {
+        lappend files $dir/$master.lib
+    }
+    return $files
+}
+
+proc lef_files {} {
+    global platform_dir vt_tags sram_masters
+    set files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+    foreach tag $vt_tags {
+        lappend files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach master $sram_masters {
+        lappend files $platform_dir/lef/$master.lef
+    }
+    return $files
+}
+
+# openroad sessions: lefs ahead of a netlist, liberty ahead of either
+proc read_lefs {} {
+    foreach file [lef_files] {
+        read_lef $file
+    }
+}
+
+proc read_libraries {{corner SS}} {
+    global platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    foreach file [liberty_files $corner] {
+        read_liberty $file
+    }
+    set_thread_count $::env(FLOW_THREADS)
+}
