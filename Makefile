@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.DEFAULT_GOAL := all
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
