@@ -1,9 +1,6 @@
--- one rule firing is one clk edge: every register of the matcher, the bank ports,
--- the tiles, the stash and the mover loads at once from the state before the edge
-
 const
-  QUEUE_DEPTH : 4;
-  REORDER_DEPTH : 4;
+  QUEUE_DEPTH : 2;
+  REORDER_DEPTH : 3;
   INIT_WORDS : 2;
 
   -- edges after the grant edge G
@@ -13,8 +10,11 @@ const
   REORDER_EDGE : 8;
   WRITE_EDGE : 9;
 
-  -- edge of the stash clear of a stash return, after the grant of its table write;
-  -- RESPONSE_EDGE + 1 is the edge after the mover sees the response
+  -- 1 counts the keys in the key port register against the queue for keyN_ready
+  READY_COUNTS_KEY_PORT : 1;
+
+  -- stash clear of a stash return, counted from the grant of its table write; any value
+  -- above RESPONSE_EDGE clears at RESPONSE_EDGE + 1, the edge after the response
   STASH_CLEAR_EDGE : 8;
 
 type
@@ -26,6 +26,7 @@ type
   index_t : 0..REORDER_DEPTH - 1;
   count_t : 0..REORDER_DEPTH;
   age_t : 0..REORDER_EDGE;
+  lane_t : enum { LANE_NONE, LANE_A, LANE_B };
 
   entry_t : record
     key : key_t;
@@ -37,14 +38,17 @@ type
     allowed : array [value_t] of boolean;
   end;
 
-  op_t : enum { OP_NONE, OP_SEARCH_NORTH, OP_SEARCH_SOUTH, OP_INSERT_NORTH, OP_INSERT_SOUTH,
-                OP_INSERT_STASH, OP_UPDATE, OP_DELETE, OP_MOVE, OP_RETURN_NORTH, OP_RETURN_SOUTH };
+  operation_t : enum {
+    OPERATION_NONE, OPERATION_SEARCH_NORTH, OPERATION_SEARCH_SOUTH,
+    OPERATION_INSERT_NORTH, OPERATION_INSERT_SOUTH, OPERATION_INSERT_STASH,
+    OPERATION_UPDATE, OPERATION_DELETE, OPERATION_MOVE,
+    OPERATION_RETURN_NORTH, OPERATION_RETURN_SOUTH
+  };
   request_t : enum { REQUEST_READ, REQUEST_WRITE, REQUEST_CLEAR };
   mover_state_t : enum { MOVER_IDLE, MOVER_REQUEST, MOVER_WAIT, MOVER_STASH };
-  lane_t : enum { LANE_NONE, LANE_A, LANE_B };
 
 var
-  -- table content for key A (key B is never stored)
+  -- stored copies of key A; key B is never stored
   north_copy : value_t;
   south_copy : value_t;
   stash_copy : value_t;
@@ -57,7 +61,7 @@ var
   landing_value : value_t;
   landing_age : 0..WRITE_EDGE;
 
-  -- key port, queue and reorder buffer, oldest first
+  -- key port register, queue and reorder buffer, oldest first
   key_ready : boolean;
   last_key : key_t;
   entries : array [index_t] of entry_t;
@@ -66,7 +70,7 @@ var
 
   -- mover
   mover_state : mover_state_t;
-  mover_op : op_t;
+  mover_operation : operation_t;
   mover_step : 0..1;
   mover_request : request_t;
   mover_place : place_t;
@@ -75,7 +79,7 @@ var
   mover_urgent : boolean;
   mover_age : 0..RESPONSE_EDGE;
 
-  -- reference state of key A between mover operations
+  -- reference state of key A and the change in progress
   location : place_t;
   reference_value : value_t;
   next_value : value_t;
@@ -100,11 +104,6 @@ begin
   if place = PLACE_NORTH then return PLACE_SOUTH; else return PLACE_NORTH; endif;
 end;
 
-function table_copy(place : place_t) : value_t;
-begin
-  if place = PLACE_NORTH then return north_copy; else return south_copy; endif;
-end;
-
 procedure set_table_copy(place : place_t; value : value_t);
 begin
   if place = PLACE_NORTH then north_copy := value; else south_copy := value; endif;
@@ -122,7 +121,7 @@ begin
   return count;
 end;
 
--- queue entries and keys in the key port register
+-- queue entries plus keys in the key port register
 function waiting_count() : count_t;
 var count : count_t;
 begin
@@ -135,7 +134,7 @@ begin
   return count;
 end;
 
--- a lookup's merged outcome: north, then south, then the stash
+-- north hit first, then south, then the stash outcome
 function merged(entry : entry_t) : value_t;
 begin
   if entry.key = KEY_B then return 0; endif;
@@ -169,7 +168,7 @@ begin
   endif;
 end;
 
--- every lookup of A that has not read its banks yet may see the new value
+-- a lookup of A that has not read its banks yet may see the new value
 procedure announce(value : value_t);
 begin
   next_value := value;
@@ -187,7 +186,7 @@ begin
   endif;
   undefine next_value;
   mover_state := MOVER_IDLE;
-  undefine mover_op;
+  undefine mover_operation;
   undefine mover_step;
   undefine mover_request;
   undefine mover_place;
@@ -207,72 +206,82 @@ begin
   undefine mover_age;
 end;
 
-function op_allowed(op : op_t) : boolean;
+procedure stash_step(value : value_t);
 begin
-  switch op
-    case OP_NONE, OP_SEARCH_NORTH, OP_SEARCH_SOUTH:
+  mover_state := MOVER_STASH;
+  mover_value := value;
+end;
+
+function operation_allowed(operation : operation_t) : boolean;
+begin
+  switch operation
+    case OPERATION_NONE:
+      return false;
+    case OPERATION_SEARCH_NORTH, OPERATION_SEARCH_SOUTH:
       return true;
-    case OP_INSERT_NORTH, OP_INSERT_SOUTH, OP_INSERT_STASH:
+    case OPERATION_INSERT_NORTH, OPERATION_INSERT_SOUTH, OPERATION_INSERT_STASH:
       return location = PLACE_NONE;
-    case OP_UPDATE, OP_DELETE:
+    case OPERATION_UPDATE, OPERATION_DELETE:
       return location != PLACE_NONE;
-    case OP_MOVE:
+    case OPERATION_MOVE:
       return location = PLACE_NORTH | location = PLACE_SOUTH;
-    case OP_RETURN_NORTH, OP_RETURN_SOUTH:
+    case OPERATION_RETURN_NORTH, OPERATION_RETURN_SOUTH:
       return location = PLACE_STASH;
   endswitch;
 end;
 
--- first step of a mover operation
-procedure start_operation(op : op_t);
+function returning() : boolean;
+begin
+  return mover_operation = OPERATION_RETURN_NORTH | mover_operation = OPERATION_RETURN_SOUTH;
+end;
+
+-- first step of each operation; a move writes the new copy, then clears the old one
+procedure start_operation(operation : operation_t);
 var update : value_t;
 begin
-  mover_op := op;
+  mover_operation := operation;
   mover_step := 0;
-  switch op
-    case OP_SEARCH_NORTH:
+  switch operation
+    case OPERATION_SEARCH_NORTH:
       issue(REQUEST_READ, PLACE_NORTH, 0);
-    case OP_SEARCH_SOUTH:
+    case OPERATION_SEARCH_SOUTH:
       issue(REQUEST_READ, PLACE_SOUTH, 0);
-    case OP_INSERT_NORTH:
+    case OPERATION_INSERT_NORTH:
       announce(1);
       location := PLACE_NORTH;
       issue(REQUEST_WRITE, PLACE_NORTH, 1);
-    case OP_INSERT_SOUTH:
+    case OPERATION_INSERT_SOUTH:
       announce(1);
       location := PLACE_SOUTH;
       issue(REQUEST_WRITE, PLACE_SOUTH, 1);
-    case OP_INSERT_STASH:
+    case OPERATION_INSERT_STASH:
       announce(1);
       location := PLACE_STASH;
-      mover_state := MOVER_STASH;
-      mover_value := 1;
-    case OP_UPDATE:
+      stash_step(1);
+    case OPERATION_UPDATE:
       update := 3 - reference_value;
       announce(update);
       if location = PLACE_STASH then
-        mover_state := MOVER_STASH;
-        mover_value := update;
+        stash_step(update);
       else
         issue(REQUEST_WRITE, location, update);
       endif;
-    case OP_DELETE:
+    case OPERATION_DELETE:
       announce(0);
       if location = PLACE_STASH then
-        mover_state := MOVER_STASH;
-        mover_value := 0;
+        stash_step(0);
       else
         issue(REQUEST_CLEAR, location, 0);
       endif;
       location := PLACE_NONE;
-    case OP_MOVE:
+    case OPERATION_MOVE:
       mover_source := location;
       location := other_place(location);
       issue(REQUEST_WRITE, location, reference_value);
-    case OP_RETURN_NORTH:
+    case OPERATION_RETURN_NORTH:
       location := PLACE_NORTH;
       issue(REQUEST_WRITE, PLACE_NORTH, reference_value);
-    case OP_RETURN_SOUTH:
+    case OPERATION_RETURN_SOUTH:
       location := PLACE_SOUTH;
       issue(REQUEST_WRITE, PLACE_SOUTH, reference_value);
   endswitch;
@@ -302,26 +311,28 @@ begin
   finish_operation();
 end;
 
-function mover_free_next() : boolean;
+ruleset operation : operation_t do
+rule "mover starts an operation"
+  mover_state = MOVER_IDLE & operation_allowed(operation)
+==>
 begin
-  switch mover_state
-    case MOVER_IDLE, MOVER_STASH:
-      return true;
-    case MOVER_REQUEST:
-      return false;
-    case MOVER_WAIT:
-      return mover_age = RESPONSE_EDGE - 1 &
-             !(mover_op = OP_MOVE & mover_step = 0) &
-             !((mover_op = OP_RETURN_NORTH | mover_op = OP_RETURN_SOUTH) & STASH_CLEAR_EDGE > RESPONSE_EDGE);
-  endswitch;
+  start_operation(operation);
+end;
 end;
 
-ruleset lane0 : lane_t; lane1 : lane_t; taken : 0..2; choice : op_t; urgent : boolean do
+-- at any time after the request, in place of the 32-cycle count
+rule "mover request becomes urgent"
+  mover_state = MOVER_REQUEST & !mover_urgent
+==>
+begin
+  mover_urgent := true;
+end;
+
+-- every register loads from the state before the edge, so each step reads the old
+-- values before it writes the new ones
+ruleset lane0 : lane_t; lane1 : lane_t; taken : 0..2 do
 rule "clock edge"
-  (key_ready | (lane0 = LANE_NONE & lane1 = LANE_NONE)) &
-  taken <= result_count &
-  (!urgent | (mover_state = MOVER_REQUEST & !mover_urgent)) &
-  (choice = OP_NONE | (mover_free_next() & op_allowed(choice)))
+  (key_ready | (lane0 = LANE_NONE & lane1 = LANE_NONE)) & taken <= result_count
 ==>
 var
   busy : array [bank_t] of boolean;
@@ -338,7 +349,7 @@ var
   results : 0..2;
   new_key : key_t;
 begin
-  -- busy flags as the matcher sees them before the edge
+  -- busy flags as the matcher sees them
   for b : bank_t do
     busy[b] := init_left > 0;
     taken_bank[b] := false;
@@ -348,12 +359,16 @@ begin
   if mover_state = MOVER_WAIT & mover_request != REQUEST_READ & mover_age = BUSY_EDGE then
     busy[place_bank(mover_place)] := true;
   endif;
+  cover "mover request waits for initialisation" init_left > 0 & mover_state = MOVER_REQUEST;
 
   -- matcher: urgent mover, two lookup slots, then the mover
   mover_granted := false;
   if mover_state = MOVER_REQUEST & mover_urgent & !busy[place_bank(mover_place)] then
     mover_granted := true;
     taken_bank[place_bank(mover_place)] := true;
+    cover "urgent mover grant" exists i : index_t do
+      i < entry_count & entries[i].phase = PHASE_QUEUE & entries[i].key = KEY_A
+    end;
   endif;
   first := REORDER_DEPTH;
   second := REORDER_DEPTH;
@@ -361,6 +376,8 @@ begin
     if i < entry_count & entries[i].phase = PHASE_QUEUE then
       free_banks := !busy[north_bank(entries[i].key)] & !taken_bank[north_bank(entries[i].key)] &
                     !busy[south_bank(entries[i].key)] & !taken_bank[south_bank(entries[i].key)];
+      cover "lookup held back by a busy flag"
+        init_left = 0 & (busy[north_bank(entries[i].key)] | busy[south_bank(entries[i].key)]);
       if first = REORDER_DEPTH then
         if free_banks then
           first := i;
@@ -369,9 +386,11 @@ begin
         endif;
       elsif second = REORDER_DEPTH then
         if entries[i].equal & i = first + 1 then
+          cover "equal key shares the second slot" true;
           second := i;
           entries[i].shared := true;
         elsif free_banks then
+          cover "second slot on other banks" true;
           second := i;
           taken_bank[north_bank(entries[i].key)] := true;
           taken_bank[south_bank(entries[i].key)] := true;
@@ -379,9 +398,13 @@ begin
       endif;
     endif;
   end;
-  if mover_state = MOVER_REQUEST & !mover_urgent & !busy[place_bank(mover_place)] & !taken_bank[place_bank(mover_place)] then
+  cover "younger lookup granted first" first > 0 & first < REORDER_DEPTH & entries[0].phase = PHASE_QUEUE;
+  if mover_state = MOVER_REQUEST & !mover_urgent &
+     !busy[place_bank(mover_place)] & !taken_bank[place_bank(mover_place)] then
     mover_granted := true;
   endif;
+  cover "mover granted the edge after a write response"
+    mover_granted & landing_active & landing_age = RESPONSE_EDGE;
 
   -- sram accesses at this edge
   for i : index_t do
@@ -403,13 +426,19 @@ begin
   for b : bank_t do
     assert reads[b] <= 1 "two reads of one bank at one edge";
     assert !(writes[b] & reads[b] > 0) "sram read and write at one edge";
+    cover "lookup read one edge before a write"
+      reads[b] > 0 & landing_active & landing_age = WRITE_EDGE - 2 & place_bank(landing_place) = b;
   end;
 
-  -- lookups: both banks read at this edge, stash compared one edge after the grant
+  -- lookups: both banks read at one edge, stash compared in the cycle after the grant
   for i : index_t do
     if i < entry_count & entries[i].phase = PHASE_PIPE then
       if entries[i].age = READ_EDGE - 1 then
         assert entries[i].allowed[merged(entries[i])] "lookup result matches no serialisation";
+        cover "lookup reads a key held in both buckets"
+          entries[i].key = KEY_A & north_copy != 0 & south_copy != 0;
+        cover "lookup found a key in the table after its stash compare hit"
+          entries[i].key = KEY_A & entries[i].stash != 0 & stash_copy = 0 & north_copy + south_copy != 0;
         undefine entries[i].allowed;
         undefine entries[i].stash;
         undefine entries[i].key;
@@ -431,6 +460,8 @@ begin
     removed := removed + 1;
     results := results + 1;
   end;
+  cover "result port holds its results"
+    taken = 0 & result_count = 2 & entry_count > 0 & entries[0].phase = PHASE_REORDER;
   result_count := results;
 
   -- tile write
@@ -454,10 +485,16 @@ begin
   -- mover: stash write, response, grant
   done := false;
   if mover_state = MOVER_STASH then
+    if returning() then
+      cover "stash return clears the stash while a lookup of A waits for its read" exists i : index_t do
+        i < entry_count & entries[i].phase = PHASE_PIPE & entries[i].age < READ_EDGE &
+        !isundefined(entries[i].key) & entries[i].key = KEY_A
+      end;
+    endif;
     stash_copy := mover_value;
     done := true;
   elsif mover_state = MOVER_WAIT then
-    if (mover_op = OP_RETURN_NORTH | mover_op = OP_RETURN_SOUTH) & mover_age = STASH_CLEAR_EDGE - 1 then
+    if returning() & mover_age = STASH_CLEAR_EDGE - 1 then
       stash_copy := 0;
     endif;
     if mover_age = RESPONSE_EDGE - 1 then
@@ -469,26 +506,21 @@ begin
         landing_value := mover_value;
         landing_age := RESPONSE_EDGE;
       endif;
-      if mover_op = OP_MOVE & mover_step = 0 then
+      if mover_operation = OPERATION_MOVE & mover_step = 0 then
         mover_step := 1;
         issue(REQUEST_CLEAR, mover_source, 0);
-      elsif (mover_op = OP_RETURN_NORTH | mover_op = OP_RETURN_SOUTH) & STASH_CLEAR_EDGE > RESPONSE_EDGE then
-        mover_state := MOVER_STASH;
-        mover_value := 0;
+      elsif returning() & STASH_CLEAR_EDGE > RESPONSE_EDGE then
+        stash_step(0);
       else
         done := true;
       endif;
     else
       mover_age := mover_age + 1;
     endif;
-  elsif mover_state = MOVER_REQUEST then
-    if mover_granted then
-      mover_state := MOVER_WAIT;
-      mover_age := 0;
-      undefine mover_urgent;
-    elsif urgent then
-      mover_urgent := true;
-    endif;
+  elsif mover_state = MOVER_REQUEST & mover_granted then
+    mover_state := MOVER_WAIT;
+    mover_age := 0;
+    undefine mover_urgent;
   endif;
 
   -- lookup pipeline
@@ -542,13 +574,8 @@ begin
   endif;
   assert queue_count() <= QUEUE_DEPTH "queue overflow";
 
-  -- next mover operation
   if done then
     finish_operation();
-  endif;
-  if choice != OP_NONE then
-    assert mover_state = MOVER_IDLE "mover busy";
-    start_operation(choice);
   endif;
 
   if init_left > 0 then
@@ -556,19 +583,23 @@ begin
   endif;
 
   -- keyN_ready for the next edge
-  key_ready := init_left = 0 & waiting_count() + 2 <= QUEUE_DEPTH & entry_count + 2 <= REORDER_DEPTH;
+  if READY_COUNTS_KEY_PORT = 1 then
+    key_ready := init_left = 0 & waiting_count() + 2 <= QUEUE_DEPTH & entry_count + 2 <= REORDER_DEPTH;
+  else
+    key_ready := init_left = 0 & queue_count() + 2 <= QUEUE_DEPTH & entry_count + 2 <= REORDER_DEPTH;
+  endif;
 end;
 end;
 
-invariant "one copy of a key between operations"
+invariant "one copy of A between operations"
   mover_state = MOVER_IDLE & !landing_active ->
-    ((north_copy != 0 ? 1 : 0) + (south_copy != 0 ? 1 : 0) + (stash_copy != 0 ? 1 : 0) = (reference_value != 0 ? 1 : 0));
+    (north_copy != 0 ? 1 : 0) + (south_copy != 0 ? 1 : 0) + (stash_copy != 0 ? 1 : 0) = (reference_value != 0 ? 1 : 0);
 
 invariant "stored result is the reference value"
   mover_state = MOVER_IDLE & !landing_active ->
-    ((north_copy = 0 | north_copy = reference_value) &
-     (south_copy = 0 | south_copy = reference_value) &
-     (stash_copy = 0 | stash_copy = reference_value));
+    (north_copy = 0 | north_copy = reference_value) &
+    (south_copy = 0 | south_copy = reference_value) &
+    (stash_copy = 0 | stash_copy = reference_value);
 
 liveness "every accepted key gets its result"
-  entry_count = 0 & result_count = 0;
+  entry_count = 0 & result_count = 0 & mover_state = MOVER_IDLE;
