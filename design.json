@@ -19,33 +19,83 @@
     "rtl/lkup_matcher.sv",
     "rtl/lkup_bank_port.sv",
     "rtl/lkup_stash.sv",
+    "rtl/lkup_delay.sv",
     "rtl/lkup_merge.sv",
     "rtl/lkup_reorder.sv",
     "rtl/lkup_mover.sv",
+    "rtl/lkup_apb_core.sv",
     "rtl/lkup_apb.sv",
     "rtl/lkup_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lkup_tb",
-    "files": ["tb/lkup_tb.sv"],
+    "files": [
+      "tb/lkup_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=apb_basic",
+      "+test=displace",
+      "+test=stash",
+      "+test=relocate",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=repeat_key",
+      "+test=rmw_pass_through"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lkup_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.tcl", "sdc": ["constraints/lkup_top_func.sdc"]},
-  "goal": {"figure": "bench_keys_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.tcl",
+    "sdc": [
+      "constraints/lkup_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_keys_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
