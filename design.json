@@ -81,7 +81,8 @@
   "model": "model/lkup_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "lkup_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -224,26 +224,27 @@ def displace_case(seed):
 
 
 def stash_case(seed):
-    case = CaseFile("stash.hex", "17 INSERTs of keys that share both places: 8 INSERTED, 8 STASHED, "
-                                 "1 FULL. SEARCH of all, DELETE of a table key, STATUS, and SEARCH of "
-                                 "all again. The stash return after the DELETE moves stash entry 0 "
-                                 "into the freed slot, so STASH_COUNT ends at 7.")
+    depth = model.STASH_DEPTH
+    case = CaseFile("stash.hex", f"{depth + 9} INSERTs of keys that share both places: 8 INSERTED, "
+                                 f"{depth} STASHED, 1 FULL. SEARCH of all, DELETE of a table key, STATUS, "
+                                 "and SEARCH of all again. The stash return after the DELETE moves "
+                                 f"stash entry 0 into the freed slot, so STASH_COUNT ends at {depth - 1}.")
     generator = random.Random(seed)
     north = (4, 100)
     south = (13, 200)
     taken = set()
     keys = []
-    for index in range(17):
+    for index in range(depth + 9):
         key = key_at(generator, north, south, taken)
         taken.add(key)
         keys.append(key)
-        status = model.INSERTED if index < 8 else model.STASHED if index < 16 else model.FULL
+        status = model.INSERTED if index < 8 else model.STASHED if index < depth + 8 else model.FULL
         case.expect(case.run(model.INSERT, key, generator.getrandbits(model.RESULT_BITS)), status)
     case.search_all(keys)
     case.expect(case.run(model.DELETE, keys[0]), model.FOUND)
     case.expect(case.run(model.STATUS), model.OK)
     case.search_all(keys)
-    assert case.engine.stash_count() == 7
+    assert case.engine.stash_count() == depth - 1
     return case
 
 

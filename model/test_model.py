@@ -221,7 +221,7 @@ def test_relocation_converges():
 
 def test_stash_return():
     engine = cases.stash_case(4).engine
-    assert engine.stash_count() == 7 and engine.stash[0] is None
+    assert engine.stash_count() == model.STASH_DEPTH - 1 and engine.stash[0] is None
     assert not engine.stash_retry
     engine.check_placement()
 
