@@ -134,7 +134,7 @@ module lkup_apb (
   logic [4:0] status_stash_count;
   logic status_active;
 
-  // registered reset; the raw synchronised reset also stops transfers at its first edge
+  // registered reset, with the raw reset stopping transfers at its first edge
   always_ff @(posedge pclk) begin
     apb_rst_n_q <= apb_rst_n;
   end
@@ -151,7 +151,7 @@ module lkup_apb (
   assign start = live && psel && !in_transfer_q;
   assign complete = live && psel && penable && pready_q;
 
-  // read data; the status copy reads as 0 until the first command after presetn
+  // read data
   always_comb begin
     register_data = 32'd0;
     status_data = 32'd0;
@@ -196,7 +196,7 @@ module lkup_apb (
     end
   end
 
-  // transfer control; a command holds pready low until its handshake ends
+  // transfer control, pready held low while a command runs
   always_ff @(posedge pclk) begin
     if (!apb_rst_n_q) begin
       in_transfer_q <= 1'b0;
@@ -241,8 +241,8 @@ module lkup_apb (
     end
   end
 
-  // A command cut off by a core reset keeps its request high until the core answers it,
-  // so that a late error acknowledge is never taken for the next command.
+  // a command cut off by a core reset keeps its request high until the core answers it,
+  // so that a late error acknowledge is never taken for the next command
   always_ff @(posedge pclk) begin
     if (!apb_rst_n_q) begin
       handshake_q <= HS_IDLE;
@@ -462,7 +462,7 @@ module lkup_apb (
     status_q <= core_status;
   end
 
-  // the copy reads as 0 from presetn until the first command loads it
+  // the copy reads as 0 from presetn until a command loads it
   always_ff @(posedge pclk) begin
     if (!apb_rst_n_q) begin
       status_valid_q <= 1'b0;

@@ -131,7 +131,7 @@ module lkup_apb_core (
     end
   end
 
-  // error flag, held with the acknowledge; a request seen before the core is ready is refused
+  // error flag, set when a request is refused before the core is ready
   always_ff @(posedge clk) begin
     if (state_q == CORE_IDLE) begin
       acknowledge_error_q <= !ready_q;

@@ -185,10 +185,10 @@ module lkup_mover #(
   logic [3:0] rsp_valid_q;
   logic rsp_bad_q;
 
-  logic [10:0] hash_north_q;
-  logic [10:0] hash_south_q;
-  logic [10:0] hash_north;
-  logic [10:0] hash_south;
+  logic [10:0] north_loc_q;
+  logic [10:0] south_loc_q;
+  logic [10:0] north_loc;
+  logic [10:0] south_loc;
 
   logic north_load;
   logic north_clk;
@@ -274,12 +274,9 @@ module lkup_mover #(
   logic armed_d;
 
   logic [3:0] north_free;
-  logic [3:0] south_free;
-  logic [3:0] alt_free;
+  logic [3:0] response_free;
   logic pick_north;
   logic any_free;
-  logic [10:0] north_loc_bank;
-  logic [10:0] south_loc_bank;
   logic [10:0] alt_loc;
 
   // registered reset
@@ -290,28 +287,25 @@ module lkup_mover #(
   // hash of the request key, one cycle behind it
   lkup_hash u_hash (
     .key(req_key_q),
-    .north_loc(hash_north),
-    .south_loc(hash_south)
+    .north_loc(north_loc),
+    .south_loc(south_loc)
   );
 
   always_ff @(posedge clk) begin
-    hash_north_q <= hash_north;
-    hash_south_q <= hash_south;
+    north_loc_q <= north_loc;
+    south_loc_q <= south_loc;
   end
 
-  assign north_loc_bank = hash_north_q;
-  assign south_loc_bank = hash_south_q;
-  assign alt_loc = req_bank_q[3] ? hash_north_q : hash_south_q;
+  assign alt_loc = req_bank_q[3] ? north_loc_q : south_loc_q;
 
-  // free slots of the two buckets
+  // free slots of the saved north bucket and of the last response
   assign north_free = ~north_valid_q;
-  assign south_free = ~rsp_valid_q;
-  assign alt_free = ~rsp_valid_q;
-  assign any_free = (|north_free) | (|south_free);
-  assign pick_north = count_free(north_free) >= count_free(south_free);
+  assign response_free = ~rsp_valid_q;
+  assign any_free = (|north_free) | (|response_free);
+  assign pick_north = count_free(north_free) >= count_free(response_free);
 
   // walk path compare
-  // The walk alternates rows, so the candidate can equal only entries at odd stack positions.
+  // the walk alternates rows, so the candidate can equal only entries at odd stack positions
   always_comb begin
     path_match = '0;
     for (int entry = 1; entry < PATH_DEPTH; entry += 2) begin
@@ -418,8 +412,8 @@ module lkup_mover #(
       ST_CMD_DECODE: begin
         case (cmd_op)
           CMD_INSERT, CMD_DELETE, CMD_SEARCH: begin
-            req_bank_d = {1'b0, north_loc_bank[10:8]};
-            req_bucket_d = north_loc_bank[7:0];
+            req_bank_d = {1'b0, north_loc_q[10:8]};
+            req_bucket_d = north_loc_q[7:0];
             req_slot_d = 2'd0;
             req_op_d = OP_LOOKUP;
             issue = 1'b1;
@@ -446,8 +440,8 @@ module lkup_mover #(
       ST_LOOK_N_DONE: begin
         north_load = 1'b1;
         done_result_d = rsp_result_q;
-        req_bank_d = {1'b1, south_loc_bank[10:8]};
-        req_bucket_d = south_loc_bank[7:0];
+        req_bank_d = {1'b1, south_loc_q[10:8]};
+        req_bucket_d = south_loc_q[7:0];
         req_op_d = OP_LOOKUP;
         issue = 1'b1;
         return_d = ST_LOOK_S_DONE;
@@ -459,8 +453,8 @@ module lkup_mover #(
           if (north_hit_q) begin
             done_status_d = north_bad_q ? ST_ERROR : ST_FOUND;
             done_hit_d = !north_bad_q;
-            done_bank_d = {1'b0, north_loc_bank[10:8]};
-            done_bucket_d = north_loc_bank[7:0];
+            done_bank_d = {1'b0, north_loc_q[10:8]};
+            done_bucket_d = north_loc_q[7:0];
             done_slot_d = north_slot_q;
           end else if (rsp_hit_q) begin
             done_status_d = rsp_bad_q ? ST_ERROR : ST_FOUND;
@@ -483,11 +477,11 @@ module lkup_mover #(
           done_result_d = 26'd0;
           if (north_hit_q || rsp_hit_q) begin
             if (north_hit_q) begin
-              req_bank_d = {1'b0, north_loc_bank[10:8]};
-              req_bucket_d = north_loc_bank[7:0];
+              req_bank_d = {1'b0, north_loc_q[10:8]};
+              req_bucket_d = north_loc_q[7:0];
               req_slot_d = north_slot_q;
-              done_bank_d = {1'b0, north_loc_bank[10:8]};
-              done_bucket_d = north_loc_bank[7:0];
+              done_bank_d = {1'b0, north_loc_q[10:8]};
+              done_bucket_d = north_loc_q[7:0];
               done_slot_d = north_slot_q;
             end else begin
               req_slot_d = rsp_slot_q;
@@ -516,11 +510,11 @@ module lkup_mover #(
             done_status_d = ST_NOT_FOUND;
           end else if (any_free) begin
             if (pick_north) begin
-              req_bank_d = {1'b0, north_loc_bank[10:8]};
-              req_bucket_d = north_loc_bank[7:0];
+              req_bank_d = {1'b0, north_loc_q[10:8]};
+              req_bucket_d = north_loc_q[7:0];
               req_slot_d = lowest_free(north_free);
             end else begin
-              req_slot_d = lowest_free(south_free);
+              req_slot_d = lowest_free(response_free);
             end
             req_op_d = OP_WRITE;
             req_inject_d = cmd_inject;
@@ -568,11 +562,11 @@ module lkup_mover #(
       // displacement walk
       ST_DISP_START: begin
         if (side_q) begin
-          req_bank_d = {1'b1, south_loc_bank[10:8]};
-          req_bucket_d = south_loc_bank[7:0];
+          req_bank_d = {1'b1, south_loc_q[10:8]};
+          req_bucket_d = south_loc_q[7:0];
         end else begin
-          req_bank_d = {1'b0, north_loc_bank[10:8]};
-          req_bucket_d = north_loc_bank[7:0];
+          req_bank_d = {1'b0, north_loc_q[10:8]};
+          req_bucket_d = north_loc_q[7:0];
         end
         path_count_d = 6'd0;
         state_d = ST_DISP_PICK;
@@ -624,8 +618,8 @@ module lkup_mover #(
       end
 
       ST_DISP_ALT_DONE: begin
-        if (|alt_free) begin
-          req_slot_d = lowest_free(alt_free);
+        if (|response_free) begin
+          req_slot_d = lowest_free(response_free);
           req_op_d = OP_WRITE;
           issue = 1'b1;
           return_d = ST_EXEC_FIRST;
@@ -727,8 +721,8 @@ module lkup_mover #(
       end
 
       ST_RETURN_LOOK_N: begin
-        req_bank_d = {1'b0, north_loc_bank[10:8]};
-        req_bucket_d = north_loc_bank[7:0];
+        req_bank_d = {1'b0, north_loc_q[10:8]};
+        req_bucket_d = north_loc_q[7:0];
         req_slot_d = 2'd0;
         req_op_d = OP_LOOKUP;
         issue = 1'b1;
@@ -737,8 +731,8 @@ module lkup_mover #(
 
       ST_RETURN_N_DONE: begin
         north_load = 1'b1;
-        req_bank_d = {1'b1, south_loc_bank[10:8]};
-        req_bucket_d = south_loc_bank[7:0];
+        req_bank_d = {1'b1, south_loc_q[10:8]};
+        req_bucket_d = south_loc_q[7:0];
         req_op_d = OP_LOOKUP;
         issue = 1'b1;
         return_d = ST_RETURN_S_DONE;
@@ -747,11 +741,11 @@ module lkup_mover #(
       ST_RETURN_S_DONE: begin
         if (any_free) begin
           if (pick_north) begin
-            req_bank_d = {1'b0, north_loc_bank[10:8]};
-            req_bucket_d = north_loc_bank[7:0];
+            req_bank_d = {1'b0, north_loc_q[10:8]};
+            req_bucket_d = north_loc_q[7:0];
             req_slot_d = lowest_free(north_free);
           end else begin
-            req_slot_d = lowest_free(south_free);
+            req_slot_d = lowest_free(response_free);
           end
           req_op_d = OP_WRITE;
           issue = 1'b1;
@@ -834,8 +828,8 @@ module lkup_mover #(
       end
 
       ST_RELOC_ALT_DONE: begin
-        if (|alt_free) begin
-          req_slot_d = lowest_free(alt_free);
+        if (|response_free) begin
+          req_slot_d = lowest_free(response_free);
           req_op_d = OP_WRITE;
           issue = 1'b1;
           return_d = ST_RELOC_WRITTEN;
