@@ -5,8 +5,14 @@ The plan was reviewed before design by working concrete cases through it, and th
 faults found were fixed in the plan. Rows A and B come from a second review of the
 APB handshake and the mover's error handling. The bench runs named below are those of
 tb/lkup_tb.sv (+test=NAME). A row is open until the runs that cover it have passed.
-The bench runs are written but wait for the top RTL, the synthesis and placement
-records in runs/ and the IR run wait for the layout, and the fill run has passed.
+
+All eleven bench runs pass on the RTL in
+``signoff run signoff/lkup_top.toml --only design,bench``, with FIGURE keys_per_cycle
+1.958, repeat_keys_per_cycle 2.000 and idle_latency_cycles 11. The assertion in
+lkup_bank that no SRAM edge carries both a read and a write is active in every bench
+run. ``make model`` passes both Murphi models, and ``make -k -C model/murphi broken``
+fails each of its five variants with the expected error. The fill run
+(python3 model/fill.py) passes. Power and IR have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -20,16 +26,16 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
      - state
    * - DR-1
      - With random keys placed in the emptier of two four-slot buckets and the stash
-       used only when both are full, the eight-entry stash is full at about 64%
-       load, and the next both-full insert fails with about 5,900 slots free.
+       used only when both are full, the planned eight-entry stash is full at about
+       64% load, and the next both-full insert fails with about 5,900 slots free.
      - critical
      - A both-full insert first displaces entries along a walk of up to 32 steps, a
        depth chosen with the reference model, and uses the stash only when the walk
        fails.
-     - Fill run (python3 model/fill.py): first failure at 92.2% to 93.7% over seeds
+     - Fill run (python3 model/fill.py): first failure at 93.1% to 94.5% over seeds
        1 to 20, figures in the specification, section Load. +test=displace
-       (tests/cases/displace.hex).
-     - fill run passed, bench open
+       (tests/cases/displace.hex), +test=stash (tests/cases/stash.hex).
+     - passed
    * - DR-2
      - res0 stalled with res1 ready lets a younger result leave first, and the
        opposite case lets a refilled res0 leave beside res1 as if older. Holding
@@ -39,7 +45,7 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
        res0 after res0 is taken alone.
      - +test=backpressure (independent random ready on each lane, order and count
        checked).
-     - open
+     - passed
    * - DR-3
      - A heavy flow sending one key on both lanes needs the same two banks for every
        copy, so only one copy is granted a cycle and the rate falls to 1.0.
@@ -47,9 +53,9 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
      - A key equal to the key accepted just before it is flagged in the queue and
        rides the second grant slot, sharing its predecessor's bank reads and stash
        outcome.
-     - +test=workload (FIGURE keys_per_cycle at least 1.8), +test=repeat_key (two
-       keys a cycle).
-     - open
+     - +test=workload (keys_per_cycle 1.958, bar 1.8), +test=repeat_key
+       (repeat_keys_per_cycle 2.000).
+     - passed
    * - DR-4
      - A register spent on the request path or the busy path moves the write edge or
        the blocked grant by one cycle, so a lookup read lands on a write edge.
@@ -57,9 +63,10 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
      - The grant-to-SRAM path is exactly three cycles and the busy flags reach the
        matcher unregistered. Spare latency goes only ahead of the queue or after the
        bank capture register.
-     - Murphi bank-pipeline model (make model). Assertion in lkup_bank "no SRAM edge
-       carries both a read and a write", active in every bench run.
-     - open
+     - Murphi bank_pipeline (make model), with variants broken-write-edge and
+       broken-busy-register failing. Assertion in lkup_bank, active in every bench
+       run. Bench case M2 from the counterexamples.
+     - model and assertion passed, M2 open
    * - DR-5
      - With toggle handshakes, presetn alone makes the core see a request edge and
        run a command nobody issued. rst_n alone loses a command or runs it after
@@ -67,11 +74,11 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
      - major
      - Four-phase level handshake with idle low on both sides. The core answers a
        request seen before core_ready with an error acknowledge, and the APB side
-       ends a pending command with pslverr on the core's reset status.
+       ends a pending command with pslverr when core_ready falls.
      - +test=core_reset, +test=apb_reset (each reset alone during a command and
        during key traffic, then an APB transfer and a key in the first cycle after
        release).
-     - open
+     - passed
    * - DR-6
      - A double-bit error in slot 1 of a word is re-encoded as good data when slot 0
        is written, which creates a valid entry with a wrong key and hides the error.
@@ -79,7 +86,7 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
      - A read-modify-write re-encodes only its own slot and passes the other slot's
        stored bits and check bits through.
      - +test=rmw_pass_through, +test=ecc (tests/cases/ecc.hex).
-     - open
+     - passed
    * - DR-7
      - Reset asserted just after an edge leaves the registered key0_ready or
        res0_valid high until the next edge, which completes a transfer into logic in
@@ -89,7 +96,7 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
        reset of their domain.
      - +test=core_reset, +test=apb_reset (reset asserted between edges with keys
        and results valid).
-     - open
+     - passed
    * - DR-8
      - Adding the full 5 mW and 3 mW per SRAM to Liberty power that already holds
        2.3 mW gives 50 mW of SRAM power a tile and a top IR drop of about 2.1%.
@@ -107,9 +114,9 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
      - An entry moves only into a bank below the start threshold, full buckets are
        scanned first, and a scan with no move disarms relocation until the next
        command.
-     - +test=relocate (thresholds near the mean fill, mover goes idle, commands end
+     - +test=relocate (thresholds near the mean fill, the scans end, commands end
        within the stated bound).
-     - open
+     - passed
    * - DR-10
      - An injection armed for "the next write" hits the new copy of an entry that
        the mover is moving, and the clear of its clean old copy then loses it.
@@ -117,15 +124,17 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
      - Injection is a field of the INSERT command and applies only to that
        command's write of its own key.
      - +test=ecc (injection while the mover relocates).
-     - open
+     - passed
    * - DR-11
      - STASH_DEPTH set from a synthesised cell count against a placed estimate
        cannot absorb hold buffers, scan and tree growth of 8 to 24%.
      - minor
      - STASH_DEPTH is set at the first synthesis, and each level's placed count is
        then compared with its estimate, which is corrected where it differs.
-     - First synthesis and first placement records in runs/ (not yet made).
-     - open, no record yet
+     - First synthesis record in runs/ (13,006 cells a tile, about 26,500 at the
+       top, so STASH_DEPTH is 16). First placement records of both levels in runs/
+       (13,326 cells a tile).
+     - STASH_DEPTH set, size correction open
    * - A
      - presetn during a command drops the request, the APB side raises the next
        command's request, and the old command's acknowledge then completes the new
@@ -136,7 +145,7 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
        afterwards as a new command, which returns its own status.
      - +test=apb_reset (presetn in the middle of an INSERT, then a DELETE of another
        key at once).
-     - open
+     - passed
    * - B
      - Relocation copies an entry whose result codeword is uncorrectable, re-encodes
        the uncorrected bits in the new place and clears the old copy, so a detected
@@ -147,4 +156,8 @@ records in runs/ and the IR run wait for the layout, and the fill run has passed
        that key rewrites it (UPDATED).
      - +test=ecc (relocation over damaged slots, tests/cases/ecc.hex for the
        displacement).
-     - open
+     - passed
+
+The Murphi models also give bench cases M1 to M4 (the specification, section Model
+checking), which reproduce their counterexamples at the ports. They are not yet in
+the testbench and are open.

@@ -11,12 +11,12 @@ constrain and power the block.
 Status of the build
 -------------------
 
-The layout is in progress. Neither level has been placed or routed yet, and sign-off
-has not run, so no timing, area, power or IR figure here is measured. Every figure
-below is a planned value or a budget. Power and IR figures rest on the abstract
-fakeram models and are estimates, and so are all SRAM timing figures, since the
-macros have a typical view only. The final figures will be recorded with the
-hand-off.
+The RTL is complete and its self-checking testbench passes on it. Both levels have
+been synthesised and placed, but neither has been routed and sign-off has not run,
+so every figure below is a planned value or a budget. Power and IR figures rest on
+the abstract fakeram models and are estimates, and so are all SRAM timing figures,
+since the macros have a typical view only. The placement records are in runs/, and
+the final figures will be recorded with the hand-off.
 
 Clocks
 ------
@@ -88,8 +88,9 @@ Resets
 Either reset may be asserted alone. After rst_n the block initialises its SRAMs and
 raises key0_ready and key1_ready 256 to 300 clk cycles after rst_n rises, and APB
 commands end with pslverr until then. After presetn the APB registers are usable
-at once. With test_mode = 1 the internal resets follow the pins directly. The
-behaviour of each reset alone is specified in the interface document, section Resets.
+at once, with up to three wait states on the first transfer. With test_mode = 1 the
+internal resets follow the pins directly. The behaviour of each reset alone is
+specified in the interface document, section Resets.
 
 Timing budgets
 --------------
@@ -147,8 +148,11 @@ drives 5 fF.
 
 The minimum external delays are 0. rst_n and presetn are asynchronous inputs. The key
 ready outputs and the result valid outputs are registers ANDed with the block's
-asynchronously asserted reset, so they also change on the reset pin without a clock.
-res0_ready and res1_ready drive only the enables of the result port registers.
+asynchronously asserted reset, so they also change on the reset pin without a clock,
+and so does pready. prdata, pready and pslverr come from pclk flops, so no path runs
+from an APB input to an APB output. res0_ready and res1_ready drive only the enables
+and input selects of the result port registers and the two skid registers behind
+them.
 
 Pins
 ----
@@ -229,8 +233,8 @@ tiles. The chip's own drop ahead of the bumps is outside these figures.
      - about 1.45%
      - against 1.6%
 
-The top's logic and clock power, and the block's total, are measured by the power
-check of sign-off from the bench workload's activity once the top is placed.
+The top's logic and clock power, and the block's total, come from the power check
+of sign-off with the bench workload's activity. That check has not run yet.
 
 Scan
 ----

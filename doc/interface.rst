@@ -2,7 +2,7 @@ Interface
 =========
 
 lkup_top takes up to two keys a cycle on two key lanes, looks each key up in a
-table of 16,384 entries and an eight-entry stash, and returns one result for
+table of 16,384 entries and a 16-entry stash, and returns one result for
 every key on two result lanes, in the order in which the keys arrived. The key
 and result lanes run on clk. The table is written and read through an APB slave
 on pclk, which is asynchronous to clk. Every rule in this document is seen at
@@ -133,9 +133,11 @@ require keyN_valid to be held until the key is taken. A key may be sent on lane 
 without one on lane 0.
 
 Keys are numbered in arrival order. Of two keys accepted at the same edge, the key
-on lane 0 is the older. keyN_ready falls only when the engine cannot take two more
-keys (the result lanes are held back or the queue is full). No accepted key is
-dropped while rst_n is high, and every accepted key gets exactly one result.
+on lane 0 is the older. keyN_ready falls when keys back up inside the engine,
+because the result lanes are held back or keys wait in the queue for their banks.
+It is loaded a cycle ahead and counts every key that may still arrive, so it can
+fall while there is room for a few more keys. No accepted key is dropped while rst_n
+is high, and every accepted key gets exactly one result.
 
 .. list-table:: keyN_data
    :header-rows: 1
@@ -214,9 +216,13 @@ APB
 
 The slave follows the AMBA APB protocol with pready and pslverr, without pprot and
 pstrb. A transfer is a setup cycle (psel 1, penable 0) followed by access cycles
-(psel 1, penable 1) until pready is 1. Register reads and writes end in their first
-access cycle, except just after presetn (section Resets). A write to CMD starts a command and ends only when the command has
-ended, so pready stays low while the command runs.
+(psel 1, penable 1) until pready is 1. A register read or write has no wait state:
+pready is 1 in the first access cycle. The read data is taken at the end of the
+setup cycle, and prdata, pready and pslverr come from pclk flops loaded then, so no
+path runs from an APB input to an APB output. A transfer whose setup cycle is the
+first pclk cycle after presetn rises has up to three wait states while the internal
+reset is released. A write to CMD starts a command and ends only when the command
+has ended, so pready stays low while the command runs.
 
 Register map
 ~~~~~~~~~~~~
@@ -489,7 +495,11 @@ commands (scrub, stash return, relocation) therefore shows only in the snapshot 
 the next command. STATUS is the command to use for a fresh snapshot.
 
 STATUS[1] (mover_active) is 1 when relocation is armed and some bank holds more
-entries than the start threshold.
+entries than the start threshold. The command that loads the snapshot arms
+relocation as it ends, so STATUS[1] reads 1 after any command while some bank holds
+more entries than the start threshold, even when no move is possible. The end of
+relocation shows in STATUS[1] only when no bank is left above the start threshold.
+FILL shows the counts after the command's own change.
 
 ERR_COUNT counts bank accesses, not codewords. Every access reads a whole bucket,
 and an access whose read finds a correctable error in any of the bucket's eight
@@ -497,8 +507,8 @@ codewords adds 1 to the correctable count, and one that finds an uncorrectable
 error adds 1 to the uncorrectable count. A lookup makes two accesses, one in each
 of its banks, except a key that shares the read of an equal key accepted just
 before it, which makes none. The mover's accesses count too, including the scrub
-that rewrites a corrected bucket. Both counts saturate at 0xFFFF and are cleared
-only by rst_n.
+that rewrites a corrected bucket. The snapshot of a command includes the reads of
+that command. Both counts saturate at 0xFFFF and are cleared only by rst_n.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -614,12 +624,15 @@ later and writes no earlier than G + 17. A lookup reads both of its banks at the
 same edge, E + 3 for a grant at E. If E + 3 is before the new copy is written at
 G + 9, it is also before the old copy is removed at G + 17 or later, so the lookup
 finds the old copy. Otherwise it finds the new one. No read ever falls on a write
-edge (the specification, section Bank scheduling and write protection), so there is no third case. A
-stash return writes the table first, and the stash entry is invalidated at G + 8
-or later. A lookup granted at E compares the stash during the cycle after E, so it
-sees the stash entry if E < G + 8 and the table copy if E + 3 > G + 9, and one of
-the two always holds. A displacement moves every displaced entry in the same order,
-new copy first, and the new key becomes visible only with its own write.
+edge (the specification, section Bank scheduling and write protection), so there
+is no third case.
+
+A stash return writes the table first, and the stash entry is invalidated at
+G + 9. A lookup granted at E compares the stash during the cycle after E and reads
+its banks at E + 3. It sees the stash entry if E < G + 9 and the table copy if
+E + 3 > G + 9, and one of the two always holds. A displacement moves every
+displaced entry in the same order, new copy first, and the new key becomes visible
+only with its own write.
 
 Resets
 ------
@@ -649,8 +662,10 @@ is in reset.
      - Register accesses go on as usual, and THRESHOLD, KEY and the other
        writable registers keep their values. STATUS[0] falls. A command that is
        running ends with pslverr 1. Any command written before the core is ready
-       again ends with pslverr 1 and has no effect. CMD_STATUS, the RD registers and
-       the snapshots keep their values until the next command that executes.
+       again ends with pslverr 1 and has no effect. If a command was cut off, the
+       next CMD write first waits, with pready low, until the core is out of reset
+       and has answered the cut-off command. CMD_STATUS, the RD registers and the
+       snapshots keep their values until the next command that executes.
    * - presetn alone
      - Keys, results and lookups go on unaffected. A command that the core has
        started runs to completion and changes the table as usual, but is never
@@ -671,8 +686,7 @@ An access in the first cycle after a reset ends behaves as follows:
   in the first clk cycle after rst_n rises waits until then. Results are not
   offered before the first key has been accepted.
 * APB registers: a transfer started in the first pclk cycle after presetn rises
-  ends normally, with up to three wait states while the internal reset is
-  released.
+  ends normally, with the wait states given in section APB.
 * APB commands: a CMD write in the first pclk cycle after rst_n rises ends with
   pslverr 1, as does every CMD write until STATUS[0] reads 1. After presetn alone,
   with the core ready, a CMD write in the first cycle executes normally.

@@ -5,8 +5,8 @@ Rotondo-LKUP is the dual-hash exact-match lookup engine of the ingress pipeline 
 router line card. It takes two 56-bit keys a cycle at 800 MHz, each a 48-bit MAC
 address and an 8-bit bridge domain with an 8-bit context beside it, and returns for
 each a hit flag and a 26-bit result, in arrival order. The table holds 16,384
-entries in 16 single-port SRAM banks, and an eight-entry stash in flops takes the
-keys that find no room. A mover on the core clock performs every table update, which
+entries in 16 single-port SRAM banks, and a 16-entry stash in flops takes the keys
+that find no room. A mover on the core clock performs every table update, which
 software issues over APB on a 100 MHz clock. The chip carries four engines, one for
 each ingress pipeline.
 
@@ -296,10 +296,21 @@ is uncorrectable.
 
 The reorder buffer holds 32 entries, indexed by the tag that the queue gives each
 key. Results are written in the order in which they arrive and leave in tag order
-through the two result port registers. res0_ready and res1_ready drive only the
-enables of these output registers, and the transfer rules of the two lanes are those
-of the interface document, section Result lanes. key0_ready and key1_ready fall when
-the queue or the reorder buffer cannot take two more keys.
+through the two result port registers and two skid registers behind them.
+res0_ready and res1_ready reach only the enables and input selects of these four
+registers. The reorder buffer releases into them according to their registered
+occupancy alone, so the ready inputs go no deeper. The transfer rules of the two
+lanes are those of the interface document, section Result lanes.
+
+The ready register is loaded at every edge, and the value loaded at edge E admits
+keys at E + 1, which reach the queue at E + 2. It is loaded with 1 only when the
+queue can hold its present entries, the keys in the key port register, and two keys
+for each edge that can still accept keys (E + 1, and E as well if ready is high),
+and the reorder buffer can hold the keys in flight plus the same new keys. The queue
+count may credit the grants made at E, but only while no busy flag is high, so the
+busy flags stay off the ready path. The key port register must be counted, because
+without it the queue overflows when its banks are blocked for a cycle while two keys
+sit in the key port register (section Model checking).
 
 Queue and matcher
 -----------------
@@ -309,21 +320,24 @@ releases up to two granted entries a cycle. Each cycle the matcher looks at the
 oldest four entries and fills the grant register:
 
 1. the oldest entry whose north and south banks are both free
-2. the oldest later entry whose banks are free and differ from those of the first,
-   or an entry flagged equal whose predecessor is the first
+2. the entry that arrived right after the first (tag one higher), if it is flagged
+   equal, and otherwise the oldest later entry whose banks are free and differ from
+   those of the first
 3. the mover's request, if its bank is free and no lookup of this cycle takes it.
 
 A bank is free when its tile's busy flag is low and no grant of this cycle takes it.
 An entry is flagged equal when it is written to the queue, if its key equals the key
 accepted just before it. It can then take the second grant slot together with its
 predecessor without a bank of its own, and it shares the predecessor's bank reads and
-stash outcome. A single heavy flow therefore keeps two keys a cycle, where a bank
-that serves one lookup a cycle would cap it at one.
+stash outcome. A flagged entry whose predecessor was granted in an earlier cycle needs
+free banks and a slot of its own. A single heavy flow therefore keeps two keys a
+cycle, where a bank that serves one lookup a cycle would cap it at one.
 
 The mover's request becomes urgent when it has waited 32 cycles. An urgent request is
 granted first, if its bank's busy flag is low, and the lookups avoid that bank for
-the cycle. The grant and the busy update close in one cycle, and this loop, with the
-busy flags crossing the spine from eight tiles, is the block's critical path.
+the cycle. The mover is granted nothing before core_ready. The grant and the busy
+update close in one cycle, and this loop, with the busy flags crossing the spine from
+eight tiles, is the block's critical path.
 
 Bank scheduling and write protection
 ------------------------------------
@@ -351,20 +365,21 @@ follows.
        bank
    * - G + 7
      - mover response at the merge stage
-   * - G + 8
-     - earliest grant of the mover's next access
    * - G + 9
      - SRAM write of the merged word
-   * - G + 11
+   * - G + 10
+     - earliest grant of the mover's next access
+   * - G + 13
      - earliest SRAM read of the mover's next access
 
 A read at G + 9 would need a grant at G + 6, which the busy flag blocks, so no SRAM
-edge carries a read and a write. The mover's next access reads at G + 11 or later and
-sees every earlier write. A lookup granted at G + 1 to G + 5 reads the word before the
-write, and one granted at G + 7 or later reads it after. A register added to the
-request path or to the busy path would move one of these edges by one cycle and let a
-lookup meet the write. An assertion in lkup_bank checks that no SRAM edge carries
-both a read and a write.
+edge carries a read and a write. The rule for the mover is a next grant no earlier
+than G + 8, so that its next read (G + 11 or later) sees every earlier write, and
+the mover's sequencer gives G + 10. A lookup granted at G + 1 to G + 5 reads the word
+before the write, and one granted at G + 7 or later reads it after. A register added
+to the request path or to the busy path would move one of these edges by one cycle
+and let a lookup meet the write. An assertion in lkup_bank checks that no SRAM edge
+carries both a read and a write.
 
 The tile ops are LOOKUP, READ_SLOT, WRITE, CLEAR and SCRUB:
 
@@ -475,15 +490,19 @@ STATUS: no bank access, OK.
 
 A reserved op (5 to 7) makes no access and ends with status 7.
 
-Every command takes a copy of the APB thresholds, and its end arms relocation.
+Every command takes a copy of the APB thresholds, and its end arms relocation. A
+command ends only after the fill counts that it has changed have reached the
+threshold compares, so an INSERT or DELETE that changes a count waits one cycle
+before it ends, and the command's snapshot sees the new counts.
 
 Scrub
 ~~~~~
 
 The first bank access whose read finds a correctable error, while no scrub is
-pending, records its bank and bucket. The mover then issues a SCRUB of that bucket
-and clears the record when the access is granted. The scrub's own read still finds
-the error, so it records the bucket again, and a second scrub finds it clean.
+pending, records its bank and bucket. The mover then issues a SCRUB of that bucket,
+and the record is cleared at the edge after the SCRUB's grant. A correctable error
+reported at that same edge is not recorded. The scrub's own read still finds the
+error, so it records the bucket again, and a second scrub finds it clean.
 
 Stash return
 ~~~~~~~~~~~~
@@ -493,6 +512,12 @@ operation. For each valid entry i, from 0 to STASH_DEPTH - 1, it does LOOKUP N a
 LOOKUP S for the entry's key. If fN + fS > 0 it writes the key into the emptier
 bucket (north on a tie), lowest free slot, then invalidates entry i, and the bank's
 fill count rises by one. After the pass the flag is cleared.
+
+The entry is invalidated at edge G + 9, G being the grant of its table write. The
+rule is G + 6 or later: a lookup of the key granted at G + 5 compares the stash in
+the cycle after its grant and reads its banks at G + 8, before the write, so it
+would miss the key if the entry were gone at G + 5. The busy flag keeps lookups of
+that bank from a grant at G + 6, and from G + 7 on they read the new copy.
 
 Relocation
 ~~~~~~~~~~
@@ -521,8 +546,12 @@ threshold and brings it at most up to the threshold, so no move lifts a bank abo
 it. A bank is chosen only while it is above the threshold, so every scan that moves
 an entry lowers the total excess over the start threshold by at least one, and a scan
 that moves nothing disarms relocation. Without new commands the number of scans is
-therefore bounded, and no entry moves back and forth. mover_active (STATUS[1]) is 1 while
-relocation is armed and some bank is above the start threshold.
+therefore bounded, and no entry moves back and forth.
+
+mover_active (STATUS[1]) is 1 while relocation is armed, or a command is ending, and
+some bank is above the start threshold. A command's snapshot therefore shows 1
+whenever a bank is above the start threshold, even when no move is possible, and
+shows the end of relocation only when no bank is left above it.
 
 A move is one mover operation. It writes the new copy before it clears the old one,
 and the clear compares the key, so a lookup finds the key in at least one place
@@ -537,7 +566,8 @@ become uncorrectable stays counted, since it stays occupied. The error counters
 (16 bits, saturating, cleared only by the core reset) count bank accesses: every
 lookup access and every mover access whose read found a correctable error in any of
 the eight codewords adds one to the correctable count, and likewise for
-uncorrectable errors.
+uncorrectable errors. The counts that a command's snapshot takes include the reads
+of that command.
 
 Load
 ----
@@ -547,7 +577,7 @@ which inserts random keys into an empty full-size table, with random results and
 relocation off, until the first insert fails. The load is the share of the 16,384
 table slots in use just before the insert in question.
 
-.. list-table:: Fill run, python3 model/fill.py (seeds 1 to 5, DEPTH_MAX 32, stash 8)
+.. list-table:: Fill run, python3 model/fill.py (seeds 1 to 5, DEPTH_MAX 32, STASH_DEPTH 16)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -558,47 +588,54 @@ table slots in use just before the insert in question.
      - longest walk
    * - 1
      - 91.13%
-     - 93.07%
-     - 942
+     - 93.79%
+     - 1,022
      - 32
    * - 2
      - 92.34%
-     - 93.41%
-     - 922
+     - 94.20%
+     - 1,019
      - 32
    * - 3
      - 87.77%
-     - 92.24%
-     - 864
+     - 93.10%
+     - 953
      - 32
    * - 4
      - 90.61%
-     - 93.44%
-     - 945
+     - 94.40%
+     - 1,043
      - 32
    * - 5
      - 89.93%
-     - 93.36%
-     - 931
+     - 94.04%
+     - 1,006
      - 32
 
-Seeds 6 to 20 (python3 model/fill.py --seeds 6 ... 20) fail first between 92.52%
-and 93.71%. Random inserts therefore fail only above 90% load, with a margin of
-2.2 points at worst. The first stash use is more spread (76.93% to 92.34% over seeds
-1 to 20), because a walk that returns to a slot it has already visited stops at
-once, and the stash absorbs such early failures. With DEPTH_MAX = 16
-(python3 model/fill.py --depth 16) the first failure came at 89.86% on seed 1 and at
-90.69% to 90.80% on seeds 2 to 5, which is below or too close to the bar, so the depth
-is 32.
+Seeds 6 to 20 (python3 model/fill.py --seeds 6 ... 20) fail first between 93.37%
+and 94.53%. Random inserts therefore fail only above 90% load, with a margin of 3.1
+points at worst. The first stash use is more spread (76.93% to 92.34% over seeds 1
+to 20), because a walk that returns to a slot it has already visited stops at once,
+and the stash absorbs such early failures. The depth was set to 32 while the stash
+was planned at eight entries: with DEPTH_MAX = 16 and STASH_DEPTH = 8
+(python3 model/fill.py --depth 16 --stash-depth 8) the first failure came at 89.86%
+on seed 1. With the 16-entry stash, DEPTH_MAX = 16 (python3 model/fill.py --depth 16
+--seeds 1 ... 20) would fail first between 91.20% and 92.69%, a margin of 1.2 points,
+so the depth stays 32.
 
 A walk of depth 32 costs the mover at most 130 bank accesses for one INSERT: two
 lookups, two accesses a step, and two a step to execute. A command may also wait
-for a stash return pass already running, at most three accesses a stash entry. An
-access takes 8 cycles from grant to the next request, and at most 33 more while it
-waits for its bank (32 cycles before it becomes urgent, and one busy cycle). With
-STASH_DEPTH = 16 the worst command is therefore 130 + 48 = 178 accesses of 41 cycles,
-7,298 cycles or 9.1 us, within the bound of 10 us that the interface document
-states. Without contention the same INSERT takes about 1.3 us.
+for a stash return pass already running, at most three accesses for each of the 16
+entries, so the worst command makes 130 + 48 = 178 accesses. From one request to the
+next an access takes at most 42 cycles: up to 33 until its grant (32 cycles before
+the request becomes urgent, and the grant, which no busy flag can block because only
+the mover's own write raises the flag of its bank), 8 to the response, and one to
+present the next request. The mover's sequencer adds at most five cycles between a
+response and the next request (hashing, victim choice, the next stash entry), 258
+cycles over these accesses. The worst command therefore ends about 7,740 cycles
+(9.7 us) after it starts in the core, and the two crossings of the handshake add
+about 0.1 us, within the bound of 10 us that the interface document states. Without
+contention the same INSERT takes about 1,500 cycles (1.9 us).
 
 Bench workload
 --------------
@@ -633,11 +670,13 @@ two edges completes no transfer at the next edge. rst_n must be held low for at 
 
 While the tiles are in reset both busy flags of each tile are high. After release
 each bank writes all 256 words of its four SRAMs with zeros (valid 0, correct check
-bits), one word a cycle, and its busy flag falls when it has finished. core_ready
-rises when all 16 busy flags have fallen once since the reset, and key0_ready and
-key1_ready rise with it, 256 to 300 cycles after rst_n rises. The mover's state
-resets with the core: fill counts and error counters 0, stash empty, LFSR 16'hACE1,
-first displacement north, relocation armed, no scrub pending.
+bits), one word a cycle, and its busy flag falls one edge after its last
+initialisation write. It must not fall before that write, or a request could meet
+it (section Model checking). core_ready rises when all 16 busy flags have fallen once
+since the reset, and key0_ready and key1_ready rise with it, 256 to 300 cycles after
+rst_n rises. The mover's state resets with the core: fill counts and error counters
+0, stash empty, LFSR 16'hACE1, first displacement north, relocation armed, no scrub
+pending.
 
 What each domain sees when the other is reset alone is given in the interface
 document, section Resets.
@@ -648,7 +687,8 @@ Clock domain crossing
 The two clocks meet only in lkup_apb. A command crosses with a four-phase handshake:
 
 1. The APB side holds the command (op, inject, key, result, location, thresholds) in
-   pclk registers and raises req.
+   pclk registers and raises req. If the synchronised core_ready is 0, it raises no
+   req and ends the transfer at once with pslverr.
 2. The core side sees req through a two-flop lkup_sync, copies the command into clk
    registers and starts the mover, or, if core_ready is 0, answers at once with an
    error acknowledge and starts nothing.
@@ -664,8 +704,8 @@ Idle is req and ack both low, so a reset of either side returns it to idle witho
 creating an edge. The multi-bit command, response and snapshot registers are held
 stable from the request to the acknowledge that uses them, so they cross without
 synchronisers, and the paths from them to the other domain are constrained to one
-clk period. The core's reset status and core_ready are each synchronised into pclk
-by lkup_sync.
+clk period. core_ready, registered in the core and therefore low during the core
+reset as well as during initialisation, is synchronised into pclk by lkup_sync.
 
 presetn during a command drops req before ack. The core side keeps a flag that req
 fell while the mover was busy. It lets the running operation finish, raises no
@@ -673,10 +713,14 @@ acknowledge for it, and returns to idle, and a request that is high when it is i
 again is a new command. Without that flag the old command's acknowledge would end
 the next command, which would then be lost.
 
-rst_n during a command resets the core side (ack 0). The APB side sees the core's
-reset status and ends the pending transfer with pslverr. A request that the core
-sees before core_ready is answered with an error acknowledge, so a command written
-while the core is in reset or initialising ends with pslverr and has no effect.
+rst_n during a command resets the core side (ack 0). The APB side sees the
+synchronised core_ready fall and ends the pending transfer at once with pslverr, but
+keeps req high until an acknowledge arrives, normally the error acknowledge of the
+initialising core, and only then drops req and waits for ack low. A CMD write in the
+meantime waits with pready low until the handshake is idle. Without this a late error
+acknowledge could end the next command. A request that the core sees before
+core_ready is answered with an error acknowledge, so a command written while the
+core is in reset or initialising ends with pslverr and has no effect.
 
 Clock gating and scan
 ---------------------
@@ -836,7 +880,7 @@ The setup uncertainty is 38 ps and the hold uncertainty 8 ps.
    * - resN_ready
      - 563 ps in
      - 649 ps
-     - pin to the output registers' clock gate enables
+     - pin to the enables and input selects of the result port and skid registers
    * - APB
      - 5 ns in and out
      - 4.96 ns
@@ -888,7 +932,7 @@ Size
      - 6,400
    * - top
      - lkup_stash
-     - STASH_DEPTH entries, three compare ports
+     - STASH_DEPTH entries, three compare ports (estimate for eight entries)
      - 3,400
    * - top
      - lkup_mover
@@ -918,11 +962,15 @@ Size
 The mover's estimate includes a 32-entry walk list with its repeat compare (about
 1,000 cells). The planned sizes are 20,000 cells a tile and 18,000 at the top, about
 178,000 placed with the 64 SRAMs, and the top's units add up to about 22,000 on the
-estimate above. STASH_DEPTH (planned 8, accepted 4 to 16, about 400 cells an entry) is set at the
-first synthesis to the value that brings the total nearest 178,000. Placed counts
-include SRAM hold buffers, the clock tree and repair, which the stash cannot offset,
-so each level's placed count is then compared with its estimate and the planned size
-is corrected where it differs.
+estimate above. STASH_DEPTH (planned 8, accepted 4 to 16, about 400 cells an entry)
+is set at the first synthesis to the value that brings the total nearest 178,000.
+The first synthesis gave 13,006 cells a tile and about 26,500 at the top with the
+tiles as black boxes, about 130,000 in all, so the deepest allowed stash comes
+nearest and STASH_DEPTH is 16. Placed counts include SRAM hold buffers, the clock
+tree and repair, which the stash cannot offset, so each level's placed count is then
+compared with its estimate and the planned size is corrected where it differs. The
+first placement gave 13,326 cells a tile against the estimate of 20,000. Both records
+are in runs/.
 
 Verification
 ------------
@@ -933,10 +981,6 @@ that status codes, locations and counts match the RTL when a sequence is run fro
 reset. model/cases.py writes the command files in tests/cases from it, and
 model/test_model.py checks the model (python3 -m pytest model).
 
-The table-update protocol and the bank-port pipeline are model-checked in Murphi
-(model/murphi, make model), cycle by cycle for the pipeline, with the offsets of the
-write protection above.
-
 The self-checking testbench (tb/lkup_tb.sv) tests lkup_top with the tiles where they
 stand. Its workload run prints FIGURE keys_per_cycle (bar 1.8), and every run that
 sends a key into an idle engine prints FIGURE idle_latency_cycles (bar 13). Sign-off
@@ -944,6 +988,122 @@ is the installed signoff command at each level. The project's own scripts cover 
 shift through every chain, a four-state Icarus run, flat timing, and the targets that
 signoff does not measure (SLVT share, utilisation, channel width, the chip's M7 tracks
 and pin sides).
+
+Model checking
+--------------
+
+Two Murphi models in model/murphi check the table updates. ``make model`` runs them
+(rumur, C compiled with -O2 -mcx16, two threads), and ``make -k -C model/murphi
+broken`` runs five variants, each with one rule broken, which must fail.
+
+table_protocol holds the mover's operations (INSERT with a displacement walk, DELETE,
+a relocation move, a stash return) as request and response messages to the banks,
+against a concurrent lookup. A message that a state does not expect is an error.
+bank_pipeline holds the matcher, bank ports, tiles, stash, mover, queue and reorder
+buffer edge by edge, with the offsets of sections Lookup pipeline and Bank scheduling
+and write protection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - model
+     - checks
+   * - table_protocol
+     - Every key that no operation is changing has a copy with its result, and with
+       the mover idle exactly one. A lookup returns a value that its key held at some
+       moment between its start and its bank read. Every mover step accepts only the
+       response it waits for. From every state the mover can return to idle.
+   * - bank_pipeline
+     - No SRAM edge carries both a read and a write. No mover read reaches a bank
+       before the mover's own earlier write to it. The merge of the stash outcome
+       and both bank reads equals a value that the key held between its acceptance
+       and its bank read. The queue and the reorder buffer never overflow. Every
+       accepted key leaves the result port and the mover can return to idle.
+
+Both models are cut to the smallest size at which requests collide. table_protocol
+has four buckets of one slot, a one-entry stash, four keys and DEPTH_MAX = 2, so
+an INSERT ending FULL is not reached. It leaves out SEARCH, READ_SLOT, STATUS and
+scrub, which write nothing or write back what they read, and uncorrectable
+codewords, fill counts and thresholds, so relocation and stash return may pick any
+entry. bank_pipeline has a queue of two and a reorder buffer of three, one stored
+key and one that is never stored, two initialisation writes instead of 256, and a
+mover request that may become urgent at any edge in place of the count of 32. A
+reset during traffic is not modelled.
+
+.. list-table:: make model
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - model
+     - states
+     - time
+     - outcome
+   * - table_protocol
+     - 3,185,999
+     - 48 s
+     - pass
+   * - bank_pipeline
+     - 949,409
+     - 35 s
+     - pass
+
+What the models found follows, together with the rules that their writer had to
+decide where the plan left them open:
+
+* A stash return invalidates its stash entry at G + 6 or later, G being the grant of
+  its table write. The model uses G + 8 and the RTL G + 9. At G + 5 a lookup granted
+  at G + 5 misses the key (variant broken-stash-clear).
+* keyN_ready must count the keys in the key port register as well as the queue and
+  the reorder buffer. Counting the queue alone overflows it when the queue's banks
+  are blocked for a cycle by an urgent mover while two keys sit in the key port
+  register (broken-ready).
+* Both banks of a lookup are read at the same edge, and its stash compare is no later
+  than that edge. The RTL reads both banks at G + 3 and compares the stash in the
+  cycle after the grant.
+* A tile's busy flag falls no earlier than the edge of its last initialisation write.
+  The RTL lets it fall one edge later.
+* The write timing has no slack. An SRAM write at G + 8 (broken-write-edge) or
+  G + 10, a busy flag loaded at G + 4 or G + 6 (broken-busy-register), or an SRAM
+  read at G + 4 each puts a lookup read on the write edge.
+* A relocation writes the new copy before it clears the old one (broken-clear-first
+  loses the key).
+
+The counterexamples of the variants give four bench cases, run from reset with the
+results always taken, each ending with every accepted key answered once and in
+order. They are not yet in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - case
+     - variants
+     - sequence
+   * - M1
+     - broken-clear-first
+     - Two keys inserted in different buckets of one north bank, with different
+       south banks, then thresholds start 1 and stop 0. The two keys are sent
+       alternately on both lanes every cycle, with STATUS commands, until FILL of
+       that bank reads 0. Every result hits, and SEARCH then finds both keys in the
+       south row.
+   * - M2
+     - broken-write-edge, broken-busy-register
+     - One key on both lanes every cycle while it is inserted, deleted, inserted and
+       updated, so that the mover becomes urgent and lookups are granted at every
+       edge round each write. The lkup_bank assertion never fires, and the key's
+       results change once for each command, never back.
+   * - M3
+     - broken-stash-clear
+     - stash.hex up to its first FULL, then the first stashed key on both lanes
+       every cycle while a DELETE of a table key of its buckets starts the stash
+       return. Every result hits, STASH_COUNT falls to 15, and SEARCH finds the key
+       in a bucket.
+   * - M4
+     - broken-ready
+     - 300 cycles of two distinct keys a cycle whose north banks are all one bank,
+       half of them stored, with an INSERT to that bank during the run. keyN_ready
+       falls, and no key is lost or answered twice.
 
 ECO revision
 ------------
