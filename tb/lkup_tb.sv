@@ -17,7 +17,7 @@ module lkup_tb;
   localparam logic [2:0] ST_OK = 3'd6;
   localparam logic [2:0] ST_ERROR = 3'd7;
 
-  // expected status: 0 to 7 exact, or taken from the bench model, or not checked
+  // expectations other than a status code
   localparam logic [3:0] EXPECT_MODEL = 4'he;
   localparam logic [3:0] EXPECT_NONE = 4'hf;
 
@@ -47,6 +47,7 @@ module lkup_tb;
   localparam int TRAFFIC_OFF = 0;
   localparam int TRAFFIC_MIX = 1;
   localparam int TRAFFIC_REPEAT = 2;
+  localparam int TRAFFIC_SEQUENCE = 3;
 
   // result ready modes
   localparam int READY_ALWAYS = 0;
@@ -85,6 +86,7 @@ module lkup_tb;
     realtime     accepted_at;
     longint      accept_edge;
     bit          probe;
+    bit          timed;
   } pending_t;
 
   typedef struct {
@@ -195,6 +197,7 @@ module lkup_tb;
   logic [55:0] lane_key [2] = '{56'h0, 56'h0};
   logic [7:0]  lane_tag [2] = '{8'h0, 8'h0};
   bit          lane_probe [2] = '{1'b0, 1'b0};
+  bit          lane_timed [2] = '{1'b0, 1'b0};
   bit          lane_taken [2] = '{1'b0, 1'b0};
   logic [7:0]  next_tag = 8'h0;
 
@@ -207,6 +210,8 @@ module lkup_tb;
   logic [55:0] heavy_key = 56'h0;
   logic [55:0] repeat_key = 56'h0;
   logic [55:0] traffic_pool [$];
+  logic [55:0] sequence_keys [$];
+  int          sequence_index = 0;
   bit          probe_lanes [2] = '{1'b0, 1'b0};
   logic [55:0] probe_keys [2] = '{56'h0, 56'h0};
   int          probe_latency [$];
@@ -282,6 +287,7 @@ module lkup_tb;
   int          loop_key_bytes = 7;
   int          bank_count = 16;
   int          rounds = 0;
+  int          group_size = 6;
   int          loop_key_bits = 56;
   int          loop_hash_bits = 22;
   int          loop_location_bits = 11;
@@ -364,7 +370,7 @@ module lkup_tb;
 
   // h3 hash and key construction
 
-  // both locations by the masks, used once to fill the byte tables below
+  // locations by the masks
   function automatic logic [21:0] masked_locations(input logic [55:0] key);
     logic [21:0] location;
     for (int bit_index = 0; bit_index < loop_location_bits; bit_index++) begin
@@ -456,7 +462,7 @@ module lkup_tb;
     end
   endtask
 
-  // a random key whose location bits under care equal target
+  // random key with chosen location bits
   function automatic logic [55:0] key_at(input logic [21:0] target, input logic [21:0] care);
     logic [55:0] key;
     logic [21:0] difference;
@@ -490,7 +496,7 @@ module lkup_tb;
     return !bucket_used.exists(where);
   endfunction
 
-  // a key whose north bucket is at north_target and whose south bucket is unused
+  // key in a chosen north bucket
   function automatic logic [55:0] key_in_north(input logic [10:0] north_target);
     logic [55:0] key;
     for (int attempt = 0; attempt < 1000; attempt++) begin
@@ -502,7 +508,7 @@ module lkup_tb;
     return key;
   endfunction
 
-  // an unused north location in the given bank
+  // unused buckets
   function automatic logic [10:0] free_north_location(input logic [2:0] bank);
     logic [7:0] bucket;
     for (int attempt = 0; attempt < 1000; attempt++) begin
@@ -525,7 +531,16 @@ module lkup_tb;
     return {bank, bucket};
   endfunction
 
-  // a fresh key whose buckets are both unused
+  function automatic logic [7:0] last_free_bucket(input logic [3:0] bank);
+    for (int bucket = 255; bucket >= 0; bucket--) begin
+      if (place_free(place(bank, 8'(bucket)))) begin
+        return 8'(bucket);
+      end
+    end
+    return 8'h0;
+  endfunction
+
+  // key with both buckets unused
   function automatic logic [55:0] fresh_key();
     logic [55:0] key;
     for (int attempt = 0; attempt < 1000; attempt++) begin
@@ -720,11 +735,18 @@ module lkup_tb;
           lane_valid[lane] = 1'b0;
           lane_taken[lane] = 1'b0;
           lane_probe[lane] = 1'b0;
+          lane_timed[lane] = 1'b0;
           if (probe_lanes[lane]) begin
             probe_lanes[lane] = 1'b0;
             lane_valid[lane] = 1'b1;
             lane_key[lane] = probe_keys[lane];
             lane_probe[lane] = 1'b1;
+            lane_timed[lane] = 1'b1;
+          end else if (traffic_mode == TRAFFIC_SEQUENCE) begin
+            lane_valid[lane] = 1'b1;
+            lane_key[lane] = sequence_keys[sequence_index % sequence_keys.size()];
+            lane_timed[lane] = 1'b1;
+            sequence_index++;
           end else if (traffic_mode != TRAFFIC_OFF && lane_mask[lane] && random_below(100) < offer_percent) begin
             lane_valid[lane] = 1'b1;
             lane_key[lane] = pick_key();
@@ -761,6 +783,7 @@ module lkup_tb;
           entry.accepted_at = $realtime;
           entry.accept_edge = cycle + 1;
           entry.probe = lane_probe[lane];
+          entry.timed = lane_timed[lane];
           pending.push_back(entry);
           lane_taken[lane] = 1'b1;
           accepted_total++;
@@ -855,17 +878,19 @@ module lkup_tb;
           fail($sformatf("res1 valid with %0d keys outstanding (data %h)", pending.size(), res1_data));
         end else begin
           for (int lane = 0; lane < 2; lane++) begin
-            if ((lane == 0 ? res0_valid : res1_valid) && pending[lane].probe) begin
+            if ((lane == 0 ? res0_valid : res1_valid) && pending[lane].timed) begin
               int latency_last;
               latency_last = int'(cycle - pending[lane].accept_edge);
-              pending[lane].probe = 1'b0;
+              pending[lane].timed = 1'b0;
               probe_latency.push_back(latency_last);
-              latency_samples++;
-              if (latency_last > latency_max) begin
-                latency_max = latency_last;
-              end
-              if (latency_last > LATENCY_LIMIT) begin
-                fail($sformatf("idle latency %0d cycles, limit %0d", latency_last, LATENCY_LIMIT));
+              if (pending[lane].probe) begin
+                latency_samples++;
+                if (latency_last > latency_max) begin
+                  latency_max = latency_last;
+                end
+                if (latency_last > LATENCY_LIMIT) begin
+                  fail($sformatf("idle latency %0d cycles, limit %0d", latency_last, LATENCY_LIMIT));
+                end
               end
             end
           end
@@ -924,8 +949,7 @@ module lkup_tb;
     wait_cycles(2);
   endtask
 
-  // keys into an idle engine, on lane 0 or on both lanes at one edge; the result monitor records
-  // the latency, which must be the design value when nothing else runs
+  // keys into an idle engine, on lane 0 or both lanes at one edge
   task automatic probe_keys_now(input logic [55:0] first, input logic [55:0] second, input bit pair, input bit strict);
     probe_request_keys[0] = first;
     probe_request_keys[1] = second;
@@ -1114,7 +1138,6 @@ module lkup_tb;
     endcase
   endfunction
 
-  // writes a command register unless it already holds the value
   task automatic write_cached(input logic [11:0] address, input logic [31:0] data);
     int index;
     index = cache_index(address);
@@ -1156,7 +1179,7 @@ module lkup_tb;
     command_core_finish(response);
   endtask
 
-  // the halves let a test act while the command runs
+  // halves, so that a test can act while the command runs
   task automatic command_core_start(input logic [2:0] op, input logic [3:0] inject);
     core_request_op = op;
     core_request_inject = inject;
@@ -1718,8 +1741,9 @@ module lkup_tb;
     note($sformatf("mover idle after %0.1f us", ($realtime - started) / 1000.0));
   endtask
 
-  // relocation ends a bank at the stop threshold; STATUS[1] falls as soon as no bank is over the
-  // start threshold, which can be before the scan of the last bank has ended
+  // waits for a bank to drain
+  // STATUS[1] falls when no bank is over the start threshold, which can be before the scan of the
+  // last bank has ended, so the fill count is the end of relocation
   task automatic wait_bank_fill(input int bank, input int target, input int limit_us);
     response_t response;
     logic [31:0] data;
@@ -2050,13 +2074,40 @@ module lkup_tb;
       fail("no table entry was deleted, so no stash return was tested");
     end
 
-    // each table delete frees a slot in the buckets that the stashed keys share
+    // stash return
     wait_cycles(1000);
     status_command(response);
     read_fills(fill, stash_count);
     expected = stashed - (deletes < stashed ? deletes : stashed);
     if (stash_count != expected) begin
       fail($sformatf("STASH_COUNT %0d after the stash return, expected %0d", stash_count, expected));
+    end
+    verify_fills(1'b1);
+
+    // a stashed key deleted, then a key of the south bucket, whose slot takes a stash entry back
+    stashed = 0;
+    deletes = 0;
+    foreach (model_place[key]) begin
+      if (model_place[key][12] && stashed == 0) begin
+        stashed = 1;
+        command(OP_DELETE, key, 26'h0, 4'h0, {1'b0, ST_FOUND}, response);
+        if (!response.in_stash) begin
+          fail($sformatf("DELETE of the stashed key %h does not report the stash", key));
+        end
+      end
+    end
+    foreach (model_place[key]) begin
+      if (!model_place[key][12] && model_place[key][11] && deletes == 0) begin
+        deletes = 1;
+        command(OP_DELETE, key, 26'h0, 4'h0, {1'b0, ST_FOUND}, response);
+      end
+    end
+    wait_cycles(1000);
+    status_command(response);
+    read_fills(fill, stash_count);
+    if (stashed == 0 || deletes == 0 || stash_count != expected - 2) begin
+      fail($sformatf("STASH_COUNT %0d after deleting a stashed key and a south key, expected %0d", stash_count,
+                     expected - 2));
     end
     verify_fills(1'b1);
     check_no_errors();
@@ -2077,7 +2128,7 @@ module lkup_tb;
     int waits;
     probe_idle(random_key());
 
-    // three keys in every north bank and fourteen in bank 2, each in a bucket of its own
+    // three keys a north bank, fourteen in bank 2
     for (int bank = 0; bank < bank_count / 2; bank++) begin
       keys_in_bank(3'(bank), bank == 2 ? 14 : 3, bank, part);
       foreach (part[index]) begin
@@ -2097,7 +2148,7 @@ module lkup_tb;
       end
     end
 
-    // thresholds near the mean fill of 2.2: bank 2 drains to the stop threshold into the south row
+    // thresholds near the mean fill of 2.2
     set_thresholds(4, 2);
     mover_active(active, waits);
     if (!active) begin
@@ -2120,8 +2171,8 @@ module lkup_tb;
     end
     verify_fills(1'b1);
 
-    // a start threshold of 1 leaves at most the empty banks to move into, while commands keep their
-    // bound; STATUS[1] stays high, since every command arms relocation again
+    // start threshold 1, under the mean fill
+    // STATUS[1] stays high here, because every command arms relocation again
     set_thresholds(1, 0);
     mover_active(active, waits);
     if (!active) begin
@@ -2134,10 +2185,10 @@ module lkup_tb;
     end
     drain(DRAIN_TIMEOUT);
 
-    // a scan reads a bucket with a double-bit error in bank 0 five times (once in the first pass,
-    // once a slot in the second), so the uncorrectable count shows the scans: one after a command,
-    // then none, however long the mover is left alone
-    key = key_in_north(free_north_location(3'd0));
+    // a scan reads a damaged bucket of bank 0 five times (once in the first pass, once a slot in
+    // the second), so the uncorrectable count shows one scan after a command and none after it;
+    // the bucket is the bank's last, so that a slow scan shows too
+    key = key_in_north({3'd0, last_free_bucket(4'h0)});
     command_plain(OP_INSERT, key, random_result(), 4'b0011, {1'b0, ST_INSERTED});
     #(SCAN_WAIT_US * 1000.0);
     status_command(response_scratch);
@@ -2159,7 +2210,7 @@ module lkup_tb;
     verify_fills(1'b1);
   endtask
 
-  // keys in north bank g, each in a bucket of its own, with south banks taken in turn
+  // keys in fresh buckets of north bank g
   function automatic void keys_in_bank(input logic [2:0] bank, input int count, input int first_south,
                                        output logic [55:0] keys [$]);
     logic [55:0] key;
@@ -2171,8 +2222,9 @@ module lkup_tb;
     end
   endfunction
 
-  // a new key stored with the given injection in slot 0 of a fresh bucket of bank g; a south bank
-  // needs a helper key in the north bucket first, so that the south bucket is the emptier
+  // new key in slot 0 of a fresh bucket of bank g
+  // a south bank needs a helper key in the north bucket first, so that the south bucket is the
+  // emptier
   task automatic place_in_bank(input logic [3:0] bank, input logic [3:0] inject, output logic [55:0] key,
                                output logic [15:0] where);
     logic [55:0] helper;
@@ -2193,7 +2245,7 @@ module lkup_tb;
     end
   endtask
 
-  // after a STATUS command the correctable count must be expected; last follows it
+  // correctable count after a STATUS command
   task automatic expect_correctable(input string step, input int bank, input int expected, inout int last);
     response_t response;
     int correctable;
@@ -2241,7 +2293,8 @@ module lkup_tb;
     wait_initialised(released);
     check_no_errors();
 
-    // bank 0 keeps the mover busy while errors are injected into bank 1, which drains after it
+    // injection while the mover drains bank 0
+    // bank 1 holds the damaged entries and drains after bank 0
     keys_in_bank(3'd0, 14, 0, busy);
     keys_in_bank(3'd1, 10, 0, fillers);
     keys_in_bank(3'd1, 4, 4, damaged);
@@ -2269,7 +2322,7 @@ module lkup_tb;
     end
     wait_cycles(400);
 
-    // single-bit errors are corrected and counted, double-bit errors miss and are counted
+    // corrected, missing, counted
     status_command(response);
     read_errors(correctable, uncorrectable);
     if (correctable < 2) begin
@@ -2295,7 +2348,7 @@ module lkup_tb;
                      response.slot_valid, response.read_key, response.read_result));
     end
 
-    // relocation moves every entry but the two damaged ones
+    // every entry moved but the damaged ones
     wait_bank_fill(0, 2, RELOCATE_LIMIT_US);
     wait_bank_fill(1, 2, RELOCATE_LIMIT_US);
     wait_mover_idle(RELOCATE_LIMIT_US);
@@ -2312,7 +2365,7 @@ module lkup_tb;
     command_plain(OP_SEARCH, damaged[3], 26'h0, 4'h0, {1'b0, ST_ERROR});
     verify_fills(1'b1);
 
-    // an insert rewrites a damaged result in place, and a damaged key is inserted again elsewhere
+    // damaged entries rewritten
     command(OP_INSERT, damaged[3], random_result(), 4'h0, {1'b0, ST_UPDATED}, response);
     if ({response.bank, response.bucket} != places[3] || response.slot != slots[3]) begin
       fail("the update of the damaged result did not stay in place");
@@ -2323,17 +2376,18 @@ module lkup_tb;
     wait_cycles(400);
     drain(DRAIN_TIMEOUT);
 
-    // in every bank a lookup and a READ_SLOT each count a corrected bucket once, and so does the
-    // scrub that follows, whose own rewrite leaves the bucket clean
+    // scrub in every bank
+    // A lookup and a READ_SLOT each count a corrected bucket once, and so does the scrub that
+    // follows, after which the bucket is clean
     status_command(response);
     read_errors(correctable_before, uncorrectable_before);
     for (int bank = 0; bank < bank_count; bank++) begin
-      place_in_bank(4'(bank), 4'b0010, scrub_key, scrub_place);
+      place_in_bank(4'(bank), 4'b0101, scrub_key, scrub_place);
       probe(scrub_key);
       wait_cycles(60);
       expect_correctable("a lookup and its scrub", bank, correctable_before + 2, correctable_before);
       scrub_result = random_result();
-      command_plain(OP_INSERT, scrub_key, scrub_result, 4'b1000, {1'b0, ST_UPDATED});
+      command_plain(OP_INSERT, scrub_key, scrub_result, 4'b1010, {1'b0, ST_UPDATED});
       read_slot(scrub_place[15:12], scrub_place[11:4], scrub_place[1:0], response);
       if (response.status != ST_OK || response.read_key != scrub_key || response.read_result != scrub_result) begin
         fail($sformatf("READ_SLOT of a corrected slot in bank %0d: status %0d key %h result %h", bank,
@@ -2363,22 +2417,25 @@ module lkup_tb;
     int uncorrectable;
     probe_idle(random_key());
 
-    // every bank gets a full bucket: eight keys share a north and a south bucket, and alternate
-    // between them; most carry a single-bit error in the key or the result
+    // two buckets of three in every bank
+    // six keys share a north and a south bucket and alternate between them, so that both SRAM
+    // pairs of every bank hold entries. Most carry a single-bit error
     traffic_pool.delete();
     pool_percent = 80;
     start_traffic(TRAFFIC_MIX, 50, 3);
-    for (int group = 0; group < bank_count / 2; group++) begin
-      location = {free_south_location(3'(group + 3)), free_north_location(3'(group))};
-      foreach (injects[index]) begin
+    for (int group = 0; group < bank_count; group++) begin
+      location = {free_south_location(3'(group + 3 + group / 8)), free_north_location(3'(group))};
+      for (int index = 0; index < group_size; index++) begin
         keys.push_back(key_at(location, 22'h3fffff));
         mark_used(keys[$]);
         traffic_pool.push_back(keys[$]);
-        command_plain(OP_INSERT, keys[$], random_result(), injects[index], {1'b0, ST_INSERTED});
+        command_plain(OP_INSERT, keys[$], random_result(), injects[(index + group) % injects.size()],
+                      {1'b0, ST_INSERTED});
       end
     end
 
     // independent random ready on each lane, offered keys sometimes withdrawn
+    pool_percent = 50;
     ready0_percent = 50;
     ready1_percent = 50;
     ready_mode = READY_RANDOM;
@@ -2406,7 +2463,7 @@ module lkup_tb;
     ready0_percent = 30;
     ready1_percent = 70;
     ready_mode = READY_RANDOM;
-    rounds = 30;
+    rounds = 48;
     for (int round = 0; round < rounds; round++) begin
       command(random_below(3) == 0 ? OP_DELETE : OP_INSERT, keys[random_below(keys.size())], random_result(), 4'h0,
               EXPECT_MODEL, response);
@@ -2507,8 +2564,8 @@ module lkup_tb;
       fail("no key was offered when keyN_ready rose");
     end
 
-    // registers and snapshots keep their values until a command executes; STATUS[0] follows
-    // core_ready within three pclk cycles
+    // registers and snapshots kept
+    // STATUS[0] follows core_ready within three pclk cycles
     repeat (4) @(posedge pclk);
     expect_register(REG_STATUS, 32'h1, 32'h1);
     expect_register(REG_THRESHOLD, 32'h0123_0456, 32'hffff_ffff);
@@ -2623,8 +2680,7 @@ module lkup_tb;
       fail("the INSERT interrupted by presetn completed on the APB side");
     end
 
-    // a DELETE of another key at once, starting in the first cycle after release: it runs on
-    // its own and returns its own status
+    // DELETE from the first cycle after release
     command_bound = CUT_OFF_BOUND_CYCLES;
     command(OP_DELETE, deleted, 26'h0, 4'h0, {1'b0, ST_FOUND}, delete_response);
     command_bound = COMMAND_BOUND_CYCLES;
@@ -2636,7 +2692,7 @@ module lkup_tb;
       fail("no key was accepted while presetn was low");
     end
 
-    // the cut-off insert either took effect or not, and lookups agree with SEARCH
+    // cut-off insert, either way
     command(OP_SEARCH, inserted, 26'h0, 4'h0, EXPECT_NONE, response);
     if (response.status == ST_FOUND && response.read_result == inserted_result) begin
       close_update(id, GOOD, inserted_result);
@@ -2667,7 +2723,7 @@ module lkup_tb;
       fail("a STATUS command in the first cycle after presetn did not end normally");
     end
 
-    // a corrected error, so that the error counts are not 0 when presetn clears their snapshot
+    // a corrected error to count
     key = fresh_key();
     command_plain(OP_INSERT, key, random_result(), 4'b0001, {1'b0, ST_INSERTED});
     probe(key);
@@ -2711,6 +2767,37 @@ module lkup_tb;
     end
   endtask
 
+  // the keys of sequence_keys in turn on both lanes, results always taken; the latency of each key
+  // must be the one given for its lane
+  task automatic sequence_phase(input string name, input int lane0_latency, input int lane1_latency);
+    drain(DRAIN_TIMEOUT);
+    wait_cycles(30);
+    probe_latency.delete();
+    sequence_index = 0;
+    measure_count = 0;
+    measure_first = -1;
+    measure_last = -1;
+    measure_on = 1'b1;
+    start_traffic(TRAFFIC_SEQUENCE, 100, 3);
+    wait_cycles(400);
+    traffic_mode = TRAFFIC_OFF;
+    measure_on = 1'b0;
+    drain(DRAIN_TIMEOUT);
+    if (measure_count != 2 * (measure_last - measure_first + 1)) begin
+      fail($sformatf("%s: %0d keys accepted in %0d cycles", name, measure_count, measure_last - measure_first + 1));
+    end
+    if (longint'(probe_latency.size()) != measure_count) begin
+      fail($sformatf("%s: %0d latencies for %0d keys", name, probe_latency.size(), measure_count));
+    end
+    foreach (probe_latency[index]) begin
+      if (probe_latency[index] != (index % 2 == 0 ? lane0_latency : lane1_latency)) begin
+        fail($sformatf("%s: result %0d came %0d cycles after its key, expected %0d", name, index, probe_latency[index],
+                       index % 2 == 0 ? lane0_latency : lane1_latency));
+        break;
+      end
+    end
+  endtask
+
   // one key on both lanes in every cycle
   task automatic repeat_phase(input logic [55:0] key, input int cycles, inout real worst);
     real rate;
@@ -2749,6 +2836,25 @@ module lkup_tb;
       shared.push_back(key_at(location, 22'h3fffff));
       command_plain(OP_INSERT, shared[$], random_result(), 4'h0, {1'b0, shared.size() < 9 ? ST_INSERTED : ST_STASHED});
     end
+
+    // four banks a cycle: two keys at every edge, each result 11 cycles after its key
+    for (int pair = 0; pair < bank_count / 2; pair++) begin
+      sequence_keys.push_back(key_at({3'(pair), 8'h0, 3'(pair), 8'h0}, 22'h380700));
+      if (pair % 2 == 0) begin
+        command_plain(OP_INSERT, sequence_keys[$], random_result(), 4'h0, EXPECT_MODEL);
+      end
+    end
+    sequence_phase("keys on four banks a cycle", IDLE_LATENCY, IDLE_LATENCY);
+
+    // the key on lane 1 shares a bank with the key on lane 0, but not with the next cycle's key on
+    // lane 0, so the matcher pairs it with that key a cycle later: two keys at every edge still,
+    // and lane 1 one cycle slower
+    sequence_keys.delete();
+    for (int pair = 0; pair < bank_count / 2; pair++) begin
+      sequence_keys.push_back(key_at({3'(pair), 8'h0, 3'(pair), 8'h0}, 22'h380700));
+      sequence_keys.push_back(key_at({3'(pair + 4), 8'h0, 3'(pair), 8'h0}, 22'h380700));
+    end
+    sequence_phase("lane 1 sharing a bank with lane 0", IDLE_LATENCY, IDLE_LATENCY + 1);
 
     worst = 2.0;
     repeat_phase(hot, 1000, worst);
@@ -2885,7 +2991,7 @@ module lkup_tb;
     verify_fills(1'b0);
   endtask
 
-  // each test runs in a process of its own, which keeps the generated code of each small
+  // one process a test, which keeps the generated code of each small
   initial begin
     wait (test_start && test_number == 1);
     test_workload();
@@ -2952,7 +3058,7 @@ module lkup_tb;
     test_done = 1'b1;
   end
 
-  // watchdog, at about twice the simulated time of each run
+  // watchdog
   initial begin
     int limit_us;
     limit_us = 400;
