@@ -54,6 +54,9 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # resets: asserted asynchronously at the reset synchronisers, so bounded like a crossing, with no hold check
+# they carry no outside delay of their own, since the bound covers the whole path from the pin
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -12,7 +12,7 @@ lefdef.macro_resolution_mode = 1
 layout = pya.Layout()
 layout.read(def_file, options)
 
-# macros filled, standard cells as outlines, then power and pins
+# macros and standard cells by their outlines
 top = layout.top_cell()
 macros = layout.layer(201, 0)
 cells = layout.layer(202, 0)
@@ -25,8 +25,12 @@ for instance in top.each_inst():
 top.flatten(-1, True)
 layout.clear_layer(outline)
 
-# supply straps only, without the via landings
-straps = {"M5": layout.layer(203, 0), "M6": layout.layer(204, 0)}
+# the two highest supply strap layers, without the via landings
+present = {layout.get_info(index).name for index in layout.layer_indexes()}
+strap_names = [name for name in ("M9", "M8", "M6", "M5") if name in present]
+straps = {}
+for name, number in zip(strap_names[:2], (203, 204)):
+    straps[name] = layout.layer(number, 0)
 for index in list(layout.layer_indexes()):
     target = straps.get(layout.get_info(index).name)
     if target is None:
@@ -44,23 +48,21 @@ view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
 
-styles = {
-    (201, 0): (0x303060, 0x8090c0, 0),
-    (202, 0): (0x406040, 0xa0d0a0, 0),
-    (203, 0): (0x20a020, 0x20a020, 0),
-    (204, 0): (0xd04040, 0xd04040, 0),
-}
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
+# the list is painted from its end, so the straps go last to lie under the cells
+styles = [
+    ((201, 0), 0x303060, 0x8090c0, 0),
+    ((202, 0), 0x206020, 0x60b060, 0),
+    ((203, 0), 0xe0b0b0, 0xe0b0b0, 1),
+    ((204, 0), 0xb0d0b0, 0xb0d0b0, 1),
+]
+for (layer, datatype), frame, fill, pattern in styles:
     properties = pya.LayerPropertiesNode()
-    properties.source = f"{info.layer}/{info.datatype}@1"
-    pins = info.name in ("M5.PIN", "M6.PIN")
-    frame, fill, pattern = styles.get((info.layer, info.datatype), (0x000000, 0x000000, 0))
+    properties.source = f"{layer}/{datatype}@1"
     properties.frame_color = frame
     properties.fill_color = fill
     properties.dither_pattern = pattern
-    if (info.layer, info.datatype) in styles or (pins and info.name == "M5.PIN"):
-        view.insert_layer(view.end_layers(), properties)
+    view.insert_layer(view.end_layers(), properties)
 
 view.zoom_fit()
-view.save_image(image, 1650, 1300)
+box = top.bbox()
+view.save_image(image, 1650, max(400, round(1650 * box.height() / box.width())))

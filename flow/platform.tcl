@@ -48,7 +48,18 @@ proc lef_files {} {
     foreach master $sram_masters {
         lappend files $platform_dir/lef/$master.lef
     }
+    dict for {block dir} [block_views] {
+        lappend files [file normalize $dir/$block.lef]
+    }
     return $files
+}
+
+# hardened blocks below a level, by name and the folder of their views, from the level's settings
+proc block_views {} {
+    if {[info exists ::block_views]} {
+        return $::block_views
+    }
+    return {}
 }
 
 # openroad sessions: lefs ahead of a netlist, liberty ahead of either
@@ -63,6 +74,9 @@ proc read_libraries {{corner SS}} {
     source $platform_dir/liberty_suppressions.tcl
     foreach file [liberty_files $corner] {
         read_liberty $file
+    }
+    dict for {block dir} [block_views] {
+        read_liberty $dir/${block}_[string tolower $corner].lib
     }
     set_thread_count $::env(FLOW_THREADS)
 }

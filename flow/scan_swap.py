@@ -33,8 +33,17 @@ for inst in flops:
     if scan_master is None:
         sys.exit(f"scan swap: {master} has no scan twin")
     nets = {pin: inst.findITerm(pin).getNet() for pin in ("D", "CLK", "QN")}
+    placed = inst.isPlaced()
+    location = inst.getLocation()
+    orient = inst.getOrient()
+    status = inst.getPlacementStatus()
     odb.dbInst_destroy(inst)
     scan_flop = odb.dbInst_create(block, scan_master, name)
+    # a flop that the floorplan placed keeps its place, where the floorplan left room for the scan flop
+    if placed:
+        scan_flop.setOrient(orient)
+        scan_flop.setLocation(*location)
+        scan_flop.setPlacementStatus(status)
     if nets["QN"] is None:
         nets["QN"] = odb.dbNet_create(block, f"{name}_scan_out")
     for pin, net in nets.items():

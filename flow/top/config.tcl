@@ -5,7 +5,67 @@ set sdc_files {constraints/lkup_top_func.sdc}
 set clock_period 1250
 set blackboxes {lkup_tile}
 
+# hardened blocks, by the folder of their views
+set block_views {lkup_tile build/flow/lkup_tile/views}
+
 # scan
 set scan_enable_port scan_en
 # the reset synchronisers keep their asynchronous reset, which no scan flop of the kit has
 set non_scan_masters {DFFASRHQNx1_ASAP7_75t_L}
+
+# floorplan: two rows of four tiles either side of the spine, the north row mirrored
+set tile_pattern {u_tile_([ns])(\d)}
+set die_margin 6.0
+set channel_width 10.0
+set spine_height 80.0
+set macro_halo 2.0
+set tap_distance 25
+set min_routing_layer M2
+set max_routing_layer M7
+
+# pins: keys west and results east at spine height, the rest south at the middle channel of the south row
+set side_pin_layer M4
+set south_pin_layer M5
+set pin_length 0.192
+set west_pins {key0_valid key0_data key1_valid key1_data key0_ready key1_ready}
+set east_pins {res0_valid res0_data res1_valid res1_data res0_ready res1_ready}
+set south_channel {1 2}
+
+# port registers by name, placed and fixed within reach of their pins
+set key_registers {port[01]_data\[\d+\]_reg port_valid\[\d+\]_reg u_key_port\.ready_q_reg u_key_port\.u_port[01]_gate\.u_icg}
+set result_registers {res[01]_data\[\d+\]_reg u_reorder\.g_stage\[\d+\]\.data\[\d+\]_reg u_reorder\.stage_valid\[\d+\]_reg u_reorder\.g_stage\[\d+\]\.u_stage_gate\.u_icg}
+set port_register_reach 20.0
+
+# launch and capture registers of each bank, found from the tile pins, fixed in a band of the spine beside their tile
+set bank_band_height 8.0
+
+# m7: the chip top owns every third track over the whole outline, and the base revision keeps signals off m7 over the north row
+set chip_track_layer M7
+set chip_track_phase 0
+set north_m7_blocked 1
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.540
+set strap_m5_width 0.120
+set strap_m5_pitch 2.700
+set strap_m6_width 0.288
+set strap_m6_pitch 5.400
+set strap_m8_width 1.600
+set strap_m8_pitch 10.800
+set strap_m9_width 1.600
+set strap_m9_pitch 10.000
+set stack_spacing 1.920
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.60
+
+# paths reported apart: the matcher loop and the tile boundary
+set report_path_sets {
+    "tile busy flags" -through {get_pins u_tile_*/busy*}
+    "grant register" -to {get_pins -hierarchical {slot*_valid_reg/D slot*_entry*_reg/D slot1_shared_reg/D mover_valid_reg/D mover_bank*_reg/D}}
+    "launch to the tiles" -to {get_pins u_tile_*/bank*_req*}
+    "capture from the tiles" -through {get_pins u_tile_*/bank*_rsp*}
+}
