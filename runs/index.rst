@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner (0.63 V,
+100 C) with 5% derates and 38 ps setup and 8 ps hold uncertainty, ideal clocks and
+placement parasitics, unless the record says otherwise. SRAM timing comes from the
+typical-only fakeram views with a 10% derate, so every slack that crosses an SRAM
+is an estimate. No run has reached global routing yet, so overflow and DRC counts
+are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-1
+     - 13abad5
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,007 (tile), 6,085 (top)
+     - synthesis-1.rst
+   * - tile-place-1
+     - 5ad6551
+     - lkup_tile
+     - detailed placement
+     - +178.3
+     - 0
+     - +12.3
+     - not run
+     - not run
+     - 2,296
+     - tile-place-1.rst
+   * - top-place-1
+     - 5ad6551
+     - lkup_top
+     - detailed placement
+     - +19.0
+     - 0
+     - +14.9
+     - not run
+     - not run
+     - 7,237
+     - top-place-1.rst
+
+Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
+given, at six threads.
