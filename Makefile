@@ -4,7 +4,7 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 
-.PHONY: all model model-test bench bench-tile ci ci-function ci-flow ci-early clean
+.PHONY: all model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top clean
 
 all: flow-tile
 
@@ -23,17 +23,30 @@ bench:
 bench-tile:
 	signoff run signoff/lkup_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
 
-# continuous integration
-ci-function:
+# continuous integration, one step at a time so that every failure is listed
+CI_STEPS := model-test ci-function-top ci-function-tile flow-ci ci-early-tile ci-early-top
+
+ci-function-top:
 	signoff run signoff/lkup_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top
+
+ci-function-tile:
 	signoff run signoff/lkup_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile
 
-ci-flow: flow-ci
-
-ci-early: flow-ci
+ci-early-tile: flow-tile-check
 	signoff run signoff/lkup_tile.toml --early build/flow/lkup_tile/global_place.odb --out $(SIGNOFF_OUT)/early_tile
 
-ci: model-test ci-function ci-flow ci-early
+ci-early-top: flow-top-synth
+	signoff run signoff/lkup_top.toml --early build/flow/lkup_top/synth.v --out $(SIGNOFF_OUT)/early_top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/*
