@@ -39,3 +39,8 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through lkup_reset_sync"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned, so the byte offset bits of paddr are ignored"
