@@ -3,6 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include scripts/xcheck/xcheck.mk
 
 .PHONY: all model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top clean
 
@@ -24,7 +25,7 @@ bench-tile:
 	signoff run signoff/lkup_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_tile
 
 # continuous integration, one step at a time so that every failure is listed
-CI_STEPS := model-test ci-function-top ci-function-tile flow-ci ci-early-tile ci-early-top
+CI_STEPS := model-test xcheck ci-function-top ci-function-tile flow-ci ci-early-tile ci-early-top
 
 ci-function-top:
 	signoff run signoff/lkup_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top

@@ -92,6 +92,12 @@ at once, with up to three wait states on the first transfer. With test_mode = 1 
 internal resets follow the pins directly. The behaviour of each reset alone is
 specified in the interface document, section Resets.
 
+At power-up both resets must be asserted, and rst_n must be released no earlier than
+two pclk cycles after presetn was asserted. The APB side needs those two edges to
+clear its request register, and the core would otherwise see an unknown request as
+it leaves reset. pslverr is undefined during the first two pclk edges of an APB reset,
+while pready is held low.
+
 Timing budgets
 --------------
 
