@@ -74,7 +74,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=repeat_key",
-      "+test=rmw_pass_through"
+      "+test=rmw_pass_through",
+      "+test=murphi"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,9 @@ module lkup_tb;
   localparam int RELOCATE_LIMIT_US = 150;
   localparam int SCAN_WAIT_US = 40;
   localparam int COMMAND_BOUND_CYCLES = 1000;
+  localparam int IDLE_UPDATE_WAITS = 13;
+  localparam int IDLE_SEARCH_WAITS = 12;
+  localparam int IDLE_STATUS_WAITS = 9;
   localparam int CUT_OFF_BOUND_CYCLES = 2000;
   localparam int INIT_MAXIMUM = 300;
 
@@ -87,6 +90,7 @@ module lkup_tb;
     longint      accept_edge;
     bit          probe;
     bit          timed;
+    int          schedule_index;
   } pending_t;
 
   typedef struct {
@@ -178,9 +182,10 @@ module lkup_tb;
   );
 
   // run state
-  localparam string TEST_NAMES [11] = '{"workload", "apb_basic", "displace", "stash", "relocate", "ecc",
-                                        "backpressure", "core_reset", "apb_reset", "repeat_key", "rmw_pass_through"};
-  localparam int TEST_WATCHDOG_US [11] = '{150, 80, 80, 60, 300, 200, 60, 60, 40, 40, 30};
+  localparam string TEST_NAMES [12] = '{"workload", "apb_basic", "displace", "stash", "relocate", "ecc",
+                                        "backpressure", "core_reset", "apb_reset", "repeat_key", "rmw_pass_through",
+                                        "murphi"};
+  localparam int TEST_WATCHDOG_US [12] = '{150, 120, 150, 60, 300, 200, 60, 60, 80, 40, 40, 120};
   string   test_name = "";
   int      test_number = -1;
   bit      test_start = 1'b0;
@@ -282,6 +287,31 @@ module lkup_tb;
   int          command_bound = COMMAND_BOUND_CYCLES;
   bit          cache_valid [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic [31:0] cache_value [4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+
+  // grant schedule of the matcher, kept while the mover is idle and results are always taken
+  bit          schedule_on = 1'b0;
+  longint      schedule_accept [$];
+  logic [3:0]  schedule_north [$];
+  logic [3:0]  schedule_south [$];
+  bit          schedule_equal [$];
+  longint      schedule_grant [$];
+  longint      schedule_valid [$];
+  int          schedule_waiting [$];
+  int          schedule_grants_next = 0;
+  bit          schedule_ready_before = 1'b0;
+  int          schedule_results = 0;
+  int          schedule_queued_max = 0;
+  logic [55:0] last_accepted_key = 56'h0;
+  bit          last_accepted_valid = 1'b0;
+  longint      ready_low_cycles = 0;
+
+  // stages of one key across its updates, which its results may only pass in order
+  bit          watch_on = 1'b0;
+  logic [55:0] watch_key = 56'h0;
+  bit          watch_hit [$];
+  logic [25:0] watch_result [$];
+  int          watch_seen [$];
+  int          watch_stage = 0;
 
   // loop limits are variables so that the simulator does not unroll the loops
   int          loop_key_bytes = 7;
@@ -775,6 +805,12 @@ module lkup_tb;
         accepted_at_rise = lane_valid[0] || lane_valid[1];
       end
       ready_before = key0_ready;
+      if (rst_n && !key0_ready && (lane_valid[0] || lane_valid[1])) begin
+        ready_low_cycles++;
+      end
+      if (schedule_on) begin
+        schedule_step();
+      end
       for (int lane = 0; lane < 2; lane++) begin
         if (lane_valid[lane] && (lane == 0 ? key0_ready : key1_ready)) begin
           pending_t entry;
@@ -784,6 +820,9 @@ module lkup_tb;
           entry.accept_edge = cycle + 1;
           entry.probe = lane_probe[lane];
           entry.timed = lane_timed[lane];
+          entry.schedule_index = schedule_on ? schedule_add(lane_key[lane], cycle + 1) : -1;
+          last_accepted_key = lane_key[lane];
+          last_accepted_valid = 1'b1;
           pending.push_back(entry);
           lane_taken[lane] = 1'b1;
           accepted_total++;
@@ -799,6 +838,160 @@ module lkup_tb;
       end
     end
   end
+
+  // grant schedule
+  // an entry accepted at edge A is in the queue from A + 1 and can be granted from A + 2, and its
+  // result is valid 9 edges after the grant, in arrival order and at most two an edge
+
+  function automatic int schedule_add(input logic [55:0] key, input longint accept_edge);
+    schedule_accept.push_back(accept_edge);
+    schedule_north.push_back(north_bank(key));
+    schedule_south.push_back(south_bank(key));
+    schedule_equal.push_back(last_accepted_valid && key == last_accepted_key);
+    schedule_grant.push_back(-1);
+    schedule_valid.push_back(-1);
+    schedule_waiting.push_back(schedule_accept.size() - 1);
+    return schedule_accept.size() - 1;
+  endfunction
+
+  task automatic schedule_start();
+    if (pending.size() != 0) begin
+      fail($sformatf("grant schedule started with %0d results outstanding", pending.size()));
+    end
+    schedule_accept.delete();
+    schedule_north.delete();
+    schedule_south.delete();
+    schedule_equal.delete();
+    schedule_grant.delete();
+    schedule_valid.delete();
+    schedule_waiting.delete();
+    schedule_grants_next = 0;
+    schedule_ready_before = key0_ready;
+    schedule_results = 0;
+    schedule_queued_max = 0;
+    schedule_on = 1'b1;
+  endtask
+
+  // every key accepted in the window must have had its result checked
+  task automatic schedule_stop(input string name);
+    schedule_on = 1'b0;
+    if (schedule_results != schedule_accept.size()) begin
+      fail($sformatf("%s: %0d of %0d results checked against the grant schedule", name, schedule_results,
+                     schedule_accept.size()));
+    end
+    note($sformatf("%s: %0d results on the grant schedule, queue up to %0d entries", name, schedule_results,
+                   schedule_queued_max));
+  endtask
+
+  // runs at the sample before edge cycle + 1
+  task automatic schedule_step();
+    int queued;
+    int in_port;
+    int need;
+    int window [$];
+    bit taken [16];
+    int first;
+    int second;
+    int index;
+
+    // ready loaded at the last edge
+    queued = schedule_grants_next;
+    in_port = 0;
+    foreach (schedule_waiting[position]) begin
+      if (schedule_accept[schedule_waiting[position]] <= cycle - 2) begin
+        queued++;
+      end else if (schedule_accept[schedule_waiting[position]] == cycle - 1) begin
+        in_port++;
+      end
+    end
+    if (queued > schedule_queued_max) begin
+      schedule_queued_max = queued;
+    end
+
+    // with no busy flag high the grants of the edge count as leaving the queue, and the reorder
+    // buffer is taken to have room while at most 28 results are outstanding
+    need = queued + in_port + 2 * int'(schedule_ready_before) + 2 - schedule_grants_next;
+    if (key0_ready && need > 8) begin
+      fail($sformatf("keyN_ready high with %0d queued, %0d in the key port register, %0d granted", queued, in_port,
+                     schedule_grants_next));
+    end
+    if (!key0_ready && need <= 8 && pending.size() + 4 <= 32) begin
+      fail($sformatf("keyN_ready low with %0d queued, %0d in the key port register, %0d granted, %0d results outstanding",
+                     queued, in_port, schedule_grants_next, pending.size()));
+    end
+    schedule_ready_before = key0_ready;
+
+    // grants at the next edge
+    foreach (schedule_waiting[position]) begin
+      if (window.size() < 4 && schedule_accept[schedule_waiting[position]] <= cycle - 1) begin
+        window.push_back(schedule_waiting[position]);
+      end
+    end
+    for (int bank = 0; bank < bank_count; bank++) begin
+      taken[bank] = 1'b0;
+    end
+    first = -1;
+    second = -1;
+    foreach (window[position]) begin
+      index = window[position];
+      if (first < 0 && !taken[schedule_north[index]] && !taken[schedule_south[index]]) begin
+        first = position;
+        taken[schedule_north[index]] = 1'b1;
+        taken[schedule_south[index]] = 1'b1;
+      end
+    end
+    if (first >= 0 && first + 1 < window.size() && window[first + 1] == window[first] + 1
+        && schedule_equal[window[first + 1]]) begin
+      second = first + 1;
+    end else if (first >= 0) begin
+      foreach (window[position]) begin
+        index = window[position];
+        if (second < 0 && position > first && !taken[schedule_north[index]] && !taken[schedule_south[index]]) begin
+          second = position;
+        end
+      end
+    end
+    schedule_grants_next = 0;
+    for (int position = 1; position >= 0; position--) begin
+      index = position == 0 ? first : second;
+      if (index >= 0) begin
+        schedule_grant[window[index]] = cycle + 1;
+        schedule_grants_next++;
+        foreach (schedule_waiting[slot]) begin
+          if (schedule_waiting[slot] == window[index]) begin
+            schedule_waiting.delete(slot);
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  // first sample with the result valid
+  task automatic schedule_check(input int lane, input pending_t entry);
+    int index;
+    longint expected;
+    index = entry.schedule_index;
+    schedule_results++;
+    if (schedule_grant[index] < 0) begin
+      fail($sformatf("res%0d: result of key %h (edge %0d) before its grant on the schedule", lane, entry.key,
+                     entry.accept_edge));
+      schedule_valid[index] = cycle;
+      return;
+    end
+    expected = schedule_grant[index] + 9;
+    if (index >= 1 && schedule_valid[index - 1] > expected) begin
+      expected = schedule_valid[index - 1];
+    end
+    if (index >= 2 && schedule_valid[index - 2] + 1 > expected) begin
+      expected = schedule_valid[index - 2] + 1;
+    end
+    if (cycle != expected) begin
+      fail($sformatf("res%0d: key %h accepted at edge %0d, granted at %0d on the schedule: valid after edge %0d, expected %0d",
+                     lane, entry.key, entry.accept_edge, schedule_grant[index], cycle, expected));
+    end
+    schedule_valid[index] = cycle;
+  endtask
 
   // result lanes
 
@@ -816,6 +1009,36 @@ module lkup_tb;
       fail($sformatf("res%0d key %h (context %h, accepted at edge %0d): seen hit %b result %h, %s",
                      lane, entry.key, entry.tag, entry.accept_edge, data[34], data[33:8], expected_text(entry.key)));
     end
+    if (watch_on && entry.key == watch_key) begin
+      watch_step(entry, data[34], data[33:8]);
+    end
+  endtask
+
+  function automatic void watch_start(input logic [55:0] key);
+    watch_key = key;
+    watch_hit.delete();
+    watch_result.delete();
+    watch_seen.delete();
+    watch_stage = 0;
+    watch_on = 1'b1;
+  endfunction
+
+  function automatic void watch_add(input bit hit, input logic [25:0] result);
+    watch_hit.push_back(hit);
+    watch_result.push_back(hit ? result : 26'h0);
+    watch_seen.push_back(0);
+  endfunction
+
+  task automatic watch_step(input pending_t entry, input logic hit, input logic [25:0] result);
+    for (int stage = watch_stage; stage < watch_hit.size(); stage++) begin
+      if (watch_hit[stage] == hit && watch_result[stage] == result) begin
+        watch_stage = stage;
+        watch_seen[stage]++;
+        return;
+      end
+    end
+    fail($sformatf("key %h accepted at edge %0d: hit %b result %h after stage %0d of its updates", entry.key,
+                   entry.accept_edge, hit, result, watch_stage));
   endtask
 
   initial begin
@@ -878,6 +1101,10 @@ module lkup_tb;
           fail($sformatf("res1 valid with %0d keys outstanding (data %h)", pending.size(), res1_data));
         end else begin
           for (int lane = 0; lane < 2; lane++) begin
+            if ((lane == 0 ? res0_valid : res1_valid) && pending[lane].schedule_index >= 0) begin
+              schedule_check(lane, pending[lane]);
+              pending[lane].schedule_index = -1;
+            end
             if ((lane == 0 ? res0_valid : res1_valid) && pending[lane].timed) begin
               int latency_last;
               latency_last = int'(cycle - pending[lane].accept_edge);
@@ -1600,7 +1827,7 @@ module lkup_tb;
   // test case files
 
   task automatic run_case_file(input string path, output logic [55:0] keys [$], output int stashed,
-                               output int table_deletes);
+                               output int table_deletes, input bit until_full = 1'b0);
     logic [95:0] lines [0:4095];
     logic [95:0] line;
     logic [2:0] op;
@@ -1662,6 +1889,9 @@ module lkup_tb;
             end
             if (op == OP_DELETE && response.status == ST_FOUND && !response.in_stash) begin
               table_deletes++;
+            end
+            if (until_full && op == OP_INSERT && response.status == ST_FULL) begin
+              terminated = 1'b1;
             end
           end
         end
@@ -1834,6 +2064,49 @@ module lkup_tb;
     check_no_errors();
   endtask
 
+  // wait states of commands on an idle, empty table
+  task automatic idle_commands();
+    logic [55:0] key;
+    response_t response;
+    int bound;
+    int worst [8];
+    string names [8] = '{"SEARCH of a missing key", "INSERT", "SEARCH", "INSERT of a stored key", "DELETE", "READ_SLOT",
+                         "STATUS", "reserved op"};
+    for (int step = 0; step < 8; step++) begin
+      worst[step] = 0;
+    end
+    for (int bank = 0; bank < bank_count; bank++) begin
+      if (bank < 8) begin
+        key = key_in_north(free_north_location(3'(bank)));
+      end else begin
+        key = key_at({free_south_location(3'(bank)), 11'h0}, 22'h3ff800);
+      end
+      mark_used(key);
+      for (int step = 0; step < 8; step++) begin
+        case (step)
+          0: command(OP_SEARCH, key, 26'h0, 4'h0, {1'b0, ST_NOT_FOUND}, response);
+          1: command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+          2: command(OP_SEARCH, key, 26'h0, 4'h0, {1'b0, ST_FOUND}, response);
+          3: command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_UPDATED}, response);
+          4: command(OP_DELETE, key, 26'h0, 4'h0, {1'b0, ST_FOUND}, response);
+          5: read_slot(4'(bank), 8'h0, 2'(bank), response);
+          6: status_command(response);
+          default: command_core(3'(5 + bank % 3), 4'h0, response);
+        endcase
+        bound = step == 1 || step == 3 || step == 4 ? IDLE_UPDATE_WAITS : step < 6 ? IDLE_SEARCH_WAITS : IDLE_STATUS_WAITS;
+        if (response.waits > bound) begin
+          fail($sformatf("%s on an idle engine, key %h: %0d wait states, bound %0d", names[step], key, response.waits,
+                         bound));
+        end
+        if (response.waits > worst[step]) begin
+          worst[step] = response.waits;
+        end
+      end
+    end
+    note($sformatf("idle wait states: INSERT %0d and %0d, DELETE %0d, SEARCH %0d and %0d, READ_SLOT %0d, STATUS %0d, reserved %0d",
+                   worst[1], worst[3], worst[4], worst[2], worst[0], worst[5], worst[6], worst[7]));
+  endtask
+
   task automatic test_apb_basic();
     logic [55:0] first;
     logic [55:0] second;
@@ -1874,7 +2147,8 @@ module lkup_tb;
       expect_register(REG_FILL + 12'(4 * bank), 32'h0, 32'hffff_ffff);
     end
 
-    // every command on one key, from the reference model
+    // every command on an idle engine, then on one key from the reference model
+    idle_commands();
     run_case_file("tests/cases/basic.hex", keys, stashed, deletes);
     status_command(response);
     read_fills(fill_base, stash_count);
@@ -2047,6 +2321,76 @@ module lkup_tb;
     drain(DRAIN_TIMEOUT);
   endtask
 
+  // two full buckets in every bank
+  // eight keys share a north and a south bucket and go north, south, north and so on, each to the
+  // lowest free slot
+  task automatic full_buckets();
+    logic [55:0] keys [$];
+    logic [55:0] others [$];
+    logic [21:0] location;
+    logic [3:0] bank;
+    logic [7:0] bucket;
+    logic [25:0] results [logic [55:0]];
+    response_t response;
+    int first;
+    for (int group = 0; group < bank_count; group++) begin
+      location = {free_south_location(3'(group + 3 + group / 8)), free_north_location(3'(group))};
+      for (int index = 0; index < 10; index++) begin
+        if (index < 8) begin
+          keys.push_back(key_at(location, 22'h3fffff));
+        end else begin
+          others.push_back(key_at(location, 22'h3fffff));
+        end
+      end
+      mark_used(keys[$]);
+    end
+
+    // lookups of the same buckets throughout
+    traffic_pool = others;
+    pool_percent = 100;
+    auto_pool = 1'b1;
+    start_traffic(TRAFFIC_MIX, 70, 3);
+    bulk = 1'b1;
+    foreach (keys[index]) begin
+      results[keys[index]] = random_result();
+      command(OP_INSERT, keys[index], results[keys[index]], 4'h0, {1'b0, ST_INSERTED}, response);
+      bank = index % 2 == 0 ? north_bank(keys[index]) : south_bank(keys[index]);
+      bucket = index % 2 == 0 ? north_bucket(keys[index]) : south_bucket(keys[index]);
+      if (response.in_stash || response.bank != bank || response.bucket != bucket
+          || response.slot != 2'((index % 8) / 2)) begin
+        fail($sformatf("key %0d of a group of eight went to bank %0d bucket %0d slot %0d, expected bank %0d bucket %0d slot %0d",
+                       index % 8, response.bank, response.bucket, response.slot, bank, bucket, (index % 8) / 2));
+      end
+    end
+    bulk = 1'b0;
+    auto_pool = 1'b0;
+    wait_cycles(200);
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+
+    // every key once, then every slot of the first bucket in each bank
+    sequence_keys = keys;
+    sequence_index = 0;
+    start_traffic(TRAFFIC_SEQUENCE, 100, 3);
+    wait_cycles(keys.size() / 2);
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+    for (int group = 0; group < bank_count / 2; group++) begin
+      for (int index = 0; index < 8; index++) begin
+        first = 8 * group + index;
+        bank = index % 2 == 0 ? north_bank(keys[first]) : south_bank(keys[first]);
+        bucket = index % 2 == 0 ? north_bucket(keys[first]) : south_bucket(keys[first]);
+        read_slot(bank, bucket, 2'(index / 2), response);
+        if (response.status != ST_OK || !response.slot_valid || response.read_key != keys[first]
+            || response.read_result != results[keys[first]]) begin
+          fail($sformatf("READ_SLOT of bank %0d bucket %0d slot %0d: status %0d valid %b key %h result %h, expected key %h result %h",
+                         bank, bucket, index / 2, response.status, response.slot_valid, response.read_key,
+                         response.read_result, keys[first], results[keys[first]]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_displace();
     logic [55:0] keys [$];
     int stashed;
@@ -2054,6 +2398,8 @@ module lkup_tb;
     probe_idle(random_key());
     run_file_with_traffic("tests/cases/displace.hex", keys, stashed, deletes);
     verify_fills(1'b1);
+    full_buckets();
+    verify_fills(1'b0);
     check_no_errors();
   endtask
 
@@ -2765,6 +3111,51 @@ module lkup_tb;
       fail($sformatf("error counts %0d and %0d after presetn, expected %0d and 0", correctable_after, uncorrectable,
                      correctable));
     end
+    apb_reset_sweep();
+  endtask
+
+  // presetn at each clk phase of the first cycles of an INSERT, which takes effect or not, while no
+  // other key appears
+  task automatic apb_reset_sweep();
+    logic [55:0] key;
+    logic [25:0] result;
+    response_t response;
+    int id;
+    int done;
+    done = 0;
+    rounds = 28;
+    for (int round = 0; round < rounds; round++) begin
+      key = fresh_key();
+      mark_used(key);
+      result = random_result();
+      load_registers(OP_INSERT, key, result, 4'h0, 8'h0, 2'h0);
+      id = open_update(key, GOOD, result);
+      command_core_start(OP_INSERT, 4'h0);
+      wait (psel && !penable && paddr == REG_CMD);
+      #(clk_period * (round + 0.5));
+      apb_reset_pulse();
+      command_core_finish(response);
+      apb_step();
+      command(OP_SEARCH, key, 26'h0, 4'h0, EXPECT_NONE, response);
+      if (response.status == ST_FOUND && response.read_result == result) begin
+        close_update(id, GOOD, result);
+        set_model(key, GOOD, result);
+        model_place[key] = {response.in_stash, response.bank, response.bucket};
+        model_entries++;
+        done++;
+      end else if (response.status == ST_NOT_FOUND) begin
+        close_update(id, ABSENT, 26'h0);
+      end else begin
+        fail($sformatf("an INSERT cut off by presetn %0.2f ns into its CMD write: SEARCH status %0d result %h",
+                       clk_period * (round + 0.5), response.status, response.read_result));
+        close_update(id, ABSENT, 26'h0);
+      end
+      if (state_of(56'h0) == ABSENT) begin
+        command_plain(OP_SEARCH, 56'h0, 26'h0, 4'h0, {1'b0, ST_NOT_FOUND});
+      end
+    end
+    note($sformatf("%0d of %0d INSERTs cut off by presetn took effect", done, rounds));
+    verify_fills(1'b0);
   endtask
 
   // the keys of sequence_keys in turn on both lanes, results always taken; the latency of each key
@@ -2772,6 +3163,7 @@ module lkup_tb;
   task automatic sequence_phase(input string name, input int lane0_latency, input int lane1_latency);
     drain(DRAIN_TIMEOUT);
     wait_cycles(30);
+    schedule_start();
     probe_latency.delete();
     sequence_index = 0;
     measure_count = 0;
@@ -2783,6 +3175,7 @@ module lkup_tb;
     traffic_mode = TRAFFIC_OFF;
     measure_on = 1'b0;
     drain(DRAIN_TIMEOUT);
+    schedule_stop(name);
     if (measure_count != 2 * (measure_last - measure_first + 1)) begin
       fail($sformatf("%s: %0d keys accepted in %0d cycles", name, measure_count, measure_last - measure_first + 1));
     end
@@ -2822,6 +3215,7 @@ module lkup_tb;
   task automatic test_repeat_key();
     logic [55:0] keys [$];
     logic [55:0] shared [$];
+    logic [55:0] crowded [$];
     logic [55:0] hot;
     logic [21:0] location;
     real worst;
@@ -2857,10 +3251,46 @@ module lkup_tb;
     sequence_phase("lane 1 sharing a bank with lane 0", IDLE_LATENCY, IDLE_LATENCY + 1);
 
     worst = 2.0;
+    drain(DRAIN_TIMEOUT);
+    wait_cycles(20);
+    schedule_start();
     repeat_phase(hot, 1000, worst);
     repeat_phase(fresh_key(), 300, worst);
     repeat_phase(shared[8], 300, worst);
     repeat_phase(shared[2], 300, worst);
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+    schedule_stop("one key on both lanes");
+
+    // keys on three north and three south banks at changing rates, so that the queue fills and
+    // drains and the matcher chooses among up to four entries
+    while (crowded.size() < 16) begin
+      crowded.push_back(key_at({3'(5 + random_below(3)), 8'(random_below(256)), 3'(random_below(3)),
+                                8'(random_below(256))}, 22'h3fffff));
+      if (crowded.size() % 2 == 0) begin
+        command_plain(OP_INSERT, crowded[$], random_result(), 4'h0, EXPECT_MODEL);
+      end
+    end
+    wait_cycles(20);
+    schedule_start();
+    traffic_pool = crowded;
+    pool_percent = 100;
+    heavy_key = crowded[0];
+    heavy_percent = 20;
+    start_traffic(TRAFFIC_MIX, 100, 3);
+    wait_cycles(400);
+    start_traffic(TRAFFIC_MIX, 60, 3);
+    wait_cycles(400);
+    start_traffic(TRAFFIC_MIX, 100, 2);
+    wait_cycles(200);
+    start_traffic(TRAFFIC_MIX, 30, 3);
+    wait_cycles(300);
+    start_traffic(TRAFFIC_MIX, 100, 1);
+    wait_cycles(200);
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+    schedule_stop("keys on three banks a row");
+    heavy_percent = 0;
 
     // updates of the key while it streams
     repeat_key = hot;
@@ -2922,6 +3352,71 @@ module lkup_tb;
       fail($sformatf("%s: uncorrectable count %0d, was %0d", step, uncorrectable, last));
     end
     last = uncorrectable;
+  endtask
+
+  // a lookup reads its own two banks and no other, so a corrected error in bucket b of bank g is
+  // not counted by lookups of bucket b in the other banks
+  task automatic own_banks_only();
+    logic [55:0] helper;
+    logic [55:0] damaged [$];
+    logic [55:0] crossing [$];
+    logic [7:0] buckets [16];
+    logic [2:0] north;
+    logic [2:0] south;
+    logic [7:0] base;
+    response_t response;
+    int correctable;
+    int uncorrectable;
+    int correctable_before;
+    int uncorrectable_before;
+    base = 8'(random_below(256));
+    for (int bank = 0; bank < bank_count; bank++) begin
+      buckets[bank] = base + 8'(13 * bank);
+      if (bank < 8) begin
+        damaged.push_back(key_at({free_south_location(3'(bank)), 3'(bank), buckets[bank]}, 22'h3fffff));
+      end else begin
+        helper = key_in_north(free_north_location(3'(bank)));
+        mark_used(helper);
+        command_plain(OP_INSERT, helper, random_result(), 4'h0, {1'b0, ST_INSERTED});
+        damaged.push_back(key_at({3'(bank), buckets[bank], locations(helper)[10:0]}, 22'h3fffff));
+      end
+      mark_used(damaged[$]);
+      command(OP_INSERT, damaged[$], random_result(), 4'b0001, {1'b0, ST_INSERTED}, response);
+      if (response.bank != 4'(bank) || response.bucket != buckets[bank]) begin
+        fail($sformatf("the damaged key for bank %0d bucket %0d went to bank %0d bucket %0d", bank, buckets[bank],
+                       response.bank, response.bucket));
+      end
+    end
+    for (int bank = 0; bank < bank_count; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        north = 3'(bank + 1 + random_below(7));
+        south = 3'(bank + 1 + random_below(7));
+        crossing.push_back(key_at({south, buckets[bank], north, buckets[bank]}, 22'h3fffff));
+      end
+    end
+    status_command(response);
+    read_errors(correctable_before, uncorrectable_before);
+    traffic_pool = crossing;
+    pool_percent = 100;
+    start_traffic(TRAFFIC_MIX, 100, 3);
+    wait_cycles(600);
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+    status_command(response);
+    read_errors(correctable, uncorrectable);
+    if (correctable != correctable_before || uncorrectable != uncorrectable_before) begin
+      fail($sformatf("lookups away from the damaged buckets moved the error counts from %0d and %0d to %0d and %0d",
+                     correctable_before, uncorrectable_before, correctable, uncorrectable));
+    end
+    foreach (damaged[index]) begin
+      probe(damaged[index]);
+    end
+    status_command(response);
+    read_errors(correctable, uncorrectable);
+    if (correctable < correctable_before + 16) begin
+      fail($sformatf("correctable count %0d after lookups of 16 corrected keys, was %0d", correctable,
+                     correctable_before));
+    end
   endtask
 
   task automatic test_rmw_pass_through();
@@ -2988,7 +3483,261 @@ module lkup_tb;
     command_plain(OP_SEARCH, damaged, 26'h0, 4'h0, {1'b0, ST_ERROR});
     command_plain(OP_INSERT, damaged, random_result(), 4'h0, {1'b0, ST_UPDATED});
     probe(damaged);
+    own_banks_only();
     verify_fills(1'b0);
+  endtask
+
+  // a fresh table after rst_n alone, with THRESHOLD back at its reset value
+  task automatic reset_engine();
+    longint released;
+    drain(DRAIN_TIMEOUT);
+    apb_write(REG_THRESHOLD, THRESHOLD_RESET);
+    core_reset_pulse(0.5, 8, released);
+    wait_initialised(released);
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // every result taken since the counts given was a hit
+  task automatic expect_all_hits(input string name, input longint taken_before, input longint hit_before);
+    if (results_taken == taken_before) begin
+      fail($sformatf("%s: no result taken", name));
+    end else if (results_hit - hit_before != results_taken - taken_before) begin
+      fail($sformatf("%s: %0d of %0d results hit", name, results_hit - hit_before, results_taken - taken_before));
+    end else begin
+      note($sformatf("%s: %0d results, every one a hit", name, results_taken - taken_before));
+    end
+  endtask
+
+  // relocation of two keys looked up at every edge (M1)
+  task automatic murphi_relocation();
+    logic [55:0] first;
+    logic [55:0] second;
+    logic [2:0] bank;
+    longint taken_before;
+    longint hit_before;
+    response_t response;
+    bank = 3'(random_below(8));
+    first = key_at({3'(bank + 1), 8'(random_below(256)), bank, 8'h00}, 22'h3fffff);
+    second = key_at({3'(bank + 2), 8'(random_below(256)), bank, 8'h01}, 22'h3fffff);
+    mark_used(first);
+    mark_used(second);
+    command(OP_INSERT, first, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+    if (response.bank != {1'b0, bank}) begin
+      fail($sformatf("M1: the first key went to bank %0d, expected north bank %0d", response.bank, bank));
+    end
+    command(OP_INSERT, second, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+    if (response.bank != {1'b0, bank}) begin
+      fail($sformatf("M1: the second key went to bank %0d, expected north bank %0d", response.bank, bank));
+    end
+    sequence_keys.delete();
+    sequence_keys.push_back(first);
+    sequence_keys.push_back(second);
+    sequence_index = 0;
+    start_traffic(TRAFFIC_SEQUENCE, 100, 3);
+    wait_cycles(50);
+    taken_before = results_taken;
+    hit_before = results_hit;
+    set_thresholds(1, 0);
+    wait_bank_fill(bank, 0, RELOCATE_LIMIT_US);
+    wait_cycles(100);
+    drain(DRAIN_TIMEOUT);
+    expect_all_hits("M1 lookups during the relocation", taken_before, hit_before);
+    command(OP_SEARCH, first, 26'h0, 4'h0, {1'b0, ST_FOUND}, response);
+    if (!response.bank[3]) begin
+      fail($sformatf("M1: the first key is still in bank %0d", response.bank));
+    end
+    command(OP_SEARCH, second, 26'h0, 4'h0, {1'b0, ST_FOUND}, response);
+    if (!response.bank[3]) begin
+      fail($sformatf("M1: the second key is still in bank %0d", response.bank));
+    end
+    verify_fills(1'b0);
+  endtask
+
+  // one key on both lanes at every edge while it is inserted, deleted, inserted and updated (M2)
+  task automatic murphi_write_slot();
+    logic [55:0] key;
+    logic [25:0] results [3];
+    key = fresh_key();
+    mark_used(key);
+    for (int index = 0; index < 3; index++) begin
+      results[index] = random_result() | 26'h1;
+    end
+    watch_start(key);
+    watch_add(1'b0, 26'h0);
+    watch_add(1'b1, results[0]);
+    watch_add(1'b0, 26'h0);
+    watch_add(1'b1, results[1]);
+    watch_add(1'b1, results[2]);
+    repeat_key = key;
+    start_traffic(TRAFFIC_REPEAT, 100, 3);
+    wait_cycles(100);
+    command_plain(OP_INSERT, key, results[0], 4'h0, {1'b0, ST_INSERTED});
+    command_plain(OP_DELETE, key, 26'h0, 4'h0, {1'b0, ST_FOUND});
+    command_plain(OP_INSERT, key, results[1], 4'h0, {1'b0, ST_INSERTED});
+    command_plain(OP_INSERT, key, results[2], 4'h0, {1'b0, ST_UPDATED});
+    wait_cycles(100);
+    drain(DRAIN_TIMEOUT);
+    watch_on = 1'b0;
+    if (watch_stage != 4 || watch_seen[0] == 0 || watch_seen[1] == 0 || watch_seen[2] == 0 || watch_seen[3] == 0
+        || watch_seen[4] == 0) begin
+      fail($sformatf("M2: results per stage %0d %0d %0d %0d %0d, ending at stage %0d", watch_seen[0], watch_seen[1],
+                     watch_seen[2], watch_seen[3], watch_seen[4], watch_stage));
+    end else begin
+      note($sformatf("M2: results per stage %0d %0d %0d %0d %0d", watch_seen[0], watch_seen[1], watch_seen[2],
+                     watch_seen[3], watch_seen[4]));
+    end
+  endtask
+
+  // first stashed key looked up at every edge while the stash return moves it (M3)
+  task automatic murphi_stash_return();
+    logic [55:0] keys [$];
+    logic [55:0] stashed_key;
+    logic [55:0] table_key;
+    logic [31:0] data;
+    bit found_stashed;
+    bit found_table;
+    int stashed;
+    int deletes;
+    longint taken_before;
+    longint hit_before;
+    realtime started;
+    response_t response;
+    run_case_file("tests/cases/stash.hex", keys, stashed, deletes, 1'b1);
+    if (stashed != 16) begin
+      fail($sformatf("M3: %0d keys stashed before the first FULL, expected 16", stashed));
+    end
+    found_stashed = 1'b0;
+    found_table = 1'b0;
+    foreach (model_place[key]) begin
+      if (model_place[key] == {1'b1, 8'h0, 4'h0}) begin
+        stashed_key = key;
+        found_stashed = 1'b1;
+      end else if (!model_place[key][12] && !found_table) begin
+        table_key = key;
+        found_table = 1'b1;
+      end
+    end
+    if (!found_stashed || !found_table) begin
+      fail("M3: no key in stash entry 0 or no key in the table");
+      return;
+    end
+    repeat_key = stashed_key;
+    start_traffic(TRAFFIC_REPEAT, 100, 3);
+    wait_cycles(50);
+    taken_before = results_taken;
+    hit_before = results_hit;
+    command_plain(OP_DELETE, table_key, 26'h0, 4'h0, {1'b0, ST_FOUND});
+    started = $realtime;
+    forever begin
+      status_command(response);
+      apb_read(REG_STASH_COUNT, data);
+      if (data[4:0] == 5'd15) begin
+        break;
+      end
+      if (data[4:0] != 5'd16 || $realtime - started > 20000.0) begin
+        fail($sformatf("M3: STASH_COUNT reads %0d, expected 16 and then 15", data[4:0]));
+        break;
+      end
+    end
+    wait_cycles(100);
+    drain(DRAIN_TIMEOUT);
+    expect_all_hits("M3 lookups during the stash return", taken_before, hit_before);
+    command(OP_SEARCH, stashed_key, 26'h0, 4'h0, {1'b0, ST_FOUND}, response);
+    if (response.in_stash) begin
+      fail("M3: the first stashed key is still in the stash after the stash return");
+    end
+    verify_fills(1'b0);
+  endtask
+
+  // distinct keys that all need one north bank, so at most one grant an edge (M4)
+  task automatic murphi_ready();
+    logic [55:0] keys [$];
+    logic [55:0] key;
+    logic [2:0] bank;
+    response_t response;
+    bank = 3'(random_below(8));
+    while (keys.size() < 48) begin
+      key = key_in_north(free_north_location(bank));
+      mark_used(key);
+      keys.push_back(key);
+      if (keys.size() % 2 == 1) begin
+        command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+        if (response.bank != {1'b0, bank}) begin
+          fail($sformatf("M4: a key went to bank %0d, expected north bank %0d", response.bank, bank));
+        end
+      end
+    end
+    sequence_keys = keys;
+    sequence_index = 0;
+
+    // one grant at every edge with the mover idle
+    drain(DRAIN_TIMEOUT);
+    wait_cycles(20);
+    schedule_start();
+    ready_low_cycles = 0;
+    start_traffic(TRAFFIC_SEQUENCE, 100, 3);
+    wait_cycles(300);
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+    schedule_stop("M4 one north bank");
+    if (ready_low_cycles == 0) begin
+      fail("M4: keyN_ready never fell with every key on one north bank");
+    end
+
+    // commands on the bank, so that the mover becomes urgent
+    ready_low_cycles = 0;
+    start_traffic(TRAFFIC_SEQUENCE, 100, 3);
+    wait_cycles(50);
+    key = key_in_north(free_north_location(bank));
+    mark_used(key);
+    command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+    if (response.bank != {1'b0, bank}) begin
+      fail($sformatf("M4: the key inserted during the traffic went to bank %0d, expected %0d", response.bank, bank));
+    end
+    command_plain(OP_DELETE, keys[2], 26'h0, 4'h0, {1'b0, ST_FOUND});
+    command_plain(OP_INSERT, keys[1], random_result(), 4'h0, {1'b0, ST_INSERTED});
+    command_plain(OP_SEARCH, key, 26'h0, 4'h0, {1'b0, ST_FOUND});
+    wait_cycles(100);
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+    if (ready_low_cycles == 0) begin
+      fail("M4: keyN_ready never fell while commands ran on the bank");
+    end
+
+    // half the keys elsewhere, so that younger entries on other banks pass the oldest ones while
+    // the mover holds the bank
+    traffic_pool = keys;
+    while (traffic_pool.size() < 2 * keys.size()) begin
+      traffic_pool.push_back(key_at({3'(random_below(8)), 8'(random_below(256)), 3'(bank + 1 + random_below(7)),
+                                     8'(random_below(256))}, 22'h3fffff));
+    end
+    pool_percent = 100;
+    apb_write(REG_THRESHOLD, {5'h0, 11'd2, 5'h0, 11'd4});
+    rounds = 12;
+    for (int round = 0; round < rounds; round++) begin
+      start_traffic(TRAFFIC_MIX, round % 3 == 2 ? 40 : 100, round % 4 == 3 ? 2 : 3);
+      key = keys[random_below(keys.size())];
+      command_plain(round % 3 == 0 ? OP_SEARCH : round % 3 == 1 ? OP_DELETE : OP_INSERT, key, random_result(), 4'h0,
+                    EXPECT_MODEL);
+    end
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+
+    // a scan under way goes on after the thresholds rise and can still move an entry, so only the
+    // total is checked here
+    set_thresholds(1024, 1024);
+    check_entries();
+  endtask
+
+  task automatic test_murphi();
+    probe_idle(random_key());
+    murphi_write_slot();
+    murphi_ready();
+    reset_engine();
+    murphi_stash_return();
+    reset_engine();
+    murphi_relocation();
+    check_no_errors();
   endtask
 
   // one process a test, which keeps the generated code of each small
@@ -3055,6 +3804,12 @@ module lkup_tb;
   initial begin
     wait (test_start && test_number == 11);
     test_rmw_pass_through();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (test_start && test_number == 12);
+    test_murphi();
     test_done = 1'b1;
   end
 
