@@ -65,8 +65,8 @@ fails each of its five variants with the expected error. The fill run
        bank capture register.
      - Murphi bank_pipeline (make model), with variants broken-write-edge and
        broken-busy-register failing. Assertion in lkup_bank, active in every bench
-       run. Bench case M2 from the counterexamples.
-     - model and assertion passed, M2 open
+       run. Bench case M2 from the counterexamples (+test=murphi).
+     - passed
    * - DR-5
      - With toggle handshakes, presetn alone makes the core see a request edge and
        run a command nobody issued. rst_n alone loses a command or runs it after
@@ -159,5 +159,5 @@ fails each of its five variants with the expected error. The fill run
      - passed
 
 The Murphi models also give bench cases M1 to M4 (the specification, section Model
-checking), which reproduce their counterexamples at the ports. They are not yet in
-the testbench and are open.
+checking), which reproduce their counterexamples at the ports. They run as
++test=murphi and pass.

@@ -400,6 +400,23 @@ location that a command reports, are in the specification, section Mover. A
 command ends within 1,000 pclk cycles (10 us) of its CMD write when the core is
 ready, whatever the key traffic and the mover's background work.
 
+On an idle engine (core ready, no key traffic, no background work, and a table with
+room in the key's buckets), the CMD write ends within the wait states below. The
+bench measured 10 to 11 (INSERT, DELETE), 9 (SEARCH), 8 (READ_SLOT) and 6 to 7
+(STATUS) with clk periods from 1.17 to 1.33 ns, in run +test=apb_basic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - wait states, at most
+   * - INSERT, DELETE
+     - 13
+   * - SEARCH, READ_SLOT
+     - 12
+   * - STATUS, reserved ops
+     - 9
+
 Registers after a command
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -551,6 +568,8 @@ of that bank to their other location until the bank holds no more than the stop
 threshold, and it moves an entry only into a bank that holds fewer entries than
 the start threshold. The reset value of 1024 for both disables relocation, since a
 bank holds at most 1024 entries. New thresholds take effect with the next command.
+A relocation scan already under way keeps its bank, so it can still make one more
+move when it next finds an entry, and then stops by the new thresholds.
 
 Uncorrectable codewords
 -----------------------

@@ -307,8 +307,8 @@ keys at E + 1, which reach the queue at E + 2. It is loaded with 1 only when the
 queue can hold its present entries, the keys in the key port register, and two keys
 for each edge that can still accept keys (E + 1, and E as well if ready is high),
 and the reorder buffer can hold the keys in flight plus the same new keys. The queue
-count may credit the grants made at E, but only while no busy flag is high, so the
-busy flags stay off the ready path. The key port register must be counted, because
+count credits the grants made at E exactly when no busy flag is high, so the busy
+flags stay off the ready path. The key port register must be counted, because
 without it the queue overflows when its banks are blocked for a cycle while two keys
 sit in the key port register (section Model checking).
 
@@ -1071,7 +1071,8 @@ decide where the plan left them open:
 
 The counterexamples of the variants give four bench cases, run from reset with the
 results always taken, each ending with every accepted key answered once and in
-order. They are not yet in the testbench.
+order. They run in the bench as +test=murphi (M1 to M4), and the grant schedule and
+the ready rule are also checked edge by edge in +test=repeat_key.
 
 .. list-table::
    :header-rows: 1
