@@ -40,6 +40,12 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through lkup_reset_sync"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode test_mode passes both reset pins straight to the internal resets, which are held inactive"
+
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
