@@ -2,7 +2,7 @@ source flow/platform.tcl
 source $::env(LEVEL_CONFIG)
 set run_dir $::env(RUN_DIR)
 read_libraries SS
-read_db $run_dir/global_place.odb
+read_db $run_dir/stitch.odb
 source $platform_dir/setRC.tcl
 source flow/read_constraints.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

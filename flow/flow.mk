@@ -6,19 +6,38 @@ export FLOW_THREADS
 STAGE_TIME = /usr/bin/time -f "%e s %M kB" -o $(basename $@).time
 OPENROAD = $(STAGE_TIME) openroad -no_init -threads $(FLOW_THREADS) -exit
 OPENROAD_PYTHON = $(STAGE_TIME) openroad -python -exit
-# the lefs of a level, hardened blocks included, by its settings file
+# the lefs and cell layouts of a level, hardened blocks included, by its settings file
 FLOW_LEFS = $$(printf 'source flow/platform.tcl\nsource %s\nputs [lef_files]\n' $(1) | tclsh)
+FLOW_GDS = $$(printf 'source flow/platform.tcl\nsource %s\nputs [gds_files]\n' $(1) | tclsh)
 
-flow_sources := flow/platform.tcl flow/session.py
+# sources by content: each stands for a checksum file that is rewritten only when the checksum changes,
+# so a touched but unchanged script reruns no stage
+$(FLOW_BUILD)/sums/%.md5: % flow-force
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: flow-force
+flow-force:
+
+sums = $(patsubst %,$(FLOW_BUILD)/sums/%.md5,$(1))
+
+flow_sources := $(call sums,flow/platform.tcl flow/session.py)
+
+# a stage in openroad: level, stage, script, the database or netlist it starts from, further sources
+define openroad_stage
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(4) $(call sums,flow/$(3) $(5)) $(flow_sources) $$(call sums,flow/$$($(1)_folder)/config.tcl)
+	$$($(1)_env) $$(OPENROAD$(if $(filter %.py,$(3)),_PYTHON)) flow/$(3) > $$(@D)/$(2).log 2>&1 || (tail -20 $$(@D)/$(2).log; false)
+endef
 
 # synthesis of a level, by its name and its settings folder
 define flow_synthesis
+$(1)_folder := $(2)
 $(1)_env := LEVEL_CONFIG=flow/$(2)/config.tcl RUN_DIR=$(FLOW_BUILD)/$(1)
 $(1)_design := $$(shell sed -n 's/^set design_json //p' flow/$(2)/config.tcl)
 $(1)_rtl := $$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$($(1)_design))
 $(1)_sdc := $$(shell sed -n 's/^set sdc_files {\(.*\)}/\1/p' flow/$(2)/config.tcl)
 
-$(FLOW_BUILD)/$(1)/synth.v: flow/synth.tcl flow/platform.tcl flow/$(2)/config.tcl $$($(1)_design) $$($(1)_rtl)
+$(FLOW_BUILD)/$(1)/synth.v: $$(call sums,flow/synth.tcl flow/$(2)/config.tcl $$($(1)_design) $$($(1)_rtl)) $(flow_sources)
 	mkdir -p $$(@D)
 	$$($(1)_env) TMPDIR=/tmp $$(STAGE_TIME) yosys -q -l $$(@D)/synth.log -c flow/synth.tcl
 
@@ -28,39 +47,49 @@ endef
 
 # floorplan to detailed placement, a picture of each database on request
 define flow_layout
-$(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/synth.v flow/$(2)/floorplan.py $(flow_sources)
-	$$($(1)_env) $$(OPENROAD_PYTHON) flow/$(2)/floorplan.py > $$(@D)/floorplan.log 2>&1 || (tail -20 $$(@D)/floorplan.log; false)
+$(eval $(call openroad_stage,$(1),floorplan,$(2)/floorplan.py,synth.v))
+$(eval $(call openroad_stage,$(1),pdn,$(2)/pdn.tcl,floorplan.odb))
+$(eval $(call openroad_stage,$(1),scan,scan_swap.py,pdn.odb))
+$(eval $(call openroad_stage,$(1),global_place,global_place.tcl,scan.odb,flow/read_constraints.tcl $($(1)_sdc)))
+$(eval $(call openroad_stage,$(1),stitch,scan_stitch.py,global_place.odb))
+$(eval $(call openroad_stage,$(1),detail_place,detail_place.tcl,stitch.odb,flow/read_constraints.tcl flow/report_paths.tcl $($(1)_sdc)))
 
-$(FLOW_BUILD)/$(1)/pdn.odb: $(FLOW_BUILD)/$(1)/floorplan.odb flow/$(2)/pdn.tcl $(flow_sources)
-	$$($(1)_env) $$(OPENROAD) flow/$(2)/pdn.tcl > $$(@D)/pdn.log 2>&1 || (tail -20 $$(@D)/pdn.log; false)
-
-$(FLOW_BUILD)/$(1)/scan.odb: $(FLOW_BUILD)/$(1)/pdn.odb flow/scan_swap.py $(flow_sources)
-	$$($(1)_env) $$(OPENROAD_PYTHON) flow/scan_swap.py > $$(@D)/scan.log 2>&1 || (tail -20 $$(@D)/scan.log; false)
-
-$(FLOW_BUILD)/$(1)/global_place.odb: $(FLOW_BUILD)/$(1)/scan.odb flow/global_place.tcl flow/read_constraints.tcl $$($(1)_sdc) $(flow_sources)
-	$$($(1)_env) $$(OPENROAD) flow/global_place.tcl > $$(@D)/global_place.log 2>&1 || (tail -20 $$(@D)/global_place.log; false)
-
-$(FLOW_BUILD)/$(1)/detail_place.odb: $(FLOW_BUILD)/$(1)/global_place.odb flow/detail_place.tcl flow/report_paths.tcl $$($(1)_sdc) $(flow_sources)
-	$$($(1)_env) $$(OPENROAD) flow/detail_place.tcl > $$(@D)/detail_place.log 2>&1 || (tail -20 $$(@D)/detail_place.log; false)
-
-$(FLOW_BUILD)/$(1)/%.png: $(FLOW_BUILD)/$(1)/%.odb flow/picture.py flow/write_def.tcl
+$(FLOW_BUILD)/$(1)/%.png: $(FLOW_BUILD)/$(1)/%.odb $(call sums,flow/picture.py flow/write_def.tcl)
 	DATABASE=$$< DEF=$$(basename $$@).def openroad -no_init -exit flow/write_def.tcl > /dev/null
 	klayout -zz -r flow/picture.py -rd def_file=$$(basename $$@).def -rd lef_files="$$(call FLOW_LEFS,flow/$(2)/config.tcl)" -rd image=$$@
 
-.PHONY: flow-$(2) flow-$(2)-global-place flow-$(2)-check
+.PHONY: flow-$(2)-place flow-$(2)-global-place flow-$(2)-check
 flow-$(2)-global-place: $(FLOW_BUILD)/$(1)/global_place.odb
-flow-$(2): $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_BUILD)/$(1)/detail_place.png
-flow-$(2)-check: $(FLOW_BUILD)/$(1)/$(3).odb scripts/$(4)
+flow-$(2)-place: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_BUILD)/$(1)/detail_place.png
+flow-$(2)-check: $(FLOW_BUILD)/$(1)/$(3).odb $(call sums,scripts/$(4))
 	$$($(1)_env) CHECK_DATABASE=$$< openroad -python -exit scripts/$(4)
+endef
+
+# clock tree to the final database, its layout and a picture of it
+define flow_route
+$(eval $(call openroad_stage,$(1),cts,cts.tcl,detail_place.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
+$(eval $(call openroad_stage,$(1),global_route,global_route.tcl,cts.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
+$(eval $(call openroad_stage,$(1),detail_route,detail_route.tcl,global_route.odb))
+$(eval $(call openroad_stage,$(1),final,final.tcl,detail_route.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
+
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(call sums,flow/stream.py) $(flow_sources) $(2)
+	/usr/bin/time -f "%e s %M kB" -o $$(@D)/stream.time klayout -zz -r flow/stream.py -rd tech_file=$$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd def_file=$$(basename $$@).def -rd lef_files="$$(call FLOW_LEFS,flow/$$($(1)_folder)/config.tcl)" \
+	    -rd gds_files="$$(call FLOW_GDS,flow/$$($(1)_folder)/config.tcl)" -rd design=$(1) \
+	    -rd empty_cells="fakeram_256x128 fakeram_256x64" -rd gds_file=$$@ > $$(@D)/stream.log 2>&1 \
+	    || (tail -20 $$(@D)/stream.log; false)
+
+.PHONY: flow-$$($(1)_folder)-route
+flow-$$($(1)_folder)-route: $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.png
 endef
 
 # abstract and timing views of a hardened level for the level above, from one of its stages
 define flow_views
-$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/$(3).odb flow/write_views.tcl $(flow_sources)
+$(FLOW_BUILD)/$(1)/views/$(1).lef: $(FLOW_BUILD)/$(1)/$(3).odb $(call sums,flow/write_views.tcl) $(flow_sources)
 	mkdir -p $$(@D)
 	$$($(1)_env) VIEW=abstract VIEW_STAGE=$(3) $$(OPENROAD) flow/write_views.tcl > $$(@D)/abstract.log 2>&1 || (tail -20 $$(@D)/abstract.log; false)
 
-$(FLOW_BUILD)/$(1)/views/$(1)_%.lib: $(FLOW_BUILD)/$(1)/$(3).odb flow/write_views.tcl flow/read_constraints.tcl $$($(1)_sdc) $(flow_sources)
+$(FLOW_BUILD)/$(1)/views/$(1)_%.lib: $(FLOW_BUILD)/$(1)/$(3).odb $(call sums,flow/write_views.tcl flow/read_constraints.tcl $$($(1)_sdc)) $(flow_sources)
 	mkdir -p $$(@D)
 	$$($(1)_env) VIEW=$$* VIEW_STAGE=$(3) $$(OPENROAD) flow/write_views.tcl > $$(@D)/$$*.log 2>&1 || (tail -20 $$(@D)/$$*.log; false)
 
@@ -70,16 +99,39 @@ $(1)_views := $(FLOW_BUILD)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(FLOW
 flow-$(2)-views: $$($(1)_views)
 endef
 
+# scan shift through every chain of a routed level, in icarus: level, netlists of its blocks, ports held
+define flow_scan_shift
+$(FLOW_BUILD)/$(1)/scan_shift.log: $(FLOW_BUILD)/$(1)/final.odb $(2) $(call sums,scripts/scan_shift.py)
+	python3 scripts/scan_shift.py --top $(1) --netlists $(FLOW_BUILD)/$(1)/final.v $(2) \
+	    --chains $(FLOW_BUILD)/$(1)/stitch.chains $(3) --out $(FLOW_BUILD)/$(1)/scan_shift > $$@.partial \
+	    || (cat $$@.partial; false)
+	mv $$@.partial $$@
+
+.PHONY: flow-$$($(1)_folder)-scan
+flow-$$($(1)_folder)-scan: $(FLOW_BUILD)/$(1)/scan_shift.log
+endef
+
 $(eval $(call flow_synthesis,lkup_tile,tile))
-$(eval $(call flow_layout,lkup_tile,tile,global_place,check_floorplan.py))
-$(eval $(call flow_views,lkup_tile,tile,detail_place))
+$(eval $(call flow_layout,lkup_tile,tile,stitch,check_floorplan.py))
+$(eval $(call flow_route,lkup_tile))
+$(eval $(call flow_views,lkup_tile,tile,final))
 $(eval $(call flow_synthesis,lkup_top,top))
 $(eval $(call flow_layout,lkup_top,top,detail_place,check_top_floorplan.py))
+$(eval $(call flow_route,lkup_top,$(lkup_tile_views) $(FLOW_BUILD)/lkup_tile/final.gds))
 
-# the top places the tiles by their placed views
+$(eval $(call flow_scan_shift,lkup_tile,,--clocks clk --hold scan_en=1 rst_n=1))
+$(eval $(call flow_scan_shift,lkup_top,$(FLOW_BUILD)/lkup_tile/final.v,--clocks clk pclk --hold scan_en=1 test_mode=1 rst_n=1 presetn=1))
+
+# the top places the tiles by their routed views, and takes the tile's chain lengths
 $(FLOW_BUILD)/lkup_top/floorplan.odb: $(lkup_tile_views)
+$(FLOW_BUILD)/lkup_top/stitch.odb: $(FLOW_BUILD)/lkup_tile/stitch.odb
 
-# continuous integration: the tile through global placement, with its floorplan and scan targets
+# a level to its layout, the tile with its views for the top
+.PHONY: flow-tile flow-top
+flow-tile: flow-tile-route flow-tile-views
+flow-top: flow-top-route
+
+# continuous integration: the tile through chain stitching, with its floorplan and scan targets
 .PHONY: flow-ci flow-clean
 flow-ci: flow-tile-check
 

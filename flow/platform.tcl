@@ -9,11 +9,15 @@ set primary_tag [lindex $vt_tags 0]
 set mapped_vt_list {LVT RVT}
 
 set sram_masters {fakeram_256x128 fakeram_256x64}
+set sram_clock_pin clk
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_$primary_tag
 set tie_high_master TIEHIx1_ASAP7_75t_$primary_tag
 set tie_low_master TIELOx1_ASAP7_75t_$primary_tag
 set buffer_master BUFx2_ASAP7_75t_$primary_tag
+set clock_root_buffer BUFx12_ASAP7_75t_$primary_tag
+set clock_buffers [lmap drive {4 8 12} {string cat BUFx${drive}_ASAP7_75t_ $primary_tag}]
+set filler_masters [lmap name {FILLERxp5 FILLER} {string cat ${name}_ASAP7_75t_ $primary_tag}]
 
 # never mapped: weak cells, flops without a scan twin, scan flops and clock gates before the swap
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
@@ -54,6 +58,21 @@ proc lef_files {} {
     return $files
 }
 
+# cell layouts, then those of hardened blocks below the level
+proc gds_files {} {
+    global platform_dir vt_tags
+    set files {}
+    foreach tag $vt_tags {
+        lappend files $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+    }
+    if {[info exists ::block_layouts]} {
+        dict for {block file} $::block_layouts {
+            lappend files [file normalize $file]
+        }
+    }
+    return $files
+}
+
 # hardened blocks below a level, by name and the folder of their views, from the level's settings
 proc block_views {} {
     if {[info exists ::block_views]} {
@@ -77,6 +96,22 @@ proc read_libraries {{corner SS}} {
     }
     dict for {block dir} [block_views] {
         read_liberty $dir/${block}_[string tolower $corner].lib
+    }
+    set_thread_count $::env(FLOW_THREADS)
+}
+
+# slow and fast corners in one session, for repair from the clock tree on; the SRAMs' typical view serves both
+proc read_corner_libraries {} {
+    global platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners slow fast
+    foreach {corner name} {slow SS fast FF} {
+        foreach file [liberty_files $name] {
+            read_liberty -corner $corner $file
+        }
+        dict for {block dir} [block_views] {
+            read_liberty -corner $corner $dir/${block}_[string tolower $name].lib
+        }
     }
     set_thread_count $::env(FLOW_THREADS)
 }

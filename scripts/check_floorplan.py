@@ -209,6 +209,61 @@ for inst in logic:
 check("scan flops", not plain and sum(masters.values()) > 0,
       f"{sum(masters.values())} SDFH, others {dict(plain)}, kept out by the level {flow['non_scan_masters'] or 'none'}")
 
+# chains: each scan input reaches its scan output through SI and QN pins alone, with buffers and inverters
+# between them, every scan flop on exactly one chain, and the chains within one flop of each other in length
+def next_loads(net):
+    found = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if not iterm.isInputSignal():
+            continue
+        if iterm.getMTerm().getName() == "SI":
+            found.append(inst)
+        elif not inst.getMaster().isBlock() and len([i for i in inst.getITerms() if i.isInputSignal()]) == 1 \
+                and inst.getMaster().getName().startswith(("BUF", "INV", "HB")):
+            found += next_loads(next(i for i in inst.getITerms() if i.isOutputSignal()).getNet())
+    return found
+
+
+def reaches(net, port, depth=0):
+    if net is None or depth > 16:
+        return False
+    if port in list(net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "INV", "HB")):
+            if reaches(next(i for i in inst.getITerms() if i.isOutputSignal()).getNet(), port, depth + 1):
+                return True
+    return False
+
+
+chains = {}
+seen = set()
+broken = []
+for bterm in block.getBTerms():
+    match = re.fullmatch(r"scan_in\[(\d+)\]", bterm.getName())
+    if not match:
+        continue
+    index = int(match.group(1))
+    end = block.findBTerm(f"scan_out[{index}]")
+    net = bterm.getNet()
+    length = 0
+    while net is not None and not reaches(net, end):
+        loads = [inst for inst in next_loads(net) if inst.getId() not in seen]
+        if len(loads) != 1:
+            broken.append(f"chain {index} splits or stops after {length} flops")
+            break
+        seen.add(loads[0].getId())
+        length += 1
+        net = loads[0].findITerm("QN").getNet()
+    chains[index] = length
+sdfh = sum(masters.values())
+lengths = sorted(chains.values())
+balanced = bool(lengths) and lengths[-1] - lengths[0] <= 1
+check("scan chains", not broken and len(seen) == sdfh and balanced and sorted(chains) == list(range(len(chains))),
+      f"{len(chains)} chains of {lengths} flops, {len(seen)} of {sdfh} scan flops on them {broken[:3]}")
+
 # threshold voltage mix
 flavours = collections.Counter(inst.getMaster().getName().rsplit("_", 1)[-1] for inst in logic)
 slvt = 100 * flavours["SL"] / max(1, len(logic))

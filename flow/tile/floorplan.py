@@ -83,6 +83,7 @@ columns = [
     ((1, "key", 1), "MY"),
     ((1, "key", 0), "R0"),
 ]
+stack_gap = session.number("sram_stack_gap")
 for x, ((bank, kind, word), orient) in zip(column_x, columns):
     words = [word] if word is not None else [0, 1]
     y = core_bottom
@@ -91,7 +92,7 @@ for x, ((bank, kind, word), orient) in zip(column_x, columns):
         inst.setOrient(orient)
         inst.setLocation(to_dbu(x), to_dbu(y))
         inst.setPlacementStatus("FIRM")
-        y += inst.getMaster().getHeight() / dbu
+        y += inst.getMaster().getHeight() / dbu + stack_gap
         box = inst.getBBox()
         print(f"macro {inst.getName()} {orient} at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f}"
               f" to {box.xMax() / dbu:.3f} {box.yMax() / dbu:.3f}")

@@ -7,9 +7,18 @@ set blackboxes {lkup_tile}
 
 # hardened blocks, by the folder of their views
 set block_views {lkup_tile build/flow/lkup_tile/views}
+set block_layouts {lkup_tile build/flow/lkup_tile/final.gds}
+set block_chains {lkup_tile build/flow/lkup_tile/stitch.chains}
 
 # scan
 set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+# chains by clock: clock, first and last chain
+set scan_chain_clocks {clk 0 14 pclk 15 15}
+set sync_first_stage_pattern {.*_sync\.first_stage_reg}
+# um counted for a step in a chain to a flop behind another clock gate
+set scan_group_penalty 20.0
 # the reset synchronisers keep their asynchronous reset, which no scan flop of the kit has
 set non_scan_masters {DFFASRHQNx1_ASAP7_75t_L}
 
@@ -62,6 +71,12 @@ set bump_pad 16.0
 # placement
 set place_density 0.60
 
+# clock tree and repair, margins in ps
+set clock_layer M5
+set balanced_clock clk
+set setup_margin 10
+set hold_margin 15
+
 # paths reported apart: the matcher loop and the tile boundary
 set report_path_sets {
     "tile busy flags" -through {get_pins u_tile_*/busy*}
@@ -69,3 +84,7 @@ set report_path_sets {
     "launch to the tiles" -to {get_pins u_tile_*/bank*_req*}
     "capture from the tiles" -through {get_pins u_tile_*/bank*_rsp*}
 }
+
+# routing: the clock from m4 up, m2 keeps half its capacity for pin access beside the rails
+set min_clock_layer M4
+set routing_adjustments {M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
