@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include scripts/xcheck/xcheck.mk
 
-.PHONY: all model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top clean
+.PHONY: all signoff model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top clean
 
 all: flow-tile
 
@@ -48,6 +48,11 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# every level from a clean checkout to GDS, the project's own scripts, then sign-off (hours, outside ci)
+signoff: flow-tile flow-tile-scan flow-top flow-top-scan xcheck
+	signoff run signoff/lkup_tile.toml
+	signoff run signoff/lkup_top.toml
 
 clean:
 	rm -rf build/*

@@ -105,7 +105,8 @@ fails each of its five variants with the expected error. The fill run
        limit is shared as 0.4% in the tile and 1.6% at the top.
      - Power and IR checks of sign-off at both levels, and the first IR run of the
        placed top grid, which sizes the M8 and M9 straps.
-     - open, not run
+     - tile passed (runs/, tile-route-1: 32.4 mW on the workload, drop 0.21% of
+       0.4%), top open, not run
    * - DR-9
      - With thresholds near the mean fill, every bank stays above the start
        threshold, and the mover moves entries back and forth without end and delays
@@ -131,10 +132,11 @@ fails each of its five variants with the expected error. The fill run
      - minor
      - STASH_DEPTH is set at the first synthesis, and each level's placed count is
        then compared with its estimate, which is corrected where it differs.
-     - First synthesis record in runs/ (13,006 cells a tile, about 26,500 at the
-       top, so STASH_DEPTH is 16). First placement records of both levels in runs/
-       (13,326 cells a tile).
-     - STASH_DEPTH set, size correction open
+     - First synthesis record in runs/ (synthesis-1: 13,006 cells a tile and
+       38,233 at the top, so STASH_DEPTH is 16). First placement records of both
+       levels in runs/ (tile-place-1: 13,326 cells a tile, top-place-1: 41,030 at
+       the top).
+     - passed, planned sizes corrected in runs/
    * - A
      - presetn during a command drops the request, the APB side raises the next
        command's request, and the old command's acknowledge then completes the new

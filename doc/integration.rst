@@ -11,9 +11,10 @@ constrain and power the block.
 Status of the build
 -------------------
 
-The RTL is complete and its self-checking testbench passes on it. Both levels have
-been synthesised and placed, but neither has been routed and sign-off has not run,
-so every figure below is a planned value or a budget. Power and IR figures rest on
+The RTL is complete and its self-checking testbench passes on it. The tile has been
+routed to GDS and has had one whole sign-off run with four items still open, and the
+top has been placed and taken through its clock tree but not routed. Every figure
+below is a planned value or a budget unless it names a run. Power and IR figures rest on
 the abstract fakeram models and are estimates, and so are all SRAM timing figures,
 since the macros have a typical view only. The placement records are in runs/, and
 the final figures will be recorded with the hand-off.
@@ -240,7 +241,9 @@ tiles. The chip's own drop ahead of the bumps is outside these figures.
      - against 1.6%
 
 The top's logic and clock power, and the block's total, come from the power check
-of sign-off with the bench workload's activity. That check has not run yet.
+of sign-off with the bench workload's activity. That check has run on the tile only
+(run tile-route-1: 32.4 mW at TT, an estimate on the abstract SRAM models, and a
+static drop of 0.21% against the tile's 0.4%).
 
 Scan
 ----

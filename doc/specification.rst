@@ -964,13 +964,13 @@ The mover's estimate includes a 32-entry walk list with its repeat compare (abou
 178,000 placed with the 64 SRAMs, and the top's units add up to about 22,000 on the
 estimate above. STASH_DEPTH (planned 8, accepted 4 to 16, about 400 cells an entry)
 is set at the first synthesis to the value that brings the total nearest 178,000.
-The first synthesis gave 13,006 cells a tile and about 26,500 at the top with the
-tiles as black boxes, about 130,000 in all, so the deepest allowed stash comes
-nearest and STASH_DEPTH is 16. Placed counts include SRAM hold buffers, the clock
+The first synthesis gave 13,006 cells a tile and 35,108 at the top with the tiles
+as black boxes and eight stash entries, about 139,000 in all, so the deepest allowed
+stash comes nearest and STASH_DEPTH is 16 (38,233 at the top). Placed counts include SRAM hold buffers, the clock
 tree and repair, which the stash cannot offset, so each level's placed count is then
 compared with its estimate and the planned size is corrected where it differs. The
-first placement gave 13,326 cells a tile against the estimate of 20,000. Both records
-are in runs/.
+first placement gave 13,326 cells a tile against the estimate of 20,000, and 41,030
+at the top against 18,000. The records are in runs/.
 
 Verification
 ------------

@@ -5,8 +5,7 @@ One row for each run that decided something. Slack is at the SS corner (0.63 V,
 100 C) with 5% derates and 38 ps setup and 8 ps hold uncertainty, ideal clocks and
 placement parasitics, unless the record says otherwise. SRAM timing comes from the
 typical-only fakeram views with a 10% derate, so every slack that crosses an SRAM
-is an estimate. No run has reached global routing yet, so overflow and DRC counts
-are not measured.
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -56,5 +55,28 @@ are not measured.
      - 7,237
      - top-place-1.rst
 
+   * - tile-route-1
+     - dbfbc6f (before two edits, see the record)
+     - lkup_tile
+     - GDS and sign-off
+     - +56.4 (SS, extracted)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 2,700
+     - tile-route-1.rst
+   * - top-cts-1
+     - dbfbc6f
+     - lkup_top
+     - clock tree, first global route pass
+     - -6.1 (SS)
+     - -6.1
+     - +11.0 (FF)
+     - 0
+     - not run
+     -
+     - top-cts-1.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
-given, at six threads.
+given, at six threads unless the record says otherwise.

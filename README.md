@@ -12,35 +12,37 @@ lkup_tile.
 ![placed top level](runs/lkup_top_place.png)
 
 The placed top (run top-place-1): tiles blue, spine logic green, keys enter west,
-results leave east.
+results leave east. The routed tile is in runs/lkup_tile_route.png.
 
 ## Status
 
-The RTL, the testbench, the reference and Murphi models, the constraints and both
-levels through detailed placement are done. Nothing is routed, no full sign-off
-run has been made, and the design is **not signed off**. The ECO revision is not
-started.
+The RTL, the testbench, the reference and Murphi models and the constraints are
+done. The tile is routed to GDS and has had one whole sign-off run, which left four
+items open (signoff/pending). The top is placed and through its clock tree, but not
+routed. The design is **not signed off**, and the ECO revision is not started.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | `make bench`, bc662ab | met |
-| one repeated key on both lanes | 2 keys a cycle | 2.000 | `make bench`, bc662ab | met |
-| latency, uncontended | at most 13 cycles | 11 | `make bench`, bc662ab | met |
+| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | `make bench`, 827a2ff | met |
+| one repeated key on both lanes | 2 keys a cycle | 2.000 | `make bench`, 827a2ff | met |
+| latency, uncontended | at most 13 cycles | 11 | `make bench`, 827a2ff | met |
 | random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20) | `python3 model/fill.py`, 13abad5 | met |
-| RTL coverage | 90% lines and branches | 99.5% lines, 97.3% branches | signoff coverage, bc662ab | met |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | signoff mutants, bc662ab | met |
-| tile setup, func, SS, placed | slack at least 0 | +178 ps (ideal clocks, estimate) | tile-place-1, 5ad6551 | open until routed |
-| top setup, func, SS, placed | slack at least 0 | +19 ps (ideal clocks, estimate) | top-place-1, 5ad6551 | open until routed |
-| hold, both modes, SS and FF | slack at least 0 | SS placed +12 ps tile, +15 ps top; FF not run | tile-place-1, top-place-1 | open |
-| shift mode timing | slack at least 0 | not run | | open |
+| RTL coverage | 90% lines and branches | 99.5% lines, 97.35% branches | signoff coverage, 827a2ff | met |
+| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff mutants, 827a2ff | met |
+| mutants caught, tile's own draw | 26 of 30, 14 of 20 | 22 of 30, 16 of 20 | tile-route-1 | open |
+| tile setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +56.4 ps (SS), hold +11.3 ps (FF), extracted | tile-route-1 | met (estimate over the SRAM views) |
+| top setup and hold | slack at least 0 | after the clock tree: setup -6.1 ps (SS, scan_in[0]), hold +11.0 ps (FF) | top-cts-1 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | tile: 18 pins over at FF (scan enable), clock slew 129.9 ps at 2 pins against 60 | tile-route-1 | open |
 | key and result ready budget | 563 ps | in the SDC; placed slack above | top-place-1 | open until routed |
 | key input, result output budget | 500 ps (ECO 688 and 625 ps) | base in the SDC; ECO not started | | open |
-| SLVT share, each level | at most 35% | 0% tile, 0% top (before repair) | tile-place-1, top-place-1 | met so far |
-| tile starting utilisation | 52% | 52.1% at global placement | tile-place-1 | met |
+| SLVT share, each level | at most 35% | 1.1% tile (routed), 0% top (placed) | tile-route-1, top-place-1 | met so far |
+| tile starting utilisation | 52% | 52.1% at global placement, 54.5% routed | tile-place-1, tile-route-1 | met |
 | channels between tiles | at most 12 um | 10.008 um | top-place-1 | met |
-| static IR drop | 0.4% tile, 1.6% top (2% in all) | not run (tile grid estimate 0.33%) | | open |
-| cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 13,326 a tile, 41,030 top, 147,638 logic cells (179,126 with taps) | tile-place-1, top-place-1 | size corrected, see runs/ |
-| DRC and LVS, tile and top GDS | clean | not run | | open |
+| static IR drop | 0.4% tile, 1.6% top (2% in all) | tile 0.210%; top not run | tile-route-1 | tile met, top open |
+| cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 16,894 a tile routed, 41,030 top placed | tile-route-1, top-place-1 | size corrected, see runs/ |
+| DRC and LVS | clean | tile clean; top not routed | tile-route-1 | tile met, top open |
+| scan shift through every chain | every bit through | tile: 4 chains, 0 errors; top not run | tile-route-1 | tile met, top open |
+| four-state check after reset | no unknown control output | none unknown | `make xcheck`, b3805c8 | met |
 
 Figures that rest on the fakeram SRAM models, which are abstract and have a typical
 view only, are estimates.
@@ -72,9 +74,12 @@ Debian's rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants at the top, bench at the tile, the tile through global placement with its floorplan check, and early sign-off of both levels |
+| `make ci` | the test command: model tests, the four-state check, bench and mutants at the top, bench at the tile, the tile through global placement with its floorplan and chain check, and early sign-off of both levels |
 | `make bench` | the testbench through sign-off on the RTL |
-| `make flow-tile`, `make flow-top` | each level through detailed placement, with its picture |
+| `make flow-tile`, `make flow-top` | each level to GDS (the tile in about 25 minutes, the top in over an hour) |
+| `make flow-tile-place`, `make flow-top-place` | each level through detailed placement |
+| `make xcheck` | the four-state Icarus check of the control outputs after reset |
+| `make flow-tile-scan` | the scan shift simulation of the routed tile |
 | `make flow-tile-views` | the placed tile's LEF and Liberty views for the top |
 | `make model` | the Murphi models (outside CI, about 1.5 minutes) |
 
