@@ -79,6 +79,9 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(call sums,flow/stre
 	    -rd empty_cells="fakeram_256x128 fakeram_256x64" -rd gds_file=$$@ > $$(@D)/stream.log 2>&1 \
 	    || (tail -20 $$(@D)/stream.log; false)
 
+# the final stage also writes the netlist, the def and the parasitics
+$(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.odb
+
 .PHONY: flow-$$($(1)_folder)-route
 flow-$$($(1)_folder)-route: $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.png
 endef
