@@ -197,6 +197,42 @@ while {[llength $chain] > 0} {
 }
 puts [format "cts: %d delay buffers removed, mean latency %.1f ps free-running, %.1f ps gated" $removed \
     [dict get $means free] [dict get $means gated]]
+
+# a register that the builder left far from its leaf buffer (a port register at the pin edge) gets a copy of that
+# buffer, fed from the same net and placed halfway from that net's driver, so it keeps its depth and the long
+# wire is split in two; one 87 um leaf wire gave 130 ps of clock slew against the limit of 60
+set clock_leaf_reach 60
+set index 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$clock_pin getAvgXY] found x y
+    lassign [[$driver findITerm Y] getAvgXY] found dx dy
+    if {abs($x - $dx) + abs($y - $dy) < [ord::microns_to_dbu $clock_leaf_reach]} {
+        continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    lassign [[$feed getFirstOutput] getAvgXY] found fx fy
+    set buffer [odb::dbInst_create $block [$driver getMaster] far_clock_buffer_$index]
+    set net [odb::dbNet_create $block far_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation [expr {round(($x + $fx) / 2)}] [expr {round(($y + $fy) / 2)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName] on its own [[$driver getMaster] getName],\
+        [ord::dbu_to_microns [expr {round(abs($x - $dx) + abs($y - $dy))}]] um from [$driver getName]"
+    incr index
+}
+global_connect
+estimate_parasitics -placement
+
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 

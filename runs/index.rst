@@ -78,5 +78,17 @@ is an estimate.
      -
      - top-cts-1.rst
 
+   * - tile-route-2
+     - this commit
+     - lkup_tile
+     - GDS, clock and electrical sign-off checks
+     - +99.3 (SS, extracted)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - not read
+     - tile-route-2.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads unless the record says otherwise.

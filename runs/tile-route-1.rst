@@ -6,11 +6,7 @@ detailed routing, fill and GDS, and ``signoff run signoff/lkup_tile.toml`` was r
 on it once in full. The layout comes from the flow of commit dbfbc6f before two
 later edits in that commit (flow/cts.tcl and flow/global_route.tcl: the scan enable
 left free for repair at global routing, and the HB delay cells allowed in both
-stages), which have not been run yet. The next ``make flow-tile`` rebuilds the tile
-from the clock tree with them.
-
-.. image:: lkup_tile_route.png
-   :width: 600
+stages), which this run did not have. They ran in tile-route-2.
 
 .. list-table::
    :header-rows: 1

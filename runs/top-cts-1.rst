@@ -33,5 +33,16 @@ routing, so there is no routed top yet.
 
 The one setup miss after the tree is scan_in[0] to u_tile_s0/scan_in[2], 400 um of
 unbuffered wire timed against the functional SDC's 500 ps budget for the scan port.
-That port has no functional use, and a buffer on it at the repair after the tree is
-the expected fix.
+That port has no functional use, but the report shows the real cause::
+
+     1   69.1   27.3   31.9 1248.3 v input16425/Y (BUFx16f_ASAP7_75t_SL)
+                993.3  329.2 1577.5 v u_tile_s0/scan_in[2] (lkup_tile)
+
+The port buffer drives 400 um of wire alone, and the transition at the tile pin is
+993 ps at SS. The tile's Liberty view gives its input pins no maximum transition,
+so repair_design, which checks slew at the load pins, leaves the wire unbuffered,
+and the same holds for the other scan inputs (scan_in[14] to u_tile_s3 reads
+971 ps). The fix is a wire length bound on repair_design at detailed placement and
+global routing, which splits such wires whatever the load's view says. It changes
+scripts that the tile shares, so it goes in with the next rebuild of both levels
+and has not run yet.

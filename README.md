@@ -12,13 +12,15 @@ lkup_tile.
 ![placed top level](runs/lkup_top_place.png)
 
 The placed top (run top-place-1): tiles blue, spine logic green, keys enter west,
-results leave east. The routed tile is in runs/lkup_tile_route.png.
+results leave east. The routed tile (run tile-route-2) is in runs/lkup_tile_route.png.
 
 ## Status
 
 The RTL, the testbench, the reference and Murphi models and the constraints are
-done. The tile is routed to GDS and has had one whole sign-off run, which left four
-items open (signoff/pending). The top is placed and through its clock tree, but not
+done. The tile is routed to GDS and has had one whole sign-off run (tile-route-1),
+which left four items open; the rebuild in tile-route-2 closed the two slew items
+in a sign-off run of the clock and electrical checks, and two stay in
+signoff/pending. The top is placed and through its clock tree, but not
 routed. The design is **not signed off**, and the ECO revision is not started.
 
 | target | specification | measured | run, commit | state |
@@ -30,9 +32,9 @@ routed. The design is **not signed off**, and the ECO revision is not started.
 | RTL coverage | 90% lines and branches | 99.5% lines, 97.35% branches | signoff coverage, 827a2ff | met |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff mutants, 827a2ff | met |
 | mutants caught, tile's own draw | 26 of 30, 14 of 20 | 22 of 30, 16 of 20 | tile-route-1 | open |
-| tile setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +56.4 ps (SS), hold +11.3 ps (FF), extracted | tile-route-1 | met (estimate over the SRAM views) |
+| tile setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +99.3 ps (SS), hold +10.6 ps (FF), flow's extracted report; sign-off's +56.4 ps and +11.3 ps on tile-route-1 | tile-route-2, tile-route-1 | met on tile-route-1, tile-route-2 not yet through sign-off timing (estimate over the SRAM views) |
 | top setup and hold | slack at least 0 | after the clock tree: setup -6.1 ps (SS, scan_in[0]), hold +11.0 ps (FF) | top-cts-1 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | tile: 18 pins over at FF (scan enable), clock slew 129.9 ps at 2 pins against 60 | tile-route-1 | open |
+| slew, capacitance, fanout | Liberty and SDC limits | tile: 0 pins over, worst 0.309 ns at FF against 0.32; clock slew 32.1 ps against 60; top: 993 ps at SS on scan inputs after the clock tree | tile-route-2, top-cts-1 | tile met, top open |
 | key and result ready budget | 563 ps | in the SDC; placed slack above | top-place-1 | open until routed |
 | key input, result output budget | 500 ps (ECO 688 and 625 ps) | base in the SDC; ECO not started | | open |
 | SLVT share, each level | at most 35% | 1.1% tile (routed), 0% top (placed) | tile-route-1, top-place-1 | met so far |
@@ -41,7 +43,7 @@ routed. The design is **not signed off**, and the ECO revision is not started.
 | static IR drop | 0.4% tile, 1.6% top (2% in all) | tile 0.210%; top not run | tile-route-1 | tile met, top open |
 | cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 16,894 a tile routed, 41,030 top placed | tile-route-1, top-place-1 | size corrected, see runs/ |
 | DRC and LVS | clean | tile clean; top not routed | tile-route-1 | tile met, top open |
-| scan shift through every chain | every bit through | tile: 4 chains, 0 errors; top not run | tile-route-1 | tile met, top open |
+| scan shift through every chain | every bit through | tile: 4 chains, 0 errors; top not run | tile-route-2 | tile met, top open |
 | four-state check after reset | no unknown control output | none unknown | `make xcheck`, b3805c8 | met |
 
 Figures that rest on the fakeram SRAM models, which are abstract and have a typical
