@@ -79,7 +79,7 @@ is an estimate.
      - top-cts-1.rst
 
    * - tile-route-2
-     - this commit
+     - 67271f3
      - lkup_tile
      - GDS, clock and electrical sign-off checks
      - +99.3 (SS, extracted)
