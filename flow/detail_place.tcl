@@ -12,7 +12,9 @@ estimate_parasitics -placement
 # the scan enable is left free here, or its tree, constant in every mode, would get no buffers
 buffer_ports -inputs -outputs -buffer_cell $buffer_master
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+# a wire length bound as well: a hardened block's input pins carry no maximum transition in its
+# timing view, so a long net into one is split here whatever the load's view says
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 # legal rows, every supply pin on the grid

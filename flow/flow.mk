@@ -1,4 +1,4 @@
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_BUILD := build/flow
 export FLOW_THREADS
 

@@ -25,7 +25,7 @@ global_route -congestion_iterations 50 -congestion_report_file $run_dir/global_r
 # before the extra iterations that would clear it; the level is routed afresh once the cells are legal
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_false_path -from [get_ports $scan_enable_port]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports $scan_enable_port]

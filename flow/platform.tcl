@@ -15,6 +15,9 @@ set tap_master TAPCELL_ASAP7_75t_$primary_tag
 set tie_high_master TIEHIx1_ASAP7_75t_$primary_tag
 set tie_low_master TIELOx1_ASAP7_75t_$primary_tag
 set buffer_master BUFx2_ASAP7_75t_$primary_tag
+# longest signal wire that repair_design leaves unbuffered, in um: 400 um from a BUFx16f read
+# 993 ps of transition at SS at a tile pin, and the transition grows with the square of the length
+set max_wire_length 200
 set clock_root_buffer BUFx12_ASAP7_75t_$primary_tag
 set clock_buffers [lmap drive {4 8 12} {string cat BUFx${drive}_ASAP7_75t_ $primary_tag}]
 set filler_masters [lmap name {FILLERxp5 FILLER} {string cat ${name}_ASAP7_75t_ $primary_tag}]
