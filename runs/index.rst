@@ -90,5 +90,18 @@ is an estimate.
      - not read
      - tile-route-2.rst
 
+   * - tile-route-3
+     - abd2fed
+     - lkup_tile
+     - GDS and whole sign-off, recorded
+     - +97.1 (SS, sign-off)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 2,781
+     - tile-route-3.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
-given, at six threads unless the record says otherwise.
+given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
+threads, the default, from tile-route-3 on.
