@@ -140,32 +140,41 @@ module lkup_reorder (
   logic [34:0] stage_data [4];
   logic        taken0;
   logic        taken1;
-  logic [1:0]  taken;
   logic [2:0]  filled;
-  logic [2:0]  source [4];
+  logic [2:0]  source;
+  logic [3:0]  valid_after [3];
+  logic [34:0] data_after [3][4];
   logic [3:0]  next_valid;
   logic [34:0] next_data [4];
   logic [3:0]  stage_load;
 
   assign taken0 = stage_valid[0] && res0_ready;
   assign taken1 = taken0 && stage_valid[1] && res1_ready;
-  assign taken = 2'(taken0) + 2'(taken1);
   assign filled = occupancy + 3'(release_first) + 3'(release_second);
 
-  // place p takes place p + taken of the waiting results, followed by the released ones
+  // the places for none, one and two results taken, so that the ready inputs only select among them
+  // at the end: place p takes place p + taken of the waiting results, followed by the released ones
   always_comb begin
-    for (int place = 0; place < 4; place++) begin
-      source[place] = 3'(place) + 3'(taken);
-      next_valid[place] = source[place] < filled;
-      next_data[place] = ({35{source[place] == occupancy}} & first_data)
-                       | ({35{source[place] == occupancy + 3'd1}} & second_data);
-      for (int waiting = place + 1; waiting < 4; waiting++) begin
-        if (source[place] == 3'(waiting) && source[place] < occupancy) begin
-          next_data[place] = next_data[place] | stage_data[waiting];
+    for (int count = 0; count < 3; count++) begin
+      for (int place = 0; place < 4; place++) begin
+        source = 3'(place) + 3'(count);
+        valid_after[count][place] = source < filled;
+        data_after[count][place] = ({35{source == occupancy}} & first_data)
+                                 | ({35{source == occupancy + 3'd1}} & second_data);
+        for (int waiting = place + 1; waiting < 4; waiting++) begin
+          if (source == 3'(waiting) && source < occupancy) begin
+            data_after[count][place] = data_after[count][place] | stage_data[waiting];
+          end
         end
       end
-      stage_load[place] = (taken != 2'd0) || (!stage_valid[place] && next_valid[place]);
     end
+  end
+
+  assign next_valid = taken1 ? valid_after[2] : taken0 ? valid_after[1] : valid_after[0];
+
+  for (genvar place = 0; place < 4; place++) begin : g_next
+    assign next_data[place] = taken1 ? data_after[2][place] : taken0 ? data_after[1][place] : data_after[0][place];
+    assign stage_load[place] = taken0 || (!stage_valid[place] && valid_after[0][place]);
   end
 
   always_ff @(posedge clk) begin
