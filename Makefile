@@ -5,7 +5,10 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include scripts/xcheck/xcheck.mk
 
-.PHONY: all signoff model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top clean
+# hand-off views of both levels from their routed databases
+handoff: handoff-tile handoff-top
+
+.PHONY: all handoff signoff model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top flat-timing clean
 
 all: flow-tile
 
@@ -49,10 +52,23 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# every level from a clean checkout to GDS, the project's own scripts, then sign-off (hours, outside ci)
-signoff: flow-tile flow-tile-scan flow-top flow-top-scan xcheck
-	signoff run signoff/lkup_tile.toml
-	signoff run signoff/lkup_top.toml
+# flat timing over the routed tile and top netlists in opensta, the four corner and mode sessions side by side;
+# LEVEL=tile times the tile alone
+LEVEL ?= top
+
+flat-timing:
+	python3 scripts/flat_timing.py --level $(LEVEL)$(if $(EXTRA_SDC), --extra-sdc $(EXTRA_SDC))
+
+# every level from a clean checkout to GDS with its hand-off views, the project's own scripts, then sign-off
+# (hours, outside ci); every step runs even after a failure, and any failure fails the target
+signoff: flow-tile flow-tile-scan flow-top flow-top-scan handoff
+	@failed=0; \
+	for step in flow-tile-check flow-top-check xcheck flat-timing; do \
+	  $(MAKE) --no-print-directory $$step || { failed=1; echo "== $$step failed"; }; \
+	done; \
+	signoff run signoff/lkup_tile.toml || failed=1; \
+	signoff run signoff/lkup_top.toml || failed=1; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/*

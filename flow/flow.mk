@@ -122,12 +122,42 @@ $(eval $(call flow_synthesis,lkup_top,top))
 $(eval $(call flow_layout,lkup_top,top,detail_place,check_top_floorplan.py))
 $(eval $(call flow_route,lkup_top,$(lkup_tile_views) $(FLOW_BUILD)/lkup_tile/final.gds))
 
+$(eval $(call flow_views,lkup_top,top,final))
+
+# hand-off views of a routed level: layout, abstract, timing views, netlist, parasitics, constraints by mode
+HANDOFF := build/handoff
+define flow_handoff
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(FLOW_BUILD)/$(1)/final.odb $(call sums,flow/write_handoff.tcl $$($(1)_sdc) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc) $(flow_sources)
+	mkdir -p $$(@D)
+	$$($(1)_env) MODE=$$* HANDOFF_DIR=$$(@D) $$(OPENROAD) flow/write_handoff.tcl > $$(@D)/$$*_sdc.log 2>&1 || (tail -20 $$(@D)/$$*_sdc.log; false)
+
+$(HANDOFF)/$(1)/$(1).%: $(FLOW_BUILD)/$(1)/final.%
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/views/$(1).lef
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(FLOW_BUILD)/$(1)/views/$(1)_%.lib
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+.PHONY: handoff-$$($(1)_folder)
+handoff-$$($(1)_folder): $(foreach file,$(1).gds $(1).v $(1).spef $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1)_func.sdc $(1)_shift.sdc,$(HANDOFF)/$(1)/$(file))
+endef
+
+$(eval $(call flow_handoff,lkup_tile))
+$(eval $(call flow_handoff,lkup_top))
+
 $(eval $(call flow_scan_shift,lkup_tile,,--clocks clk --hold scan_en=1 rst_n=1))
 $(eval $(call flow_scan_shift,lkup_top,$(FLOW_BUILD)/lkup_tile/final.v,--clocks clk pclk --hold scan_en=1 test_mode=1 rst_n=1 presetn=1))
 
-# the top places the tiles by their routed views, and takes the tile's chain lengths
-$(FLOW_BUILD)/lkup_top/floorplan.odb: $(lkup_tile_views)
-$(FLOW_BUILD)/lkup_top/stitch.odb: $(FLOW_BUILD)/lkup_tile/stitch.odb
+# the top places the tiles by their routed views, and takes the tile's chain lengths, both by content,
+# so that a tile rebuilt to the same result does not rebuild the top
+$(FLOW_BUILD)/lkup_top/floorplan.odb: $(call sums,$(lkup_tile_views))
+$(FLOW_BUILD)/lkup_top/stitch.odb: $(call sums,$(FLOW_BUILD)/lkup_tile/stitch.chains)
+$(FLOW_BUILD)/lkup_tile/stitch.chains: $(FLOW_BUILD)/lkup_tile/stitch.odb
 
 # a level to its layout, the tile with its views for the top
 .PHONY: flow-tile flow-top

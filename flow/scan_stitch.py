@@ -167,12 +167,17 @@ for clock in sorted({clock for clock, _, _ in ports.values()}):
         points = numpy.array([element.location for element in sector])
         gate_names = sorted({element.gate for element in sector})
         gates = numpy.array([gate_names.index(element.gate) for element in sector])
+        # a chain starts on a flop of this level where it has one, since a block's scan input is timed
+        # against the block's early clock and cannot take the port's budget over the wire from the port
+        blocks = numpy.array(["/" in element.name for element in sector])
         left = numpy.ones(len(sector), dtype=bool)
         here = numpy.array(port_location(ports[index][1]))
         gate = -1
         order = []
         for _ in range(len(sector)):
             distance = numpy.abs(points - here).sum(axis=1) + group_penalty * (gates != gate)
+            if not order and not blocks.all():
+                distance[blocks] = numpy.inf
             distance[~left] = numpy.inf
             nearest = int(numpy.argmin(distance))
             left[nearest] = False

@@ -1,0 +1,85 @@
+source flow/platform.tcl
+set level $::env(FLAT_LEVEL)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set session_dir $::env(FLAT_DIR)
+file mkdir $session_dir
+
+# libraries of the corner, the SRAMs by their typical view
+# in shift mode scan_en holds every clock gate open, so the condition of the gate's falling-only clock arc is true,
+# and OpenSTA then disables the unconditioned rising arc beside it; a copy of each flop library without that
+# condition keeps the gated clocks, and it gives the same delays in the functional mode
+suppress_msg 1212
+foreach file [liberty_files $corner] {
+    if {[string match *_SEQ_* $file]} {
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {![regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+            error "no clock gate arc to mend in $file"
+        }
+        set file $session_dir/[file tail $file]
+        set channel [open $file w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+    read_liberty $file
+}
+
+# netlists: the tile module comes from its own netlist, never from its timing view
+read_verilog $::env(TILE_NETLIST)
+if {$level eq "top"} {
+    read_verilog $::env(TOP_NETLIST)
+}
+link_design lkup_$level
+
+# parasitics, one extraction for both corners, the tile's read once for each instance
+# an empty file name reads none, and the annotation check then fails the session
+if {$level eq "tile" && $::env(TILE_SPEF) ne ""} {
+    read_spef $::env(TILE_SPEF)
+}
+if {$level eq "top" && $::env(TOP_SPEF) ne ""} {
+    read_spef $::env(TOP_SPEF)
+}
+if {$level eq "top" && $::env(TILE_SPEF) ne ""} {
+    foreach tile {u_tile_n0 u_tile_n1 u_tile_n2 u_tile_n3 u_tile_s0 u_tile_s1 u_tile_s2 u_tile_s3} {
+        read_spef -path $tile $::env(TILE_SPEF)
+    }
+}
+
+# constraints of the mode, on the built clock tree
+set ::clock_tree_built 1
+read_sdc constraints/lkup_${level}_$mode.sdc
+if {$::env(FLAT_EXTRA_SDC) ne ""} {
+    read_sdc $::env(FLAT_EXTRA_SDC)
+}
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# the SRAMs have a typical view only, so they keep the tile's 10% derate, which the top's constraints lack
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# unclocked registers, unconstrained endpoints, loops
+check_setup
+
+# extracted network on every driver
+# outputs left open, such as the clock tree's dummy loads, drive no wire and count as unannotated, so they are listed apart
+report_parasitic_annotation -report_unannotated > $session_dir/unannotated.rpt
+set channel [open $session_dir/open_outputs.rpt w]
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+    if {[get_nets -quiet -of_objects $pin] in {{} NULL}} {
+        puts $channel [get_full_name $pin]
+    }
+}
+close $channel
+
+# setup at the slow corner only, hold at both
+if {$corner eq "SS"} {
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $session_dir/setup.rpt
+}
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 > $session_dir/hold.rpt
