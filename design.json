@@ -55,6 +55,7 @@
   "bench": {
     "top": "lkup_tb",
     "files": [
+      "tb/lkup_soft_error_pkg.sv",
       "tb/lkup_tb.sv"
     ],
     "inc": [],

@@ -43,6 +43,7 @@
       "rtl/lkup_apb_core.sv",
       "rtl/lkup_apb.sv",
       "rtl/lkup_top.sv",
+      "tb/lkup_soft_error_pkg.sv",
       "tb/lkup_tb.sv"
     ],
     "inc": [],

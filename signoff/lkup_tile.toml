@@ -8,9 +8,11 @@ gds = "build/flow/lkup_tile/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/lkup_fakeram.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/lkup_fakeram.sv"]
 
 [[mode]]
 name = "func"

@@ -185,7 +185,7 @@ module lkup_tb;
   localparam string TEST_NAMES [12] = '{"workload", "apb_basic", "displace", "stash", "relocate", "ecc",
                                         "backpressure", "core_reset", "apb_reset", "repeat_key", "rmw_pass_through",
                                         "murphi"};
-  localparam int TEST_WATCHDOG_US [12] = '{150, 120, 150, 60, 300, 200, 60, 60, 80, 40, 40, 120};
+  localparam int TEST_WATCHDOG_US [12] = '{150, 120, 150, 60, 300, 300, 60, 60, 80, 40, 80, 120};
   string   test_name = "";
   int      test_number = -1;
   bit      test_start = 1'b0;
@@ -2604,6 +2604,172 @@ module lkup_tb;
     last = correctable;
   endtask
 
+  // extended hamming code of the specification: data from bit 0, then the hamming bits, parity on top
+  function automatic logic [63:0] codeword(input logic [56:0] data, input int data_bits, input int hamming_bits);
+    logic [6:0] hamming;
+    logic [63:0] word;
+    int position;
+    hamming = 7'h0;
+    position = 2;
+    for (int index = 0; index < data_bits; index++) begin
+      position++;
+      while ((position & (position - 1)) == 0) begin
+        position++;
+      end
+      if (data[index]) begin
+        hamming ^= 7'(position);
+      end
+    end
+    word = 64'(data) | (64'(hamming) << data_bits);
+    word[data_bits + hamming_bits] = ^word;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] key_codeword(input logic [55:0] key);
+    return codeword({1'b1, key}, 57, 6);
+  endfunction
+
+  function automatic logic [31:0] result_codeword(input logic [25:0] result);
+    return 32'(codeword(57'(result), 26, 5));
+  endfunction
+
+  // soft error in the ram models
+  // The request waits until exactly one word in the design reads as expected, so a scrub that has
+  // not yet written back, or has written back a wrong word, shows as a timeout.
+  task automatic soft_error(input int bits, input logic [7:0] address, input logic [127:0] value,
+                            input logic [127:0] flip);
+    int unsigned hits_before;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      hits_before = lkup_soft_error::hits;
+      lkup_soft_error::bits = bits;
+      lkup_soft_error::address = address;
+      lkup_soft_error::value = value;
+      lkup_soft_error::flip = flip;
+      lkup_soft_error::requests++;
+      @(negedge clk);
+      @(posedge clk);
+      if (lkup_soft_error::hits == hits_before + 1) begin
+        return;
+      end
+      if (lkup_soft_error::hits != hits_before) begin
+        fail($sformatf("%0d ram words at address %h read %h", lkup_soft_error::hits - hits_before, address, value));
+        return;
+      end
+    end
+    fail($sformatf("no %0d-bit ram word at address %h reads %h", bits, address, value));
+  endtask
+
+  // four keys in the slots of one bucket of bank g, and their partners in one bucket of the other row
+  task automatic fill_bucket(input logic [3:0] bank, output logic [55:0] keys [4], output logic [25:0] results [4],
+                             output logic [7:0] bucket);
+    logic [10:0] target;
+    logic [10:0] partner;
+    logic [55:0] key;
+    logic [25:0] result;
+    response_t response;
+    int filled;
+    target = bank[3] ? free_south_location(bank[2:0]) : free_north_location(bank[2:0]);
+    partner = bank[3] ? free_north_location(3'(random_below(8))) : free_south_location(3'(random_below(8)));
+    bucket = target[7:0];
+    filled = 0;
+    for (int attempt = 0; attempt < 8 && filled < 4; attempt++) begin
+      key = key_at(bank[3] ? {target, partner} : {partner, target}, 22'h3fffff);
+      result = random_result();
+      command(OP_INSERT, key, result, 4'h0, {1'b0, ST_INSERTED}, response);
+      if (response.bank == bank && response.bucket == bucket) begin
+        if (response.slot != 2'(filled)) begin
+          fail($sformatf("key %0d of bank %0d bucket %0d went to slot %0d", filled, bank, bucket, response.slot));
+        end
+        keys[filled] = key;
+        results[filled] = result;
+        filled++;
+      end
+    end
+    if (filled != 4) begin
+      fail($sformatf("bank %0d bucket %0d holds %0d keys after 8 inserts", bank, bucket, filled));
+    end
+  endtask
+
+  // a single-bit error at every codeword bit of every slot of a bucket of bank g
+  // round r flips key bit r and result bit r mod 32 of all four slots, then looks the keys up
+  task automatic every_bit(input logic [3:0] bank);
+    logic [55:0] keys [4];
+    logic [25:0] results [4];
+    logic [7:0] bucket;
+    logic [127:0] key_words [2];
+    logic [127:0] result_words [2];
+    logic [63:0] key_flip;
+    logic [31:0] result_flip;
+    response_t response;
+    int correctable;
+    int uncorrectable;
+    int correctable_before;
+    int uncorrectable_before;
+    fill_bucket(bank, keys, results, bucket);
+    for (int pair = 0; pair < 2; pair++) begin
+      key_words[pair] = {key_codeword(keys[2 * pair + 1]), key_codeword(keys[2 * pair])};
+      result_words[pair] = {64'h0, result_codeword(results[2 * pair + 1]), result_codeword(results[2 * pair])};
+    end
+    status_command(response);
+    read_errors(correctable_before, uncorrectable_before);
+    for (int round = 0; round < 64; round++) begin
+      key_flip = 64'h1 << round;
+      result_flip = 32'h1 << (round % 32);
+      for (int pair = 0; pair < 2; pair++) begin
+        soft_error(128, bucket, key_words[pair], {key_flip, key_flip});
+        soft_error(64, bucket, result_words[pair], {64'h0, result_flip, result_flip});
+      end
+      sequence_keys = {keys[0], keys[1], keys[2], keys[3]};
+      sequence_index = 0;
+      start_traffic(TRAFFIC_SEQUENCE, 100, 3);
+      wait (sequence_index >= 4);
+      traffic_mode = TRAFFIC_OFF;
+      drain(DRAIN_TIMEOUT);
+    end
+
+    // the last scrub leaves clean words
+    for (int pair = 0; pair < 2; pair++) begin
+      soft_error(128, bucket, key_words[pair], 128'h0);
+      soft_error(64, bucket, result_words[pair], 128'h0);
+    end
+    status_command(response);
+    read_errors(correctable, uncorrectable);
+    if (correctable < correctable_before + 2 * 64 || correctable > correctable_before + 5 * 64
+        || uncorrectable != uncorrectable_before) begin
+      fail($sformatf("bank %0d: 64 rounds of single-bit errors moved the counts from %0d and %0d to %0d and %0d", bank,
+                     correctable_before, uncorrectable_before, correctable, uncorrectable));
+    end
+  endtask
+
+  // a second copy of a key in slot 1 with another result: the lookup and SEARCH take slot 0
+  task automatic duplicate_key(input logic [3:0] bank);
+    logic [55:0] key;
+    logic [15:0] where;
+    logic [25:0] result;
+    logic [25:0] other;
+    logic [63:0] key_word;
+    response_t response;
+    place_in_bank(bank, 4'h0, key, where);
+    result = result_of(key);
+    other = ~result;
+    key_word = key_codeword(key);
+    soft_error(128, where[11:4], {64'h0, key_word}, {key_word, 64'h0});
+    soft_error(64, where[11:4], {96'h0, result_codeword(result)}, {64'h0, result_codeword(other), 32'h0});
+    probe(key);
+    command(OP_SEARCH, key, 26'h0, 4'h0, {1'b0, ST_FOUND}, response);
+    if (response.slot != 2'd0) begin
+      fail($sformatf("SEARCH of a key in slots 0 and 1 of bank %0d reports slot %0d", bank, response.slot));
+    end
+    read_slot(bank, where[11:4], 2'd1, response);
+    if (response.status != ST_OK || !response.slot_valid || response.read_key != key || response.read_result != other) begin
+      fail($sformatf("READ_SLOT of the copy in bank %0d: status %0d valid %b key %h result %h", bank, response.status,
+                     response.slot_valid, response.read_key, response.read_result));
+    end
+    soft_error(128, where[11:4], {key_word, key_word}, {key_word, 64'h0});
+    soft_error(64, where[11:4], {64'h0, result_codeword(other), result_codeword(result)},
+               {64'h0, result_codeword(other), 32'h0});
+  endtask
+
   task automatic test_ecc();
     logic [55:0] keys [$];
     logic [55:0] busy [$];
@@ -2749,6 +2915,13 @@ module lkup_tb;
     if (uncorrectable != uncorrectable_before) begin
       fail($sformatf("uncorrectable count moved from %0d to %0d on single-bit errors", uncorrectable_before,
                      uncorrectable));
+    end
+
+    // soft errors at every stored bit, and a key stored twice, in every bank
+    set_thresholds(1024, 1024);
+    for (int bank = 0; bank < bank_count; bank++) begin
+      every_bit(4'(bank));
+      duplicate_key(4'(bank));
     end
     verify_fills(1'b0);
   endtask
@@ -3419,6 +3592,55 @@ module lkup_tb;
     end
   endtask
 
+  // a damaged key and a good one in slots 0 and 2 of one north bucket, which lie in different srams
+  // the shared south bucket is filled alongside, so that each key after the first ties or goes north
+  task automatic damaged_across_words(input logic [2:0] bank, input bit damaged_first);
+    logic [55:0] keys [5];
+    logic [3:0] injects [5];
+    logic [55:0] good;
+    logic [25:0] good_result;
+    logic [10:0] north;
+    logic [1:0] expected_slot [5] = '{2'd0, 2'd0, 2'd1, 2'd1, 2'd2};
+    bit expected_north [5] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    response_t response;
+    north = free_north_location(bank);
+    keys[0] = key_in_north(north);
+    mark_used(keys[0]);
+    keys[1] = key_in_north(north);
+    mark_used(keys[1]);
+    for (int index = 2; index < 5; index++) begin
+      keys[index] = key_at({locations(keys[1])[21:11], north}, 22'h3fffff);
+    end
+    injects = '{default: 4'h0};
+    injects[damaged_first ? 0 : 4] = 4'b0011;
+    good = keys[damaged_first ? 4 : 0];
+
+    // fill both buckets
+    for (int index = 0; index < 5; index++) begin
+      command(OP_INSERT, keys[index], random_result(), injects[index], {1'b0, ST_INSERTED}, response);
+      if (response.bank[3] == expected_north[index] || response.slot != expected_slot[index]) begin
+        fail($sformatf("key %0d for north bank %0d went to bank %0d slot %0d", index, bank, response.bank,
+                       response.slot));
+      end
+    end
+
+    // the good key hits
+    good_result = result_of(good);
+    probe(good);
+    command_plain(OP_SEARCH, good, 26'h0, 4'h0, {1'b0, ST_FOUND});
+    read_slot({1'b0, bank}, north[7:0], damaged_first ? 2'd2 : 2'd0, response);
+    if (response.status != ST_OK || !response.slot_valid || response.read_key != good
+        || response.read_result != good_result) begin
+      fail($sformatf("READ_SLOT of a good key beside a damaged one in bank %0d: status %0d valid %b key %h result %h",
+                     bank, response.status, response.slot_valid, response.read_key, response.read_result));
+    end
+    read_slot({1'b0, bank}, north[7:0], damaged_first ? 2'd0 : 2'd2, response);
+    if (response.status != ST_ERROR || !response.slot_valid) begin
+      fail($sformatf("READ_SLOT of a damaged key in bank %0d: status %0d valid %b", bank, response.status,
+                     response.slot_valid));
+    end
+  endtask
+
   task automatic test_rmw_pass_through();
     logic [55:0] damaged;
     logic [55:0] partner;
@@ -3484,6 +3706,12 @@ module lkup_tb;
     command_plain(OP_INSERT, damaged, random_result(), 4'h0, {1'b0, ST_UPDATED});
     probe(damaged);
     own_banks_only();
+
+    // bad flags stay with their slot
+    for (int bank = 0; bank < 8; bank++) begin
+      damaged_across_words(3'(bank), 1'b1);
+      damaged_across_words(3'(bank), 1'b0);
+    end
     verify_fills(1'b0);
   endtask
 
