@@ -1,4 +1,4 @@
-include = "signoff/lkup_top.limits.toml"
+include = ["signoff/lkup_top.limits.toml", "signoff/lkup_top_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -9,9 +9,11 @@ gds = "build/flow/lkup_top/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/lkup_fakeram.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/lkup_fakeram.sv"]
 
 [[macro]]
 name = "lkup_tile"
@@ -19,6 +21,10 @@ lef = "build/flow/lkup_tile/views/lkup_tile.lef"
 gds = "build/flow/lkup_tile/final.gds"
 lib = { slow = "build/flow/lkup_tile/views/lkup_tile_ss.lib", typical = "build/flow/lkup_tile/views/lkup_tile_tt.lib", fast = "build/flow/lkup_tile/views/lkup_tile_ff.lib" }
 report = "build/signoff/lkup_tile/report.json"
+
+[[rebuilt]]
+committed = "signoff/lkup_top_power.toml"
+built = "build/flow/lkup_top/power_sources.toml"
 
 [[mode]]
 name = "func"
@@ -45,6 +51,21 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "in shift mode test_mode passes both reset pins straight to the internal resets, which are held inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q_reg", "u_apb.acknowledge_reg", "u_apb.ready_reg"]
+reason = "request, acknowledge and core ready of the four-phase command handshake, each through its own two-flop lkup_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.op_q[*]_reg", "u_apb.inject_q[*]_reg", "u_apb.key_hi_q[*]_reg", "u_apb.key_lo_q[*]_reg", "u_apb.result_q[*]_reg", "u_apb.bank_q[*]_reg", "u_apb.bucket_q[*]_reg", "u_apb.slot_q[*]_reg", "u_apb.thr_start_q[*]_reg", "u_apb.thr_stop_q[*]_reg"]
+reason = "command fields, held stable from request to acknowledge and copied into clk by clock gates that the synchronised request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.acknowledge_error_reg", "u_apb.core_status[*]_reg"]
+reason = "error flag and status snapshot, held stable by the core while it acknowledges and copied into pclk on the synchronised acknowledge"
 
 [[allow]]
 what = "unread_input"
