@@ -102,6 +102,18 @@ is an estimate.
      - 2,781
      - tile-route-3.rst
 
+   * - top-route-1
+     - abd2fed
+     - lkup_top
+     - global route, stopped
+     - -121.3 (SS)
+     - -3,231.7
+     - +5.5 (FF)
+     - 0
+     - not run
+     -
+     - top-route-1.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on.
