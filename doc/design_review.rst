@@ -6,7 +6,7 @@ faults found were fixed in the plan. Rows A and B come from a second review of t
 APB handshake and the mover's error handling. The bench runs named below are those of
 tb/lkup_tb.sv (+test=NAME). A row is open until the runs that cover it have passed.
 
-All eleven bench runs pass on the RTL in
+All twelve bench runs pass on the RTL in
 ``signoff run signoff/lkup_top.toml --only design,bench``, with FIGURE keys_per_cycle
 1.958, repeat_keys_per_cycle 2.000 and idle_latency_cycles 11. The assertion in
 lkup_bank that no SRAM edge carries both a read and a write is active in every bench

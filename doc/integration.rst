@@ -304,6 +304,9 @@ it contains:
    * - SPEF
      - extracted parasitics
    * - SDC
-     - constraints of the func and shift modes
+     - constraints of the func and shift modes, with the port budgets and clock
+       arrivals written out as numbers
 
-The views are built from the repository and are not kept in it.
+``make handoff`` writes them to build/handoff/lkup_tile and build/handoff/lkup_top
+from the routed databases. The views are built from the repository and are not kept
+in it.

@@ -114,6 +114,18 @@ is an estimate.
      -
      - top-route-1.rst
 
+   * - tile-route-4
+     - ce514e4
+     - lkup_tile
+     - GDS, SIGNOFF PASS, recorded
+     - +97.2 (SS, sign-off)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 2,779
+     - tile-route-4.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on.

@@ -54,7 +54,7 @@ view only, are estimates.
 | path | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking top-level testbench (11 runs, about 11 s) |
+| tb/ | the self-checking top-level testbench (12 runs, about 18 s on the RTL) and its SRAM model with soft-error requests |
 | model/ | Python reference model, fill run and case generator; model/murphi/ the Murphi models |
 | tests/cases/ | test inputs written by model/cases.py |
 | constraints/ | SDC of each level and mode |
