@@ -12,38 +12,41 @@ lkup_tile.
 ![placed top level](runs/lkup_top_place.png)
 
 The placed top (run top-place-1): tiles blue, spine logic green, keys enter west,
-results leave east. The routed tile (run tile-route-2) is in runs/lkup_tile_route.png.
+results leave east. The routed tile (run tile-route-4) is in runs/lkup_tile_route.png.
 
 ## Status
 
-The RTL, the testbench, the reference and Murphi models and the constraints are
-done. The tile is routed to GDS and has had one whole sign-off run (tile-route-1),
-which left four items open; the rebuild in tile-route-2 closed the two slew items
-in a sign-off run of the clock and electrical checks, and two stay in
-signoff/pending. The top is placed and through its clock tree, but not
-routed. The design is **not signed off**, and the ECO revision is not started.
+The RTL is frozen at commit b4c56a9: later RTL changes need a reason from a
+report, a review finding or a failing test, and CI checks coverage from that
+commit on. The tile passes sign-off in full (SIGNOFF PASS, run tile-route-4). The
+top is rebuilt on that tile and is being routed; it has no whole sign-off run yet,
+so its rows below are open. The design is **not signed off**, and the ECO
+revision is not started.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | `make bench`, 827a2ff | met |
-| one repeated key on both lanes | 2 keys a cycle | 2.000 | `make bench`, 827a2ff | met |
-| latency, uncontended | at most 13 cycles | 11 | `make bench`, 827a2ff | met |
+| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | signoff bench, 9e007c1 | met |
+| one repeated key on both lanes | 2 keys a cycle | 2.000 | signoff bench, 9e007c1 | met |
+| latency, uncontended | at most 13 cycles | 11 | signoff bench, 9e007c1 | met |
 | random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20) | `python3 model/fill.py`, 13abad5 | met |
-| RTL coverage | 90% lines and branches | 99.5% lines, 97.35% branches | signoff coverage, 827a2ff | met |
-| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff mutants, 827a2ff | met |
-| mutants caught, tile's own draw | 26 of 30, 14 of 20 | 22 of 30, 16 of 20 | tile-route-1 | open |
-| tile setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +99.3 ps (SS), hold +10.6 ps (FF), flow's extracted report; sign-off's +56.4 ps and +11.3 ps on tile-route-1 | tile-route-2, tile-route-1 | met on tile-route-1, tile-route-2 not yet through sign-off timing (estimate over the SRAM views) |
-| top setup and hold | slack at least 0 | after the clock tree: setup -6.1 ps (SS, scan_in[0]), hold +11.0 ps (FF) | top-cts-1 | open |
-| slew, capacitance, fanout | Liberty and SDC limits | tile: 0 pins over, worst 0.309 ns at FF against 0.32; clock slew 32.1 ps against 60; top: 993 ps at SS on scan inputs after the clock tree | tile-route-2, top-cts-1 | tile met, top open |
-| key and result ready budget | 563 ps | in the SDC; placed slack above | top-place-1 | open until routed |
+| RTL coverage, top bench | 90% lines and branches | tile 98.9% lines, 96.6% branches; top passed | signoff coverage, 9e007c1 | met |
+| mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff mutants, ce514e4 | met |
+| mutants caught, tile's own draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | tile-route-4 | met |
+| tile setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +97.2 ps (func, SS), hold +12.1 ps (FF) | tile-route-4 | met (estimate over the SRAM views) |
+| tile clock and signal slew | 60 ps clock, Liberty limits | clock 32.1 ps, no pin over | tile-route-4 | met |
+| tile static IR drop | 0.4% | 0.22% (estimate) | tile-route-4 | met |
+| tile DRC and LVS | clean | 0 markers judged, LVS traced clean | tile-route-4 | met |
+| top setup and hold | slack at least 0 | after global routing: setup -9.6 ps (SS), hold -21.9 ps (FF) | top-route-2 | open |
+| key and result ready budget | 563 ps | in the SDC; met at global routing | top-route-2 | open until signed off |
 | key input, result output budget | 500 ps (ECO 688 and 625 ps) | base in the SDC; ECO not started | | open |
-| SLVT share, each level | at most 35% | 1.1% tile (routed), 0% top (placed) | tile-route-1, top-place-1 | met so far |
-| tile starting utilisation | 52% | 52.1% at global placement, 54.5% routed | tile-place-1, tile-route-1 | met |
-| channels between tiles | at most 12 um | 10.008 um | top-place-1 | met |
-| static IR drop | 0.4% tile, 1.6% top (2% in all) | tile 0.210%; top not run | tile-route-1 | tile met, top open |
-| cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 16,894 a tile routed, 41,030 top placed | tile-route-1, top-place-1 | size corrected, see runs/ |
-| DRC and LVS | clean | tile clean; top not routed | tile-route-1 | tile met, top open |
-| scan shift through every chain | every bit through | tile: 4 chains, 0 errors; top not run | tile-route-2 | tile met, top open |
+| SLVT share, each level | at most 35% | 1.1% tile, 0.0% top (placed) | tile-route-1, top-route-2 | met so far |
+| tile starting utilisation | 52% | 52.1% at global placement, 54.8% routed | tile-place-1, tile-route-4 | met |
+| channels between tiles | at most 12 um | 10.008 um | top-route-2 | met |
+| chip M7 tracks | free of this block's shapes | 0 shapes on the 3,657 chip tracks (placed) | top-route-2 | met so far |
+| top static IR drop | 1.6% (2% with the tile's) | not run | | open |
+| cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 17,582 a tile, 44,632 top after global routing, about 185,000 in all | tile-route-4, top-route-2 | size corrected, see runs/ |
+| scan shift through every chain | every bit through | tile: 4 chains, 0 errors; top not run | tile-route-4 | tile met, top open |
+| flat timing over both levels | slack at least 0 | tile alone: setup +96.9 ps (SS), hold +12.1 ps (FF); top not routed | `make flat-timing LEVEL=tile`, tile-route-4 | open |
 | four-state check after reset | no unknown control output | none unknown | `make xcheck`, b3805c8 | met |
 
 Figures that rest on the fakeram SRAM models, which are abstract and have a typical
@@ -76,13 +79,17 @@ Debian's rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state check, bench and mutants at the top, bench at the tile, the tile through global placement with its floorplan and chain check, and early sign-off of both levels |
+| `make ci` | the test command: model tests, the four-state check, bench, coverage and mutants at the top, bench and coverage at the tile, the tile through global placement with its floorplan and chain check, and early sign-off of both levels |
 | `make bench` | the testbench through sign-off on the RTL |
-| `make flow-tile`, `make flow-top` | each level to GDS (the tile in about 25 minutes, the top in over an hour) |
+| `make flow-tile`, `make flow-top` | each level to GDS at eight threads (the tile in about 20 minutes, the top in about two hours) |
 | `make flow-tile-place`, `make flow-top-place` | each level through detailed placement |
 | `make xcheck` | the four-state Icarus check of the control outputs after reset |
 | `make flow-tile-scan` | the scan shift simulation of the routed tile |
-| `make flow-tile-views` | the placed tile's LEF and Liberty views for the top |
+| `make flow-tile-views` | the routed tile's LEF and Liberty views for the top |
+| `make flow-top-scan` | the scan shift simulation of the routed top, through the tiles' netlists |
+| `make flat-timing` | flat timing of the routed top and tile netlists with their parasitics in OpenSTA, SS and FF, both modes (`LEVEL=tile` for the tile alone) |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and an SDC a mode of each routed level, in build/handoff |
+| `make signoff` | every level from a clean checkout to GDS, the project's own checks, then `signoff run` at both levels (hours, outside CI) |
 | `make model` | the Murphi models (outside CI, about 1.5 minutes) |
 
 Build output goes to build/, which may be a link to a cache folder.
