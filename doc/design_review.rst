@@ -12,7 +12,7 @@ All twelve bench runs pass on the RTL in
 lkup_bank that no SRAM edge carries both a read and a write is active in every bench
 run. ``make model`` passes both Murphi models, and ``make -k -C model/murphi broken``
 fails each of its five variants with the expected error. The fill run
-(python3 model/fill.py) passes. Power and IR have not been run.
+(python3 model/fill.py) passes. Power and IR have been run at the tile only.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ fails each of its five variants with the expected error. The fill run
        limit is shared as 0.4% in the tile and 1.6% at the top.
      - Power and IR checks of sign-off at both levels, and the first IR run of the
        placed top grid, which sizes the M8 and M9 straps.
-     - tile passed (runs/, tile-route-1: 32.4 mW on the workload, drop 0.21% of
+     - tile passed (runs/, tile-route-4: 32.4 mW on the workload, drop 0.22% of
        0.4%), top open, not run
    * - DR-9
      - With thresholds near the mean fill, every bank stays above the start

@@ -11,13 +11,14 @@ constrain and power the block.
 Status of the build
 -------------------
 
-The RTL is complete and its self-checking testbench passes on it. The tile has been
-routed to GDS and has had one whole sign-off run with four items still open, and the
-top has been placed and taken through its clock tree but not routed. Every figure
-below is a planned value or a budget unless it names a run. Power and IR figures rest on
-the abstract fakeram models and are estimates, and so are all SRAM timing figures,
-since the macros have a typical view only. The placement records are in runs/, and
-the final figures will be recorded with the hand-off.
+The RTL is frozen and its self-checking testbench passes on it. The tile has been
+routed to GDS and passes sign-off in full (run tile-route-4). The top has been placed
+on the routed tile's views and taken through global routing, and its detailed
+routing has not yet converged (run top-route-2). Every figure below is a planned
+value or a budget unless it names a run. Power and IR figures rest on the abstract
+fakeram models and are estimates, and so are all SRAM timing figures, since the
+macros have a typical view only. The run records are in runs/, and the final
+figures will be recorded with the hand-off.
 
 Clocks
 ------
