@@ -21,6 +21,10 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# the tester holds both resets inactive while the chains shift, since test_mode passes them straight
+# to the internal resets and a pulse would clear the chains
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -126,6 +126,18 @@ is an estimate.
      - 2,779
      - tile-route-4.rst
 
+   * - top-route-2
+     - ce514e4
+     - lkup_top
+     - GDS, whole sign-off (FAIL, 8 checks)
+     - -52.1 (SS, sign-off)
+     - -841.9
+     - -24.1 (FF)
+     - 0
+     - 0
+     - 8,148
+     - top-route-2.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on.

@@ -35,10 +35,10 @@ name = "shift"
 sdc = ["constraints/lkup_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after placement"
+reason = "scan flops are swapped in and stitched by the flow after placement, and the tiles' scan inputs, tied low in the RTL, are rewired into the top's chains; with scan_en at 0 they reach only the unselected scan inputs of the tiles' flops"
 
 [[crossing]]
 scheme = "reset"

@@ -9,19 +9,21 @@ Inserts, deletes, table reads, mover thresholds and status arrive over APB on a
 control logic in a central spine between two rows of four hardened bank tiles,
 lkup_tile.
 
-![placed top level](runs/lkup_top_place.png)
+![routed top level](runs/lkup_top_route.png)
 
-The placed top (run top-place-1): tiles blue, spine logic green, keys enter west,
-results leave east. The routed tile (run tile-route-4) is in runs/lkup_tile_route.png.
+The routed top (run top-route-2): tiles blue, spine logic and fill green, keys
+enter west, results leave east. The routed tile (run tile-route-4) is in
+runs/lkup_tile_route.png.
 
 ## Status
 
 The RTL is frozen at commit b4c56a9: later RTL changes need a reason from a
 report, a review finding or a failing test, and CI checks coverage from that
 commit on. The tile passes sign-off in full (SIGNOFF PASS, run tile-route-4). The
-top is rebuilt on that tile and is being routed; it has no whole sign-off run yet,
-so its rows below are open. The design is **not signed off**, and the ECO
-revision is not started.
+top is routed to GDS on that tile and has had one whole sign-off run (top-route-2),
+which passed 23 checks and failed eight. Each open item stands in signoff/pending
+with its figure. The design is **not signed off**, and the ECO revision is not
+started.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
@@ -36,17 +38,20 @@ revision is not started.
 | tile clock and signal slew | 60 ps clock, Liberty limits | clock 32.1 ps, no pin over | tile-route-4 | met |
 | tile static IR drop | 0.4% | 0.22% (estimate) | tile-route-4 | met |
 | tile DRC and LVS | clean | 0 markers judged, LVS traced clean | tile-route-4 | met |
-| top setup and hold | slack at least 0 | after global routing: setup -9.6 ps (SS), hold -21.9 ps (FF) | top-route-2 | open |
-| key and result ready budget | 563 ps | in the SDC; met at global routing | top-route-2 | open until signed off |
+| top setup and hold | slack at least 0 | setup -52.1 ps (func, SS, stash compare), hold -24.1 ps (FF); shift setup met | top-route-2 | open |
+| key and result ready budget | 563 ps | met in sign-off's func timing | top-route-2 | met |
 | key input, result output budget | 500 ps (ECO 688 and 625 ps) | base in the SDC; ECO not started | | open |
-| SLVT share, each level | at most 35% | 1.1% tile, 0.0% top (placed) | tile-route-1, top-route-2 | met so far |
+| SLVT share, each level | at most 35% | 1.1% tile, 0.0% top at placement | tile-route-1, top-route-2 | met so far |
 | tile starting utilisation | 52% | 52.1% at global placement, 54.8% routed | tile-place-1, tile-route-4 | met |
 | channels between tiles | at most 12 um | 10.008 um | top-route-2 | met |
 | chip M7 tracks | free of this block's shapes | 0 shapes on the 3,657 chip tracks (placed) | top-route-2 | met so far |
-| top static IR drop | 1.6% (2% with the tile's) | not run | | open |
-| cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 17,582 a tile, 44,632 top after global routing, about 185,000 in all | tile-route-4, top-route-2 | size corrected, see runs/ |
-| scan shift through every chain | every bit through | tile: 4 chains, 0 errors; top not run | tile-route-4 | tile met, top open |
-| flat timing over both levels | slack at least 0 | tile alone: setup +96.9 ps (SS), hold +12.1 ps (FF); top not routed | `make flat-timing LEVEL=tile`, tile-route-4 | open |
+| top static IR drop | 1.6% (2% with the tile's) | 0.19% at the bumps (estimate), 0.41% with the tile's | top-route-2 | met |
+| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | 32 pins over (worst 0.392 ns), clock slew 103.8 ps at TT, port skew 109 ps | top-route-2 | open |
+| top DRC and LVS | clean | 0 markers judged, LVS traced clean | top-route-2 | met |
+| gate-level simulation, top | every run passes | 0 of 24: a tile assertion fires before reset | top-route-2 | open |
+| cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 17,582 a tile, 48,017 top, 188,673 in all | tile-route-4, top-route-2 | size corrected, see runs/ |
+| scan shift through every chain | every bit through | tile 4 chains, top 16 chains through the tiles, 0 errors | tile-route-4, top-route-2 | met |
+| flat timing over both levels | slack at least 0 | setup -52.1 ps (SS), hold -23.0 ps (SS) and -24.1 ps (FF); 7 drivers without parasitics | `make flat-timing`, top-route-2 | open |
 | four-state check after reset | no unknown control output | none unknown | `make xcheck`, b3805c8 | met |
 
 Figures that rest on the fakeram SRAM models, which are abstract and have a typical
