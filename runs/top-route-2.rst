@@ -144,7 +144,9 @@ wait for a reset. That is a tile RTL change, which would rebuild the tile, and i
 not made in this pass.
 
 The levels check failed because the tile's GDS had been streamed again after the
-tile's sign-off run, with its database unchanged; the tile's run was repeated.
+tile's sign-off run, with its database unchanged. The tile's run was repeated on
+that GDS (SIGNOFF PASS, 28 checks), and ``--only levels`` at the top
+(build/signoff/top_levels) then passed it.
 
 Scan shift through all 16 chains of the routed top and the eight tile netlists
 passed (``make flow-top-scan``: 494 to 2,658 flops a chain, 96 bits each, no
