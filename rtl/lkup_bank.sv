@@ -116,9 +116,14 @@ module lkup_bank (
     .read_data(result_read_data[3:2])
   );
 
-  // the matcher keeps reads off the write edge
+  // the matcher keeps reads off the write edge; the check waits for the bank's first reset,
+  // since before it the registers hold whatever they powered up with
+  logic reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(request_valid && write_now))
         else $error("lkup_bank: read and write at one sram edge");
     end
