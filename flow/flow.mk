@@ -68,7 +68,7 @@ endef
 # clock tree to the final database, its layout and a picture of it
 define flow_route
 $(eval $(call openroad_stage,$(1),cts,cts.tcl,detail_place.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
-$(eval $(call openroad_stage,$(1),global_route,global_route.tcl,cts.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
+$(eval $(call openroad_stage,$(1),global_route,global_route.tcl,cts.odb,flow/clock_balance.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
 $(eval $(call openroad_stage,$(1),detail_route,detail_route.tcl,global_route.odb))
 $(eval $(call openroad_stage,$(1),final,final.tcl,detail_route.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
 

@@ -23,14 +23,32 @@ global_route -congestion_iterations 50 -congestion_report_file $run_dir/global_r
 # its own tree gets buffers and the shift paths get hold repair; its paths are timed in shift mode alone
 # the repair runs outside the router's incremental mode, whose reroutes stop at their first overflow
 # before the extra iterations that would clear it; the level is routed afresh once the cells are legal
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design -max_wire_length $max_wire_length
-set_false_path -from [get_ports $scan_enable_port]
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
-set_case_analysis 0 [get_ports $scan_enable_port]
-detailed_placement
+# slew and capacitance get a margin: extraction after detailed routing put 32 of the top's pins over the
+# slew limit that repair on the global routes had met (worst 0.392 ns against 0.32, top-route-2)
+proc repair_round {} {
+    global scan_enable_port max_wire_length setup_margin hold_margin
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports $scan_enable_port]
+    repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
+    set_false_path -from [get_ports $scan_enable_port]
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    detailed_placement
+}
+# a level may even out its gated clock branches on the first routes (balance_gated_clocks in its settings)
+if {[info exists balance_gated_clocks] && $balance_gated_clocks} {
+    estimate_parasitics -global_routing
+    source flow/clock_balance.tcl
+}
+repair_round
 global_route -congestion_iterations 50 -congestion_report_file $run_dir/global_route_repair_congestion.rpt -verbose
+
+# a second round on the routes of the legal cells, with the router in incremental mode for the few nets
+# that it changes: legalisation and the fresh routes had moved the top's hold from +15.0 ps on the first
+# round's estimates to -21.9 ps at the end of the stage (top-route-2)
+global_route -start_incremental
+repair_round
+global_route -end_incremental -congestion_report_file $run_dir/global_route_second_congestion.rpt
 check_placement -verbose
 global_connect
 
