@@ -74,8 +74,13 @@ set place_density 0.60
 # clock tree and repair, margins in ps
 set clock_layer M5
 set balanced_clock clk
-set setup_margin 10
+# setup margin: the worst path's data arrival came out 57 ps (5%) later after extraction than on the
+# global routes in top-route-2, where the margin was 10
+set setup_margin 30
 set hold_margin 15
+# gated clock branches evened out with the free-running registers on the first global routes, where
+# top-route-2's gated branches were clocked 50 to 110 ps early
+set balance_gated_clocks 1
 
 # paths reported apart: the matcher loop and the tile boundary
 set report_path_sets {
