@@ -2,15 +2,15 @@ name,figure,value
 lkup_tile,bench_idle_latency_cycles,11
 lkup_tile,bench_keys_per_cycle,1.958
 lkup_tile,bench_repeat_keys_per_cycle,2
-lkup_tile,cell_area_um2,2779.34
+lkup_tile,cell_area_um2,2697.08
 lkup_tile,core_area_um2,20576.4
 lkup_tile,die_area_um2,21450
 lkup_tile,excepted_endpoints,0
 lkup_tile,exceptions,2
-lkup_tile,hold_slack_ns,0.012097
+lkup_tile,hold_slack_ns,0.010021
 lkup_tile,period_ns,1.25
-lkup_tile,power_mw,32.4027
-lkup_tile,setup_slack_ns,0.097219
-lkup_tile,synth_cells,13006
+lkup_tile,power_mw,32.3996
+lkup_tile,setup_slack_ns,0.082035
+lkup_tile,synth_cells,12976
 lkup_tile,timed_endpoints,14812
-lkup_tile,wire_length_um,146938
+lkup_tile,wire_length_um,144337
