@@ -35,10 +35,14 @@ proc repair_round {} {
     set_case_analysis 0 [get_ports $scan_enable_port]
     detailed_placement
 }
-# a level may even out its gated clock branches on the first routes (balance_gated_clocks in its settings)
+# a level may even out its gated clock branches on the first routes (balance_gated_clocks in its settings);
+# the level is then routed again with the new clock nets, and the estimator, which the cells made outside
+# the resizer leave with pending nets (EST-0104 in the repair otherwise), starts again from placement
 if {[info exists balance_gated_clocks] && $balance_gated_clocks} {
     estimate_parasitics -global_routing
     source flow/clock_balance.tcl
+    global_route -congestion_iterations 50 -congestion_report_file $run_dir/global_route_balance_congestion.rpt
+    estimate_parasitics -placement
 }
 repair_round
 global_route -congestion_iterations 50 -congestion_report_file $run_dir/global_route_repair_congestion.rpt -verbose
