@@ -19,6 +19,26 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# Verilog keeps nets and instances in one name space, and the gated clock balancing of the global route
+# stage names a delay buffer and its output net alike: such a net takes a suffix
+set block [ord::get_db_block]
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+    dict set cell_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $cell_names $name]} {
+        set new ${name}_net
+        if {[$block findNet $new] ne "NULL" || [dict exists $cell_names $new] || ![$net rename $new]} {
+            error "final: net $name is named like a cell and cannot be renamed to $new"
+        }
+        incr renamed
+    }
+}
+puts "final: $renamed nets named like cells renamed"
+
 # database, layout and netlist before extraction, which drops the router's patches
 write_db $run_dir/final.odb
 write_def $run_dir/final.def
