@@ -47,12 +47,6 @@ modes = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through lkup_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift mode test_mode passes both reset pins straight to the internal resets, which are held inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request_q_reg", "u_apb.acknowledge_reg", "u_apb.ready_reg"]
 reason = "request, acknowledge and core ready of the four-phase command handshake, each through its own two-flop lkup_sync"
