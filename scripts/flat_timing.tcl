@@ -72,6 +72,34 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
         puts $channel [get_full_name $pin]
     }
 }
+# a driver whose net reaches no load drives no wire either: a buffer that the clock tree's edits left
+# without sinks, an input port that nothing reads; each one listed as unannotated is looked up here
+proc reaches_load {net driver} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set loads [lsearch -all -inline -not -exact [lmap pin $loads {get_full_name $pin}] [get_full_name $driver]]
+    expr {[llength $loads] > 0 || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}
+}
+set report [open $session_dir/unannotated.rpt]
+set listing [split [read $report] "\n"]
+close $report
+foreach line [lrange $listing 1 end] {
+    set name [string trim $line]
+    if {[string match "Found *" $name]} {
+        break
+    }
+    if {$name eq ""} {
+        continue
+    }
+    set pattern [string map {\[ \\\[ \] \\\]} $name]
+    set object [expr {[string first / $name] >= 0 ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
+    if {[llength $object] != 1} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net in {{} NULL} || ![reaches_load $net $object]} {
+        puts $channel $name
+    }
+}
 close $channel
 
 # setup at the slow corner only, hold at both
