@@ -138,6 +138,30 @@ is an estimate.
      - 8,148
      - top-route-2.rst
 
+   * - tile-route-5
+     - 853c7b1
+     - lkup_tile
+     - GDS, SIGNOFF PASS, recorded
+     - +82.0 (SS, sign-off)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 2,697
+     - tile-route-5.rst
+
+   * - top-route-3
+     - 8be2772
+     - lkup_top
+     - GDS, whole sign-off (FAIL)
+     - -3.0 (SS, sign-off)
+     - -3.0
+     - -8.1 (FF)
+     - 0
+     - 0
+     -
+     - top-route-3.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on.

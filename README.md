@@ -11,47 +11,51 @@ lkup_tile.
 
 ![routed top level](runs/lkup_top_route.png)
 
-The routed top (run top-route-2): tiles blue, spine logic and fill green, keys
-enter west, results leave east. The routed tile (run tile-route-4) is in
+The routed top (run top-route-3): tiles blue, spine logic and fill green, keys
+enter west, results leave east. The routed tile (run tile-route-5) is in
 runs/lkup_tile_route.png.
 
 ## Status
 
 The RTL is frozen at commit b4c56a9: later RTL changes need a reason from a
 report, a review finding or a failing test, and CI checks coverage from that
-commit on. The tile passes sign-off in full (SIGNOFF PASS, run tile-route-4). The
-top is routed to GDS on that tile and has had one whole sign-off run (top-route-2),
-which passed 23 checks and failed eight. Each open item stands in signoff/pending
-with its figure. The design is **not signed off**, and the ECO revision is not
-started.
+commit on. One change since then: the bank's read-write assertion waits for the
+first reset (commit 7780761), for the top's failing gate-level simulation. The tile
+passes sign-off in full (SIGNOFF PASS, run tile-route-5). The top is routed to GDS
+on that tile (top-route-3), and its whole sign-off run fails on one setup endpoint
+(-3.0 ps), one hold endpoint (-8.1 ps), two slew pins, clock slew and port skew on a
+few clock pins, and IR drop. A last check failure, on a crossing entry that matched
+nothing, is fixed in the configuration but has not been run again. Each open item
+stands in signoff/pending with its figure. The design is **not signed off**, and
+the ECO revision is not started.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | signoff bench, 9e007c1 | met |
+| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | signoff bench, tile-route-5 | met |
 | one repeated key on both lanes | 2 keys a cycle | 2.000 | signoff bench, 9e007c1 | met |
 | latency, uncontended | at most 13 cycles | 11 | signoff bench, 9e007c1 | met |
 | random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20) | `python3 model/fill.py`, 13abad5 | met |
-| RTL coverage, top bench | 90% lines and branches | tile 98.9% lines, 96.6% branches; top passed | signoff coverage, 9e007c1 | met |
-| mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff mutants, ce514e4 | met |
-| mutants caught, tile's own draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | tile-route-4 | met |
-| tile setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +97.2 ps (func, SS), hold +12.1 ps (FF) | tile-route-4 | met (estimate over the SRAM views) |
-| tile clock and signal slew | 60 ps clock, Liberty limits | clock 32.1 ps, no pin over | tile-route-4 | met |
-| tile static IR drop | 0.4% | 0.22% (estimate) | tile-route-4 | met |
-| tile DRC and LVS | clean | 0 markers judged, LVS traced clean | tile-route-4 | met |
-| top setup and hold | slack at least 0 | setup -52.1 ps (func, SS, stash compare), hold -24.1 ps (FF); shift setup met | top-route-2 | open |
-| key and result ready budget | 563 ps | met in sign-off's func timing | top-route-2 | met |
+| RTL coverage, top bench | 90% lines and branches | tile 98.9% lines, 96.8% branches; top passed | tile-route-5, top-route-3 | met |
+| mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | top-route-3 | met |
+| mutants caught, tile's own draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | tile-route-5 | met |
+| tile setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +82.0 ps (func, SS), hold +10.0 ps (FF) | tile-route-5 | met (estimate over the SRAM views) |
+| tile clock and signal slew | 60 ps clock, Liberty limits | clock 49.4 ps, no pin over | tile-route-5 | met |
+| tile static IR drop | 0.4% | 0.21% (estimate) | tile-route-5 | met |
+| tile DRC and LVS | clean | 0 markers judged, LVS traced clean | tile-route-5 | met |
+| top setup and hold | slack at least 0 | setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); shift setup met | top-route-3 | open |
+| key and result ready budget | 563 ps | met in sign-off's func timing | top-route-3 | met |
 | key input, result output budget | 500 ps (ECO 688 and 625 ps) | base in the SDC; ECO not started | | open |
-| SLVT share, each level | at most 35% | 1.1% tile, 0.0% top at placement | tile-route-1, top-route-2 | met so far |
+| SLVT share, each level | at most 35% | 1.1% tile, 0.0% top at placement | tile-route-1, top-route-3 | met so far |
 | tile starting utilisation | 52% | 52.1% at global placement, 54.8% routed | tile-place-1, tile-route-4 | met |
-| channels between tiles | at most 12 um | 10.008 um | top-route-2 | met |
-| chip M7 tracks | free of this block's shapes | 0 shapes on the 3,657 chip tracks (placed) | top-route-2 | met so far |
-| top static IR drop | 1.6% (2% with the tile's) | 0.19% at the bumps (estimate), 0.41% with the tile's | top-route-2 | met |
-| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | 32 pins over (worst 0.392 ns), clock slew 103.8 ps at TT, port skew 109 ps | top-route-2 | open |
-| top DRC and LVS | clean | 0 markers judged, LVS traced clean | top-route-2 | met |
-| gate-level simulation, top | every run passes | 0 of 24: a tile assertion fires before reset | top-route-2 | open |
+| channels between tiles | at most 12 um | 10.008 um | top-route-3 | met |
+| chip M7 tracks | free of this block's shapes | 0 shapes on the 3,657 chip tracks (placed) | top-route-3 | met so far |
+| top static IR drop | 1.6% (2% with the tile's) | 3.03% VDD, 2.82% VSS (estimate), with each tile counted at its 32.4 mW | top-route-3 | open |
+| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | 2 pins over (worst 0.352 ns), clock slew 116.2 ps at TT (14 pins over), port skew 75.5 ps (4 registers) | top-route-3 | open |
+| top DRC and LVS | clean | 0 markers judged, LVS traced clean | top-route-3 | met |
+| gate-level simulation, top | every run passes | 24 of 24 | top-route-3 | met |
 | cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 17,582 a tile, 48,017 top, 188,673 in all | tile-route-4, top-route-2 | size corrected, see runs/ |
-| scan shift through every chain | every bit through | tile 4 chains, top 16 chains through the tiles, 0 errors | tile-route-4, top-route-2 | met |
-| flat timing over both levels | slack at least 0 | setup -52.1 ps (SS), hold -23.0 ps (SS) and -24.1 ps (FF); 7 drivers without parasitics | `make flat-timing`, top-route-2 | open |
+| scan shift through every chain | every bit through | tile 4 chains, top 16 chains through the tiles, 0 errors | tile-route-5, top-route-3 | met |
+| flat timing over both levels | slack at least 0 | setup -3.9 ps (SS), hold -0.3 ps (SS) and -8.1 ps (FF); 2 unread inputs counted as drivers without parasitics | `make flat-timing`, top-route-3 | open |
 | four-state check after reset | no unknown control output | none unknown | `make xcheck`, b3805c8 | met |
 
 Figures that rest on the fakeram SRAM models, which are abstract and have a typical
