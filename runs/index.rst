@@ -159,7 +159,7 @@ is an estimate.
      - -8.1 (FF)
      - 0
      - 0
-     -
+     - 8,209
      - top-route-3.rst
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit

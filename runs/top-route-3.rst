@@ -80,7 +80,10 @@ Sign-off
 --------
 
 The whole sign-off run of the top (``signoff run signoff/lkup_top.toml -j 10``,
-build/signoff/lkup_top), on this build, gave these results:
+build/signoff/lkup_top, 63 minutes), on this build::
+
+    SIGNOFF FAIL lkup_top (not signed off): 24 passed; failed: gatesim, crossings, ir; open: slack, clocks, electrical, record; not applicable: frozen, antenna, faults
+
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +117,13 @@ build/signoff/lkup_top), on this build, gave these results:
      - 0.19%
      - 3.03% VDD, 2.82% VSS (limit 1.6%)
    * - equiv, rtl, bench, coverage, mutants, structure, placement, grid, macros,
-       parasitics, corners, power, constrained, exceptions, sdc, lvs, drc
+       routing, parasitics, corners, power, constrained, exceptions, sdc, levels,
+       goals, lvs, drc
      -
      - passed
+   * - record
+     - no row
+     - no row: the top is recorded once it passes
 
 The IR drop is not a change of the grid. Sign-off now counts each tile with the
 32.4 mW of its own recorded run ("each lkup_tile counts with the 32.4 mW of its own
@@ -131,6 +138,9 @@ Flat timing (``make flat-timing``) gives the same misses: setup -3.9 ps and hold
 and paddr[1], unread inputs, which the check's lookup by name does not find. Both
 levels' hand-off views were written with ``make handoff-tile handoff-top`` for the
 first time (build/handoff).
+
+Figures of the run: 48,548 placed cells at the top (76.6% of the core), 8,209 um2 of
+cell area, 263.5 mW at 800 MHz with the tiles (estimate), 44,428 timed endpoints.
 
 A post-route repair (flow/post_route.tcl) was tried on a copy of top-route-2 before this
 build finished. It is not part of the flow: detailed routing stopped with DRT-1231 on

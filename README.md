@@ -53,7 +53,7 @@ the ECO revision is not started.
 | top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | 2 pins over (worst 0.352 ns), clock slew 116.2 ps at TT (14 pins over), port skew 75.5 ps (4 registers) | top-route-3 | open |
 | top DRC and LVS | clean | 0 markers judged, LVS traced clean | top-route-3 | met |
 | gate-level simulation, top | every run passes | 24 of 24 | top-route-3 | met |
-| cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 17,582 a tile, 48,017 top, 188,673 in all | tile-route-4, top-route-2 | size corrected, see runs/ |
+| cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 16,754 a tile, 48,548 top, 182,580 in all | tile-route-5, top-route-3 | size corrected, see runs/ |
 | scan shift through every chain | every bit through | tile 4 chains, top 16 chains through the tiles, 0 errors | tile-route-5, top-route-3 | met |
 | flat timing over both levels | slack at least 0 | setup -3.9 ps (SS), hold -0.3 ps (SS) and -8.1 ps (FF); 2 unread inputs counted as drivers without parasitics | `make flat-timing`, top-route-3 | open |
 | four-state check after reset | no unknown control output | none unknown | `make xcheck`, b3805c8 | met |
