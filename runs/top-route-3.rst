@@ -112,7 +112,8 @@ build/signoff/lkup_top, 63 minutes), on this build::
    * - crossings
      - passed
      - failed on the shift-mode reset entry, which matched nothing since the shift
-       SDC holds the resets; the entry is removed, and the check was not run again
+       SDC holds the resets; with the entry removed, ``--only crossings``
+       (build/signoff/top_crossings) passed 6 of 6 items
    * - static IR drop (estimate)
      - 0.19%
      - 3.03% VDD, 2.82% VSS (limit 1.6%)

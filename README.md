@@ -24,8 +24,9 @@ first reset (commit 7780761), for the top's failing gate-level simulation. The t
 passes sign-off in full (SIGNOFF PASS, run tile-route-5). The top is routed to GDS
 on that tile (top-route-3), and its whole sign-off run fails on one setup endpoint
 (-3.0 ps), one hold endpoint (-8.1 ps), two slew pins, clock slew and port skew on a
-few clock pins, and IR drop. A last check failure, on a crossing entry that matched
-nothing, is fixed in the configuration but has not been run again. Each open item
+few clock pins, and IR drop. Two further failures are fixed: the crossing entry that
+matched nothing is removed (a run of that check alone then passed), and gatesim
+passed all 24 runs and failed only on its stale pending row. Each open item
 stands in signoff/pending with its figure. The design is **not signed off**, and
 the ECO revision is not started.
 
