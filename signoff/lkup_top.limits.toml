@@ -59,3 +59,7 @@ min = 1.8
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 248000
