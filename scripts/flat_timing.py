@@ -22,14 +22,46 @@ def options():
     parser.add_argument("--top-spef", default="build/flow/lkup_top/final.spef")
     parser.add_argument("--extra-sdc", default="")
     parser.add_argument("--timeout", type=float, default=3 * 3600, help="seconds for all sessions")
+    parser.add_argument("--break", dest="broken", action="store_true",
+                        help="time a copy of the level's spef without the parasitics of one loaded net, which must fail")
     arguments = parser.parse_args()
     if arguments.out is None:
-        arguments.out = Path("build/flat_timing") / arguments.level
+        arguments.out = Path("build/flat_timing") / ("break" if arguments.broken else "") / arguments.level
     # sta runs from the repository root, so the inputs are named in full; an empty name stays empty
     for name in ("tile_netlist", "tile_spef", "top_netlist", "top_spef", "extra_sdc"):
         value = getattr(arguments, name)
         setattr(arguments, name, str(Path(value).absolute()) if value else "")
     return arguments
+
+
+def break_spef(source, target):
+    # the first net with an instance input among its connections loses its whole section
+    if not source.is_file():
+        sys.exit(f"flat timing break: missing {source}")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    names = {}
+    dropped = None
+    section = []
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if section:
+                section.append(line)
+                if line.startswith("*END"):
+                    if dropped is None and re.search(r"^\*I \S+ I\b", "".join(section), re.M):
+                        dropped = section[0].split()[1]
+                    else:
+                        writer.writelines(section)
+                    section = []
+            elif line.startswith("*D_NET") and dropped is None:
+                section = [line]
+            else:
+                mapping = re.match(r"(\*\d+) (\S+)$", line)
+                if mapping and dropped is None:
+                    names[mapping[1]] = mapping[2]
+                writer.write(line)
+    if dropped is None:
+        sys.exit(f"flat timing break: no net with a load in {source}")
+    return names.get(dropped, dropped)
 
 
 def start(arguments, corner, mode):
@@ -98,14 +130,16 @@ def judge(session_dir, corner, return_code):
     unannotated = one_figure(annotation, rf"^Found {NUMBER} unannotated drivers?\.$", "unannotated drivers", faults)
     partial = one_figure(annotation, rf"^Found {NUMBER} partially unannotated drivers?\.$", "partially unannotated drivers", faults)
     open_outputs = set((read_report(session_dir / "open_outputs.rpt", faults) or "").split())
+    no_load = (read_report(session_dir / "no_load.rpt", faults) or "").split()
     figures["open"] = len(open_outputs)
+    figures["no_load"] = no_load
     figures["unannotated"] = None
     if unannotated is not None and partial is not None:
         block = annotation.split("partially unannotated")[0]
         listed = set(re.findall(r"^ (\S+)$", block, re.M))
         if len(listed) != unannotated:
             faults.append(f"unannotated.rpt lists {len(listed)} drivers against a count of {unannotated:.0f}")
-        missing = sorted(listed - open_outputs)
+        missing = sorted(listed - open_outputs - set(no_load))
         figures["unannotated"] = len(missing) + int(partial)
         if missing:
             faults.append(f"{len(missing)} drivers without parasitics, first {missing[0]}")
@@ -123,11 +157,18 @@ def summary(level, corner, mode, figures, faults):
     annotation = "?" if figures.get("unannotated") is None else f"{figures['unannotated']}"
     verdict = "FAIL" if faults else "pass"
     return (f"flat timing {level} {corner} {mode}: {setup}, hold {show('hold_wns')} ps tns {show('hold_tns')},"
-            f" unannotated {annotation} ({figures.get('open', 0)} open outputs): {verdict}")
+            f" unannotated {annotation} ({figures.get('open', 0)} open outputs,"
+            f" {len(figures.get('no_load', []))} drivers without load): {verdict}")
 
 
 def main():
     arguments = options()
+    if arguments.broken:
+        level_spef = f"{arguments.level}_spef"
+        copy = arguments.out / "broken.spef"
+        net = break_spef(Path(getattr(arguments, level_spef)), copy)
+        setattr(arguments, level_spef, str(copy.absolute()))
+        print(f"flat timing break: net {net} has no parasitics in {copy}")
     sessions = [(corner, mode, *start(arguments, corner, mode)) for corner, mode in SESSIONS]
     deadline = time.monotonic() + arguments.timeout
     failed = 0
@@ -141,6 +182,8 @@ def main():
         log.close()
         figures, faults = judge(session_dir, corner, return_code)
         print(summary(arguments.level, corner, mode, figures, faults))
+        if figures.get("no_load"):
+            print(f"    no load: {' '.join(figures['no_load'])}")
         for fault in faults:
             print(f"    {fault}")
         failed += bool(faults)

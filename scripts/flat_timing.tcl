@@ -72,13 +72,27 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
         puts $channel [get_full_name $pin]
     }
 }
-# a driver whose net reaches no load drives no wire either: a buffer that the clock tree's edits left
-# without sinks, an input port that nothing reads; each one listed as unannotated is looked up here
+close $channel
+
+# a driver whose net reaches no load drives no wire either, so it is listed apart too
 proc reaches_load {net driver} {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set loads [lsearch -all -inline -not -exact [lmap pin $loads {get_full_name $pin}] [get_full_name $driver]]
     expr {[llength $loads] > 0 || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}
 }
+set channel [open $session_dir/no_load.rpt w]
+
+# input ports that nothing reads, taken from the list of ports, since the escaped name of a bus bit matches
+# no port; a top-level port reaches its net only through its terminal
+foreach port [get_ports -filter "direction == input" *] {
+    set term [[sta::get_port_pin $port] term]
+    set net [expr {$term in {{} NULL} ? "NULL" : [$term net]}]
+    if {$net in {{} NULL} || ![reaches_load $net $port]} {
+        puts $channel [get_full_name $port]
+    }
+}
+
+# cell outputs with a net among the unannotated, such as a buffer that the clock tree's edits left without sinks
 set report [open $session_dir/unannotated.rpt]
 set listing [split [read $report] "\n"]
 close $report
@@ -87,16 +101,15 @@ foreach line [lrange $listing 1 end] {
     if {[string match "Found *" $name]} {
         break
     }
-    if {$name eq ""} {
+    if {[string first / $name] < 0} {
         continue
     }
-    set pattern [string map {\[ \\\[ \] \\\]} $name]
-    set object [expr {[string first / $name] >= 0 ? [get_pins -quiet $pattern] : [get_ports -quiet $pattern]}]
-    if {[llength $object] != 1} {
+    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {[llength $pin] != 1} {
         continue
     }
-    set net [get_nets -quiet -of_objects $object]
-    if {$net in {{} NULL} || ![reaches_load $net $object]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {{} NULL} && ![reaches_load $net $pin]} {
         puts $channel $name
     }
 }
