@@ -6,6 +6,7 @@ BUILD = ../../build/murphi
 
 # generate, compile and run one verifier; $(1) is the name, $(2) the model
 define verify
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) is missing; install the Debian package rumur"; exit 1; }
 	mkdir -p $(BUILD)
 	$(RUMUR) --threads $(THREADS) --output $(BUILD)/$(1).c $(2)
 	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
