@@ -34,7 +34,7 @@ ci-function-top:
 	signoff run signoff/lkup_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 
 ci-function-tile:
-	signoff run signoff/lkup_tile.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_tile
+	signoff run signoff/lkup_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_tile
 
 ci-early-tile: flow-tile-check
 	signoff run signoff/lkup_tile.toml --early build/flow/lkup_tile/global_place.odb --out $(SIGNOFF_OUT)/early_tile
