@@ -68,9 +68,17 @@ endef
 # clock tree to the final database, its layout and a picture of it
 define flow_route
 $(eval $(call openroad_stage,$(1),cts,cts.tcl,detail_place.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
-$(eval $(call openroad_stage,$(1),global_route,global_route.tcl,cts.odb,flow/clock_balance.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
+$(eval $(call openroad_stage,$(1),global_route,global_route.tcl,cts.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
 $(eval $(call openroad_stage,$(1),detail_route,detail_route.tcl,global_route.odb))
-$(eval $(call openroad_stage,$(1),final,final.tcl,detail_route.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
+$(eval $(call openroad_stage,$(1),extract,extract.tcl,detail_route.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
+
+# the post-route repair where the level's settings ask for it, else the extracted database as it is
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/extract.odb $(call sums,flow/post_route.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)) $(flow_sources) $$(call sums,flow/$$($(1)_folder)/config.tcl)
+	if grep -q '^set post_route_repair 1' flow/$$($(1)_folder)/config.tcl; then \
+	    $$($(1)_env) $$(OPENROAD) flow/post_route.tcl > $$(@D)/final.log 2>&1 || (tail -20 $$(@D)/final.log; false); \
+	else \
+	    for suffix in def v spef odb; do cp $$(@D)/extract.$$$$suffix $$(@D)/final.$$$$suffix; done; \
+	fi
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(call sums,flow/stream.py) $(flow_sources) $(2)
 	/usr/bin/time -f "%e s %M kB" -o $$(@D)/stream.time klayout -zz -r flow/stream.py -rd tech_file=$$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -79,7 +87,8 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(call sums,flow/stre
 	    -rd empty_cells="fakeram_256x128 fakeram_256x64" -rd gds_file=$$@ > $$(@D)/stream.log 2>&1 \
 	    || (tail -20 $$(@D)/stream.log; false)
 
-# the final stage also writes the netlist, the def and the parasitics
+# the extraction and final stages also write the netlist, the def and the parasitics
+$(FLOW_BUILD)/$(1)/extract.v $(FLOW_BUILD)/$(1)/extract.def $(FLOW_BUILD)/$(1)/extract.spef: $(FLOW_BUILD)/$(1)/extract.odb
 $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.odb
 
 .PHONY: flow-$$($(1)_folder)-route
@@ -157,6 +166,8 @@ $(eval $(call flow_scan_shift,lkup_top,$(FLOW_BUILD)/lkup_tile/final.v,--clocks 
 # so that a tile rebuilt to the same result does not rebuild the top
 $(FLOW_BUILD)/lkup_top/floorplan.odb: $(call sums,$(lkup_tile_views))
 $(FLOW_BUILD)/lkup_top/stitch.odb: $(call sums,$(FLOW_BUILD)/lkup_tile/stitch.chains)
+# only the top balances its gated clock branches
+$(FLOW_BUILD)/lkup_top/global_route.odb: $(call sums,flow/clock_balance.tcl)
 $(FLOW_BUILD)/lkup_tile/stitch.chains: $(FLOW_BUILD)/lkup_tile/stitch.odb
 
 # a level to its layout, the tile with its views for the top

@@ -44,6 +44,8 @@ set south_channel {1 2}
 set key_registers {port[01]_data\[\d+\]_reg port_valid\[\d+\]_reg u_key_port\.ready_q_reg u_key_port\.u_port[01]_gate\.u_icg}
 set result_registers {res[01]_data\[\d+\]_reg u_reorder\.g_stage\[\d+\]\.data\[\d+\]_reg u_reorder\.stage_valid\[\d+\]_reg u_reorder\.g_stage\[\d+\]\.u_stage_gate\.u_icg}
 set port_register_reach 20.0
+# the grant and its slot registers, fixed at the spine's centre
+set grant_registers {slot[01]_entry\[\d+\]_reg slot[01]_valid_reg slot1_shared_reg core_ready_reg mover_req_valid_reg mover_req_urgent_reg scrub_taken_reg mover_valid_reg}
 
 # launch and capture registers of each bank, found from the tile pins, fixed in a band of the spine beside their tile
 set bank_band_height 8.0
@@ -61,10 +63,11 @@ set strap_m5_pitch 2.700
 set strap_m6_width 0.288
 set strap_m6_pitch 5.400
 set strap_m8_width 1.600
-set strap_m8_pitch 10.800
-set strap_m9_width 1.600
+set strap_m8_pitch 5.400
+set strap_m9_width 3.000
 set strap_m9_pitch 10.000
 set stack_spacing 1.920
+set stack_cuts 3
 set bump_pitch 50.0
 set bump_pad 16.0
 
@@ -81,6 +84,13 @@ set hold_margin 15
 # gated clock branches evened out with the free-running registers on the first global routes, where
 # top-route-2's gated branches were clocked 50 to 110 ps early
 set balance_gated_clocks 1
+# port registers more than this many ps before the free-running mean get a delay buffer, inside the port skew limit
+set port_register_early 40.0
+# registers and clock gates further than this many um from their leaf buffer get a leaf buffer of their own
+set far_leaf_reach 50
+
+# post-route repair of hold, setup and slew on the extracted database
+set post_route_repair 1
 
 # paths reported apart: the matcher loop and the tile boundary
 set report_path_sets {

@@ -301,6 +301,12 @@ for title, patterns, span, edge in (("key port registers", "key_registers", west
     area = (max(core.xMin(), edge - reach), span[0] - reach // 2, min(core.xMax(), edge + reach), span[1] + reach // 2)
     place_group(title, by_name(session.setting(patterns)), area, (edge, (span[0] + span[1]) // 2))
 
+# the grant registers at the spine's centre, so that the grant reaches the banks at both ends alike; placed
+# freely they sat 100 um west of it beside the queue, and bank 7's launch gate enable missed setup over 573 um
+# of wire in top-route-3
+spine_centre = ((core.xMin() + core.xMax()) // 2, (spine_bottom + spine_top) // 2)
+place_group("grant registers", by_name(session.setting("grant_registers")),
+            (spine_centre[0] - reach, spine_centre[1] - reach, spine_centre[0] + reach, spine_centre[1] + reach), spine_centre)
 
 # launch and capture registers of each bank: the flops that drive or load its tile pins through buffers and inverters
 def drivers(net, seen):

@@ -79,11 +79,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
 # m6 to m8: single via stacks on the top's own m7 tracks wherever an m8 strap lies over an m6 strap
-# or tile pin of its net, one every stack_spacing; the m7 landing is one track wide and long enough for the area rule
+# or tile pin of its net, one every stack_spacing; the m7 landing is one track wide, and a stack has stack_cuts
+# cuts in a column 78 nm apart, the v6 and v7 spacing rules
 set m7 [$tech findLayer M7]
 set m7_grid [[$block findTrackGrid $m7] getGridX]
 set m7_half [expr {[$m7 getWidth] / 2}]
-set landing_half [expr {round(0.040 * $dbu)}]
+set cut_pitch [expr {round(0.078 * $dbu)}]
+set cut_first [expr {-($stack_cuts - 1) * $cut_pitch / 2}]
+set landing_half [expr {round(0.040 * $dbu) - $cut_first}]
 set track_step [expr {round($stack_spacing * $dbu) / [$m7 getPitchX]}]
 if {$track_step % 3 != 0} {
     error "pdn: stack spacing must be a multiple of three m7 tracks"
@@ -123,10 +126,13 @@ foreach net_name {VDD VSS} {
             set x1 [expr {min($lx1, $ux1) - $margin}]
             set first [expr {max(0, ($x0 - $stack_first + $stack_pitch - 1) / $stack_pitch)}]
             for {set x [expr {$stack_first + $first * $stack_pitch}]} {$x <= $x1} {incr x $stack_pitch} {
-                odb::dbSBox_create $swire $via67 $x $y STRIPE
+                for {set cut 0} {$cut < $stack_cuts} {incr cut} {
+                    set cut_y [expr {$y + $cut_first + $cut * $cut_pitch}]
+                    odb::dbSBox_create $swire $via67 $x $cut_y STRIPE
+                    odb::dbSBox_create $swire $via78 $x $cut_y STRIPE
+                }
                 odb::dbSBox_create $swire $m7 [expr {$x - $m7_half}] [expr {$y - $landing_half}] \
                     [expr {$x + $m7_half}] [expr {$y + $landing_half}] STRIPE
-                odb::dbSBox_create $swire $via78 $x $y STRIPE
                 lappend stacks [list $x $y]
             }
         }

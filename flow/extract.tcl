@@ -32,24 +32,24 @@ foreach net [$block getNets] {
     if {[dict exists $cell_names $name]} {
         set new ${name}_net
         if {[$block findNet $new] ne "NULL" || [dict exists $cell_names $new] || ![$net rename $new]} {
-            error "final: net $name is named like a cell and cannot be renamed to $new"
+            error "extract: net $name is named like a cell and cannot be renamed to $new"
         }
         incr renamed
     }
 }
-puts "final: $renamed nets named like cells renamed"
+puts "extract: $renamed nets named like cells renamed"
 
 # database, layout and netlist before extraction, which drops the router's patches
-write_db $run_dir/final.odb
-write_def $run_dir/final.def
-write_verilog -remove_cells [concat $fillers $tap_master] $run_dir/final.v
+write_db $run_dir/extract.odb
+write_def $run_dir/extract.def
+write_verilog -remove_cells [concat $fillers $tap_master] $run_dir/extract.v
 
 # extracted parasitics, one rule set for both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/final.spef
+write_spef $run_dir/extract.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $run_dir/final.spef
+    read_spef -corner $corner $run_dir/extract.spef
 }
-set stage_name final
+set stage_name extract
 source flow/report_corners.tcl
 source flow/report_paths.tcl
