@@ -848,8 +848,43 @@ power.macro_mw adds only the difference to the stated figure. Adding the full 5 
 and 3 mW on top of the Liberty figure would give 50 mW of SRAM power a tile instead
 of 32 mW, and break the top's IR budget. The SRAM band of a tile (165 x 84 um) draws
 about 2.3 W/mm2 against the tile's mean of about 1.8 W/mm2, so the straps over the
-SRAMs are denser. On the first estimate the top's drop is about 1.45%, and the M8
-and M9 straps are sized from the first IR run of the placed top.
+SRAMs are denser.
+
+Each tile draws 32.4 mW, which is 46 mA on each rail at 0.7 V, and the eight tiles
+draw 370 mA of the top's 377 mA. The IR analysis puts a tile's current into each of
+its M6 straps at the tile's centre, so every tile strap needs its own M8 strap and
+via stacks close to that point. The top grid is sized from that current.
+
+.. list-table:: Top grid above M6
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - element
+     - size
+     - reason
+   * - M8 straps
+     - 1.6 um, 5.4 um pitch a rail
+     - one over each tile M6 strap of its net, 1.1 um apart, above M8's 1.0 um
+       spacing for wide metal. At a 10.8 um pitch half of the tile straps had no
+       stack of their own and the drop was 3.0%.
+   * - M6 to M8 stacks
+     - three V6 and three V7 cuts, 78 nm apart, every 1.92 um
+     - 5.5 ohm a stack against 16.4 ohm for one cut each, which carried up to
+       0.9 mA next to a tile's centre. The cut pitch keeps the V6 and V7 spacing
+       (45 and 46 nm), and the stacks stand on the top's own M7 tracks.
+   * - M9 straps
+     - 3.0 um, 10 um pitch a rail
+     - 0.13 ohm/um, spreading each bump's 4 to 5 mA to the M8 straps beside it
+   * - feed points
+     - M9 under each 16 um pad, 50 um bump pitch a rail
+     - as the chip provides them
+
+The IR analysis of the grid alone with the tiles' recorded power (OpenROAD's
+analyze_power_grid with the sign-off layer resistances, the top's own 4 mW left out)
+gives 3.03% on VDD for the grid of top-route-3, 1.57% with M8 at the 5.4 um pitch,
+1.26% with the three-cut stacks as well, and 1.12% on VDD and 1.05% on VSS with the
+wider M9 straps (run top-grid-1). These figures rest on the abstract SRAM models and
+are estimates.
 
 Timing budgets
 --------------
