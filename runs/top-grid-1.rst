@@ -10,7 +10,7 @@ The grid had been sized for the top's own 4.3 mW. Sign-off now counts each tile 
 its recorded 32.4 mW, 264 mW in all, and the tiles draw 97% of it. The voltage and
 current files of that run show where the drop builds up. The drop map
 (lkup_top_ir_vdd_route3.png, made by scripts/ir_map.py from the VDD voltage file,
-full red at 3.2%) shows the spine's cells within 0.3% and every tile's node between
+full red at 3.2%) shows the spine's cells within 0.33% and every tile's node between
 2.4 and 3.0%. The analysis puts a tile's current into each of its M6 straps at the
 tile's centre. With the M8 straps at a 10.8 um pitch, only every second tile strap
 had an M8 strap and via stacks over it. The stacks had one V6 and one V7 cut
