@@ -63,7 +63,7 @@ flat-timing:
 # (hours, outside ci); every step runs even after a failure, and any failure fails the target
 signoff: flow-tile flow-tile-scan flow-top flow-top-scan handoff
 	@failed=0; \
-	for step in flow-tile-check flow-top-check xcheck flat-timing; do \
+	for step in flow-tile-check flow-top-check flow-tile-check-routed flow-top-check-routed xcheck flat-timing; do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "== $$step failed"; }; \
 	done; \
 	signoff run signoff/lkup_tile.toml || failed=1; \

@@ -58,11 +58,15 @@ $(FLOW_BUILD)/$(1)/%.png: $(FLOW_BUILD)/$(1)/%.odb $(call sums,flow/picture.py f
 	DATABASE=$$< DEF=$$(basename $$@).def openroad -no_init -exit flow/write_def.tcl > /dev/null
 	klayout -zz -r flow/picture.py -rd def_file=$$(basename $$@).def -rd lef_files="$$(call FLOW_LEFS,flow/$(2)/config.tcl)" -rd image=$$@
 
-.PHONY: flow-$(2)-place flow-$(2)-global-place flow-$(2)-check
+.PHONY: flow-$(2)-place flow-$(2)-global-place flow-$(2)-check flow-$(2)-check-routed
 flow-$(2)-global-place: $(FLOW_BUILD)/$(1)/global_place.odb
 flow-$(2)-place: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_BUILD)/$(1)/detail_place.png
 flow-$(2)-check: $(FLOW_BUILD)/$(1)/$(3).odb $(call sums,scripts/$(4))
 	$$($(1)_env) CHECK_DATABASE=$$< openroad -python -exit scripts/$(4)
+
+# the same targets on the routed database, where repair has set the final cell flavours
+flow-$(2)-check-routed: $(FLOW_BUILD)/$(1)/final.odb $(call sums,scripts/$(4))
+	$$($(1)_env) CHECK_DATABASE=$$< CHECK_ROUTED=1 openroad -python -exit scripts/$(4)
 endef
 
 # clock tree to the final database, its layout and a picture of it

@@ -62,7 +62,10 @@ check("die", (width, height) == (float(flow["die_width"]), float(flow["die_heigh
 core_area = core.dx() * core.dy() / dbu ** 2
 utilisation = 100 * sum(area(inst) for inst in insts) / core_area
 target = float(flow["target_utilisation"])
-check("utilisation", abs(utilisation - target) <= 2.0, f"{utilisation:.1f}% against {target:.0f}% (within 2 points)")
+if os.environ.get("CHECK_ROUTED"):
+    print(f"SKIP  utilisation: {utilisation:.1f}% with fill and repair cells, the starting target is judged at placement")
+else:
+    check("utilisation", abs(utilisation - target) <= 2.0, f"{utilisation:.1f}% against {target:.0f}% (within 2 points)")
 
 # macros: inside the core, on the grid, apart, R0 or MY, fixed, pin edge facing a free channel
 grid = tech.getManufacturingGrid()

@@ -168,6 +168,16 @@ def supply_shapes(box):
     return [(shape.getTechLayer(), x + shape.xMin(), y + shape.yMin(), x + shape.xMax(), y + shape.yMax()) for shape in via.getBoxes()]
 
 
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        segment = odb.dbWirePathShape()
+        while paths.getNextShape(segment):
+            yield segment.layer, segment.shape
+
+
 on_tracks = []
 for net in block.getNets():
     for swire in net.getSWires():
@@ -177,15 +187,8 @@ for net in block.getNets():
                     on_tracks.append(f"{net.getName()} at {microns(x0):.3f} {microns(y0):.3f}")
     wire = net.getWire()
     if wire is not None:
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
-            if shape.isVia():
-                continue
-            if shape.getTechLayer() == track_layer and on_chip_track(shape.xMin(), shape.xMax()):
+        for layer, shape in wire_shapes(wire):
+            if not shape.isVia() and layer == track_layer and on_chip_track(shape.xMin(), shape.xMax()):
                 on_tracks.append(f"{net.getName()} at {microns(shape.xMin()):.3f} {microns(shape.yMin()):.3f}")
 for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
@@ -227,13 +230,7 @@ for net in block.getNets():
     wire = net.getWire()
     if net.isSpecial() or wire is None:
         continue
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    while True:
-        shape = odb.dbShape()
-        if not decoder.next(shape):
-            break
-        layer = shape.getTechLayer()
+    for layer, shape in wire_shapes(wire):
         if layer is not None and level.get(layer.getName(), 0) > level[top_layer]:
             high_signal.add(layer.getName())
 high_pins = {box.getTechLayer().getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
@@ -331,9 +328,12 @@ slvt = 100 * flavours["SL"] / max(1, len(logic))
 check("SLVT share", slvt <= 35.0, f"{slvt:.1f}% of {len(logic)} cells ({dict(flavours)}), rows {100 * cell_area / row_area:.1f}% filled")
 
 # scan: every flop an SDFH but those the level keeps out
+# repair may swap a kept flop's threshold voltage flavour
 kept = flow["non_scan_masters"].split()
+kept_families = {re.sub(r"_[A-Z]+$", "", name) for name in kept}
 plain = collections.Counter(inst.getMaster().getName() for inst in logic
-                            if re.match(r"(DFF|DHL|DLL|SDFL)", inst.getMaster().getName()) and inst.getMaster().getName() not in kept)
+                            if re.match(r"(DFF|DHL|DLL|SDFL)", inst.getMaster().getName())
+                            and re.sub(r"_[A-Z]+$", "", inst.getMaster().getName()) not in kept_families)
 scan = sum(1 for inst in logic if inst.getMaster().getName().startswith("SDFH"))
 check("scan flops", not plain and scan > 0, f"{scan} SDFH, others {dict(plain)}, kept out {kept}")
 
