@@ -89,7 +89,7 @@ Debian's rumur.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state check, bench, coverage and mutants at the top, bench and coverage at the tile, the tile through global placement with its floorplan and chain check, and early sign-off of both levels |
+| `make ci` | the test command: model tests, the four-state check, bench, coverage and mutants at the top and at the tile, the tile through global placement with its floorplan and chain check, and early sign-off of both levels |
 | `make bench` | the testbench through sign-off on the RTL |
 | `make flow-tile`, `make flow-top` | each level to GDS at eight threads (the tile in about 20 minutes, the top in about two hours) |
 | `make flow-tile-place`, `make flow-top-place` | each level through detailed placement |
@@ -100,6 +100,6 @@ Debian's rumur.
 | `make flat-timing` | flat timing of the routed top and tile netlists with their parasitics in OpenSTA, SS and FF, both modes (`LEVEL=tile` for the tile alone) |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and an SDC a mode of each routed level, in build/handoff |
 | `make signoff` | every level from a clean checkout to GDS, the project's own checks, then `signoff run` at both levels (hours, outside CI) |
-| `make model` | the Murphi models (outside CI, about 1.5 minutes) |
+| `make model` | the Murphi models (outside CI, about 1.5 minutes); stops with a message when rumur is missing |
 
 Build output goes to build/, which may be a link to a cache folder.
