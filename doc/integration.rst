@@ -1,56 +1,406 @@
 Integration notes
 =================
 
-lkup_top is delivered as a hard block of about 702 x 352 um on ASAP7, to be placed
-four times on the line-card chip, once for each ingress pipeline. It contains eight
-copies of the tile lkup_tile and 64 SRAM macros (fakeram_256x128 and
-fakeram_256x64). The function and the ports are specified in the specification and
-the interface document. These notes give what the chip needs to place, connect,
-constrain and power the block.
+lkup_top is delivered as a hard block of 702.162 x 353.160 um in ASAP7, placed four
+times on the line-card chip, once for each ingress pipeline. It holds eight copies of
+the hardened bank tile lkup_tile, with the 64 SRAM macros (fakeram_256x128 and
+fakeram_256x64) inside them, and the control logic in a spine between the two rows of
+tiles. The block comes in two revisions. The base revision fits the chip's current
+floorplan. The ECO revision fits the next one, in which the action-table neighbour
+sits north of the block. It differs from the base revision only in the result pins,
+in a few of the top's cells near them and in the key input and result output budgets.
+The function and the ports are specified in the specification and in the interface
+document.
 
-Status of the build
--------------------
-
-The RTL is frozen and its self-checking testbench passes on it. The tile has been
-routed to GDS and passes sign-off in full (run tile-route-4). The top has been placed
-on the routed tile's views and taken through global routing, and its detailed
-routing has not yet converged (run top-route-2). Every figure below is a planned
-value or a budget unless it names a run. Power and IR figures rest on the abstract
-fakeram models and are estimates, and so are all SRAM timing figures, since the
-macros have a typical view only. The run records are in runs/, and the final
-figures will be recorded with the hand-off.
-
-Clocks
+Status
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 50
+   :widths: 20 26 20 18 16
+
+   * - layout
+     - built in
+     - sign-off configuration
+     - run
+     - state
+   * - lkup_tile
+     - build/flow/lkup_tile
+     - signoff/lkup_tile.toml
+     - tile-route-5, commit 853c7b1
+     - SIGNOFF PASS, recorded
+   * - lkup_top, base revision
+     - build/flow/lkup_top
+     - signoff/lkup_top.toml
+     - top-route-3, commit 8be2772
+     - SIGNOFF FAIL
+   * - lkup_top, ECO revision
+     - build/flow/lkup_top_eco, from the base revision's routed database
+     - signoff/lkup_top_eco.toml
+     - not built yet
+     - not signed off
+
+The block is not signed off. top-route-3 was built before the top's power grid was
+resized. The next build of the base revision, top-route-4, carries the resized grid
+and the post-route repair stage, and it is being built. Its figures, and every figure
+of the ECO revision, are measured in sign-off of the current build. The open items are
+listed under Known limits.
+
+.. list-table:: Measured results
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - figure
+     - limit
+     - lkup_tile, tile-route-5
+     - lkup_top base, top-route-3
+   * - setup slack, func, SS
+     - 0
+     - +82.0 ps
+     - -3.0 ps at one endpoint
+   * - hold slack, FF
+     - 0
+     - +10.0 ps
+     - -8.1 ps at one endpoint
+   * - static IR drop (estimate)
+     - 0.4% tile, 1.6% top
+     - 0.21%
+     - 3.03% VDD, 2.82% VSS, grid before the resize
+   * - power at 800 MHz (estimate)
+     -
+     - 32.4 mW
+     - 263.5 mW with the eight tiles
+   * - placed cells
+     -
+     - 16,754
+     - 48,548 at the top level
+   * - DRC, LVS
+     - clean
+     - 0 markers judged, LVS traced clean
+     - 0 markers judged, LVS traced clean
+
+Figures that rest on the fakeram SRAM models are estimates. The models are abstract
+and have a typical timing view only, so power, IR drop and every slack through an
+SRAM are estimates.
+
+Outline
+-------
+
+Coordinates in these notes are in the block's own frame, in um, with the origin at
+the lower left corner of the outline and the block in R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - instances
+     - orientation
+     - lower left corners
+   * - u_tile_s0, u_tile_s1, u_tile_s2, u_tile_s3
+     - R0
+     - x = 6.048, 181.056, 356.064, 531.072, y = 6.210
+   * - u_tile_n0, u_tile_n1, u_tile_n2, u_tile_n3
+     - MX
+     - x = 6.048, 181.056, 356.064, 531.072, y = 216.810
+
+Each tile is 165 x 130 um. The channels between tiles are 10.008 um wide, the spine
+between the rows is 80.600 um high (y = 136.210 to 216.810), and a margin of about
+6 um runs round the outline. The north row is mirrored so that every tile's pin edge
+faces the spine.
+
+Pins of the top
+---------------
+
+.. list-table:: Base revision, 325 signal pins
+   :header-rows: 1
+   :widths: 34 8 10 8 20 20
+
+   * - pins, in pin order
+     - count
+     - edge
+     - layer
+     - span
+     - pitch
+   * - key0_valid, key0_data, key1_valid, key1_data, key0_ready, key1_ready
+     - 132
+     - west
+     - M4
+     - y = 163.980 to 189.132
+     - 0.192 um, south to north
+   * - res0_valid, res0_data, res1_valid, res1_data, res0_ready, res1_ready
+     - 74
+     - east
+     - M4
+     - y = 169.548 to 183.564
+     - 0.192 um, south to north
+   * - paddr, penable, prdata, pready, presetn, psel, pslverr, pclk, clk, pwdata,
+       pwrite, rst_n, scan_en, scan_in, scan_out, test_mode
+     - 119
+     - south
+     - M5
+     - x = 345.420 to 356.748
+     - 0.096 um, west to east
+
+.. list-table:: ECO revision, changed pins
+   :header-rows: 1
+   :widths: 34 8 10 8 20 20
+
+   * - pins, in pin order
+     - count
+     - edge
+     - layer
+     - span
+     - pitch
+   * - res0_valid, res0_data, res1_valid, res1_data, res0_ready, res1_ready
+     - 74
+     - north
+     - M7
+     - x = 637.968 to 694.032
+     - 0.768 um, west to east
+
+Bus bits are in ascending order within each bus. Every pin is 0.192 um deep from the
+outline. The key and result pins stand at the middle of the spine, and the south pins
+at the mouth of the channel between u_tile_s1 and u_tile_s2, with pclk at
+x = 350.124 and clk at x = 350.220. In the ECO revision the key and south pins are
+unchanged. The result pins move to the east half of the north edge, within the span
+of u_tile_n2 and u_tile_n3. They stand above u_tile_n3 and end 2 um short of its east
+edge, nearest the result port registers, 12 M7 tracks apart on tracks that belong to
+the top (see Layers and M7 tracks). paddr[1:0] are not read, because the registers are
+word aligned.
+
+The key port registers stand within 20 um of the west pins and the result port
+registers within 20 um of the east pins. In the ECO revision the result port buffers
+move to the north edge of the spine below the new pins, and the result nets run north
+on M7 over u_tile_n3, about 140 um.
+
+Pins of the tile
+----------------
+
+lkup_tile is 165 x 130 um. Its 397 signal pins are on M5 at its north edge in its own
+frame, 0.024 um wide and 0.192 um deep. In the top the north edge of every tile faces
+the spine. The tile's supply pins are given under Power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 24 24
+
+   * - pins, in pin order
+     - count
+     - x in the tile
+     - order
+   * - scan_in[0], scan_out[0], scan_in[1], scan_out[1], rst_n, clk, scan_en,
+       scan_in[2], scan_out[2], scan_in[3], scan_out[3]
+     - 11
+     - 81.516 to 83.436, clk at 82.476
+     - west to east, 0.192 um apart
+   * - bank0_req (valid, op, slot, bucket, inject, key, result), bank0_rsp (hit,
+       slot, valid, bad, ce, ue, key, result), busy[0]
+     - 193
+     - 80.364 to 6.636
+     - outward from the centre, 0.384 um apart
+   * - bank1_req and bank1_rsp in the same order, busy[1]
+     - 193
+     - 84.588 to 158.316
+     - outward from the centre, 0.384 um apart
+
+Layers and M7 tracks
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 32 30
+
+   * - layer
+     - tile
+     - top
+     - chip, over the block
+   * - M1 to M6
+     - signals and power
+     - signals and power
+     - nothing
+   * - M7 (vertical)
+     - nothing
+     - signals and via stack landings on two tracks in three
+     - one track in three, for its own feedthroughs
+   * - M8 (horizontal)
+     - nothing
+     - power straps
+     - nothing
+   * - M9 (vertical)
+     - nothing
+     - power straps, which are the supply pins
+     - its supply connections from the bumps
+
+The chip owns every third track of the platform's M7 grid (0.064 um pitch, first
+track at x = 0.016) over the whole outline, that is the 3,657 tracks at
+x = 0.016 + 0.192 k for k from 0 to 3,656. They run the full height of the block, and
+the block puts no wire, via or power shape on them. The block's floorplan stage
+blocks them for its own router, and the project's floorplan check
+(``make flow-top-check-routed``) finds every shape of the block on one. In
+top-route-3 it found none at placement.
+
+The block's own M7 lies on the other two tracks of every three. The M6 to M8 via
+stacks of the power grid stand on the tracks at x = 0.080 + 1.92 k, wherever an M8
+strap lies over an M6 strap of its net. M7 carries no power straps, because a strap of
+M7's next legal width (0.16 um) with its spacing would cover a chip track.
+
+In the base revision no top signal uses M7 over the north row (y = 216.810 to
+346.810), where M7 is blocked everywhere except round the via stacks. The ECO
+revision opens that blockage on the 74 tracks of the result pins alone, and the
+result nets use M7 over u_tile_n3 on those tracks. The chip's tracks stay free of the
+block's shapes in both revisions.
+
+The hand-off LEF is written with every occupied layer obstructed over the whole
+outline, so its M7 obstruction also covers the chip's tracks. The chip must open its
+tracks in that obstruction by the rule above before it routes over the block.
+
+Power
+-----
+
+The block has one supply and one ground, VDD and VSS.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - level
+     - layer
+     - shape
+   * - lkup_top
+     - M9
+     - vertical straps 3.0 um wide over the core height, 10 um apart on each rail,
+       VDD centred at x = 8.048 + 10 k and VSS 5 um east of each VDD strap
+   * - lkup_tile
+     - M6
+     - horizontal straps 0.288 um wide across the tile, 5.4 um apart on each rail,
+       VDD centred at y = 5.6 + 5.4 k (one at mid-height, y = 65.0) and VSS halfway
+       between, so that each net maps onto itself when the tile is mirrored
+
+.. list-table:: Grid inside the block
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - element
+     - size
+     - where
+   * - M1 and M2 rails
+     - 0.018 um, on the 0.54 um cell rows
+     - every row of the tile and the top
+   * - M5 straps
+     - 0.12 um, 2.7 um pitch
+     - tile and top, denser over the SRAMs down to their M4 pins
+   * - M6 straps
+     - 0.288 um, 5.4 um pitch a rail
+     - the tiles' supply pins, and the top's spine and channels on the same lattice
+   * - M6 to M8 via stacks
+     - three V6 and three V7 cuts, 78 nm apart in a column, every 1.92 um
+     - on the top's own M7 tracks, wherever an M8 strap lies over an M6 strap of its
+       net
+   * - M8 straps
+     - 1.6 um, 5.4 um pitch a rail, 1.1 um apart
+     - one over every M6 strap of its net, tile or top, over the whole core
+   * - M8 to M9 vias
+     - cuts 114 nm apart
+     - at every crossing of an M8 and an M9 strap of one net
+   * - M9 straps
+     - 3.0 um, 10 um pitch a rail
+     - over the whole core
+
+The grid is built by flow/tile/pdn.tcl and flow/top/pdn.tcl with the sizes set in
+flow/tile/config.tcl and flow/top/config.tcl. The sizes are derived in the
+specification, section Layers and power.
+
+The chip brings power to the M9 straps from bumps 50 um apart on each rail, with
+16 um pads, and adds no metal of its own on M8 or M9 over the block. The VDD bumps
+stand at x = 12.5 + 50 i, y = 12.5 + 50 j and the VSS bumps at x = 37.5 + 50 i,
+y = 37.5 + 50 j, for i from 0 to 13 and j from 0 to 6, which is 98 bumps a rail. Two
+M9 straps of the bump's net lie under each pad, and the chip must connect the pad to
+both. The IR figures assume feed points on M9 under each pad, on both straps at the
+height of the pad's centre and 5.33 um above and below it, which makes 588 points a
+rail. flow/top/pdn.tcl writes these points, and signoff/lkup_top_power.toml holds them
+for sign-off. The positions move with the block's orientation on the chip. Bumps
+placed elsewhere, or fewer of them, need their own IR analysis of the block.
+
+The static IR-drop limit of 2% a rail is shared between the levels, because their
+drops add. The tile keeps 0.4% and the top 1.6%, from the feed points to the tile
+pins. The chip's own drop ahead of the bumps is outside these figures.
+
+.. list-table:: Power and IR drop (estimates, abstract SRAM models)
+   :header-rows: 1
+   :widths: 40 14 30 16
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - tile static IR drop
+     - 0.4%
+     - 0.21%
+     - tile-route-5
+   * - top static IR drop, grid before the resize
+     - 1.6%
+     - 3.03% VDD, 2.82% VSS
+     - top-route-3
+   * - top grid alone, resized, with the tiles' recorded power and the top's own
+       cells left out
+     - 1.6%
+     - 1.12% VDD, 1.05% VSS
+     - top-grid-1
+   * - tile power at 800 MHz
+     -
+     - 32.4 mW
+     - tile-route-5
+   * - block power at 800 MHz, eight tiles included
+     -
+     - 263.5 mW, about 0.38 A a rail at 0.7 V
+     - top-route-3
+
+The drop of the routed top on the resized grid is measured in sign-off of the current
+build. Almost all of a tile's power is the fakeram macros' Liberty power, 31.9 of
+32.4 mW.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 42
 
    * - clock
+     - pin
      - func mode
      - shift mode
-     - notes
+     - domain
    * - clk
+     - south, M5, x = 350.220
      - 1.25 ns (800 MHz)
      - 10 ns
-     - core, keys, results and table, with free-running SRAM clocks
+     - keys, results, table and the tiles, with free-running SRAM clocks
    * - pclk
+     - south, M5, x = 350.124
      - 10 ns (100 MHz)
      - 10 ns
      - APB, asynchronous to clk, with no phase relation assumed
 
-The chip's clock uncertainty allowance inside the block is 38 ps for setup and 8 ps
-for hold. The two clocks meet only inside lkup_apb, through two-flop synchronisers
-and a held-data handshake, so the chip needs no relation between them. Where pclk is
-divided from a faster chip clock, the chip's constraints define it at the block's
-pin as that divided clock (or its phase), and the APB budgets refer to it there.
+The block is timed with 38 ps setup and 8 ps hold uncertainty on both clocks, and with
+5% early and late derates. The SRAMs are derated by 10% instead, because they have a
+typical view only. clk and pclk meet only inside lkup_apb, through two-flop
+synchronisers and a held-data handshake, so the chip needs no relation between them.
+The block bounds each crossing to one clk period and checks no hold across it. Where
+pclk is divided from a faster chip clock, the chip's constraints define it at the
+block's pin as that divided clock, or its phase, and the APB budgets refer to it
+there.
 
-Modes:
+Both clock trees are inside the block. The port budgets are referred to the mean
+arrival of the port's clock at the block's registers, not to the clock pin, so the
+chip's timing must include the block's insertion delay, which the Liberty views carry.
+On the global routes of top-route-3 the free-running clk registers were clocked about
+690 ps after the clk pin at SS. Inside the top, each tile's clock pin is balanced
+early by the tile's own insertion delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 12 14 60
 
    * - mode
      - scan_en
@@ -63,14 +413,30 @@ Modes:
    * - shift
      - 1
      - 1
-     - scan shift at 100 MHz on both clocks
+     - scan shift at 100 MHz on both clocks, with rst_n and presetn held at 1
 
-Resets
-------
+Power-up and reset
+------------------
+
+The chip brings the block up in this order:
+
+1. Supplies come up with rst_n and presetn both low, scan_en and test_mode at 0.
+2. clk and pclk start and run for the whole reset pulse.
+3. presetn stays low for at least 4 pclk cycles and rst_n for at least 8 clk cycles.
+   rst_n must not rise earlier than two pclk cycles after presetn fell.
+4. After rst_n rises, every tile writes all words of its SRAMs. key0_ready and
+   key1_ready rise 256 to 300 clk cycles after rst_n rises, and no key is taken
+   before.
+5. APB register accesses work as soon as presetn has risen, with up to three wait
+   states on the first transfer. A command ends with pslverr until STATUS[0] reads 1.
+
+The APB side needs the two pclk edges of step 3 to clear its request register, and the
+core would otherwise see an unknown request as it leaves reset. pslverr is undefined
+during the first two pclk edges of an APB reset, while pready is held low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 22 50
+   :widths: 14 12 20 54
 
    * - reset
      - domain
@@ -80,171 +446,122 @@ Resets
      - clk
      - 8 clk cycles
      - active low, asserted asynchronously, released inside through a two-flop
-       synchroniser on clk, with clk running during the pulse
+       synchroniser on clk
    * - presetn
      - pclk
      - 4 pclk cycles
      - active low, asserted asynchronously, released inside through a two-flop
-       synchroniser on pclk, with pclk running during the pulse
+       synchroniser on pclk
 
-Either reset may be asserted alone. After rst_n the block initialises its SRAMs and
-raises key0_ready and key1_ready 256 to 300 clk cycles after rst_n rises, and APB
-commands end with pslverr until then. After presetn the APB registers are usable
-at once, with up to three wait states on the first transfer. With test_mode = 1 the
-internal resets follow the pins directly. The behaviour of each reset alone is
-specified in the interface document, section Resets.
+Either reset may be asserted alone later on. key0_ready, key1_ready, res0_valid,
+res1_valid and pready are gated by the asynchronously asserted reset of their domain,
+so they also fall on the reset pin without a clock edge. With test_mode = 1 the
+internal resets follow the pins directly, so the tester holds both high while the
+chains shift. What each domain does during a reset of the other alone is specified
+in the interface document, section Resets.
 
-At power-up both resets must be asserted, and rst_n must be released no earlier than
-two pclk cycles after presetn was asserted. The APB side needs those two edges to
-clear its request register, and the core would otherwise see an unknown request as
-it leaves reset. pslverr is undefined during the first two pclk edges of an APB reset,
-while pready is held low.
+I/O budgets
+-----------
 
-Timing budgets
---------------
-
-The external delays below are the SDC values of the block, referred to the mean
-clock arrival at the block's registers. The chip must meet them at the block's pins
-in the func mode, at the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold met at
-the fast corner too. Each input is driven by a BUFx4_ASAP7_75t_R and each output
-drives 5 fF.
+The external delays below are the block's constraints in func mode, referred to the
+mean clock arrival at the block's registers. The chip must meet them at the block's
+pins at SS (0.63 V, 100 C, 5% derates) and meet hold at FF as well. Every input,
+clock pins included, is taken as driven by a BUFx4_ASAP7_75t_R and every output as
+loaded with 5 fF. Every minimum external delay is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 18 18
+   :widths: 36 8 16 13 13 14
 
    * - ports
      - clock
-     - direction
+     - delay
      - base
      - ECO revision
-   * - key0_data, key1_data, key0_valid, key1_valid
+     - left inside, base and ECO
+   * - key0_valid, key0_data, key1_valid, key1_data
      - clk
-     - input delay
+     - input
      - 500 ps
      - 688 ps
+     - 712 and 524 ps
    * - key0_ready, key1_ready
      - clk
-     - output delay
+     - output
      - 563 ps
      - 563 ps
-   * - res0_data, res1_data, res0_valid, res1_valid
+     - 649 ps
+   * - res0_valid, res0_data, res1_valid, res1_data
      - clk
-     - output delay
+     - output
      - 500 ps
      - 625 ps
+     - 712 and 587 ps
    * - res0_ready, res1_ready
      - clk
-     - input delay
+     - input
      - 563 ps
      - 563 ps
+     - 649 ps
    * - paddr, psel, penable, pwrite, pwdata
      - pclk
-     - input delay
+     - input
      - 5 ns
      - 5 ns
+     - 4.96 ns
    * - prdata, pready, pslverr
      - pclk
-     - output delay
+     - output
      - 5 ns
      - 5 ns
-   * - scan_in, scan_en, scan_out (shift mode)
+     - 4.96 ns
+   * - scan_en, test_mode, scan_in, scan_out, idle in func mode
      - clk, pclk
-     - input and output delay
+     - input, output
+     - 500 ps
+     - 500 ps
+     -
+   * - every port in shift mode
+     - clk, pclk
+     - input, output
      - 5 ns
      - 5 ns
+     -
 
-The minimum external delays are 0. rst_n and presetn are asynchronous inputs. The key
-ready outputs and the result valid outputs are registers ANDed with the block's
-asynchronously asserted reset, so they also change on the reset pin without a clock,
-and so does pready. prdata, pready and pslverr come from pclk flops, so no path runs
-from an APB input to an APB output. res0_ready and res1_ready drive only the enables
-and input selects of the result port registers and the two skid registers behind
-them.
+Chain 15 and its scan ports are timed on pclk, and every other scan port on clk.
+rst_n and presetn are asynchronous inputs, and the block bounds their paths to the
+reset synchronisers to 1.25 ns with no hold check. The key ready and result valid
+outputs and pready are registers gated by the reset, as stated above. prdata, pready
+and pslverr come from pclk flops, so no path runs from an APB input to an APB output.
+res0_ready and res1_ready drive only the enables and input selects of the result port
+registers and the two skid registers behind them. In top-route-3 every port path met
+its base budget, since its one failing setup endpoint lies inside the spine. The ECO
+revision's budgets are measured in sign-off of its first build.
 
-Pins
-----
-
-.. list-table::
+.. list-table:: Tile budgets, inside the top
    :header-rows: 1
-   :widths: 36 22 22 20
+   :widths: 40 20 20 20
 
-   * - pins
-     - base revision
-     - ECO revision
-     - count
-   * - key0_*, key1_* (valid, data, ready)
-     - west edge, at the spine
-     - west edge, at the spine
-     - 132
-   * - res0_*, res1_* (valid, data, ready)
-     - east edge, at the spine
-     - north edge, east half
-     - 74
-   * - clk, rst_n, pclk, presetn, APB, scan_en, test_mode, scan_in, scan_out
-     - south edge, at the middle channel of the south row
-     - unchanged
-     - 119
+   * - ports
+     - delay
+     - func mode
+     - shift mode
+   * - bank0_req, bank1_req, rst_n, scan_en, scan_in
+     - input
+     - 400 ps
+     - 5 ns
+   * - bank0_rsp, bank1_rsp, scan_out
+     - output
+     - 400 ps
+     - 5 ns
+   * - busy[1:0]
+     - output
+     - 900 ps
+     - 5 ns
 
-The spine is the horizontal band about 80 um high in the middle of the block, between
-the two rows of tiles. The south pins sit at the mouth of the 10 um channel between
-the second and third tiles of the south row.
-
-Layers
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - layers
-     - use
-   * - M1 to M6
-     - tiles (signal and power)
-   * - M1 to M7
-     - top signal routing, with one M7 track in three left to the chip
-   * - M8 (horizontal), M9 (vertical)
-     - power only
-
-One M7 track in three across the whole outline belongs to the chip top for
-feedthroughs it can route nowhere else, and the block draws nothing on those tracks.
-The block puts no power on M7. In the base revision no block signal uses M7 over the
-north row of tiles. The LEF view is to show the block's own M7 use as obstruction and
-leave the chip's M7 tracks open.
-
-Power
------
-
-The block has one supply and one ground (VDD and VSS). Power enters from bumps at a
-50 um pitch on each rail, about 14 x 7 bump sites a rail over the block, and lands on
-the block's M9 straps. The static IR-drop limit of 2% a rail is shared between the
-levels: 1.6% from the M9 points under the bumps to the tile pins, and 0.4% inside the
-tiles. The chip's own drop ahead of the bumps is outside these figures.
-
-.. list-table:: Power estimates, 800 MHz
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - item
-     - figure
-     - basis
-   * - SRAMs of a tile
-     - 32 mW
-     - 4 x 5 mW + 4 x 3 mW, abstract models
-   * - tile
-     - about 39 mW
-     - about 1.8 W/mm2 over 21,450 um2
-   * - eight tiles
-     - about 0.31 W
-     - estimate
-   * - top IR drop, first estimate
-     - about 1.45%
-     - against 1.6%
-
-The top's logic and clock power, and the block's total, come from the power check
-of sign-off with the bench workload's activity. That check has run on the tile only
-(run tile-route-1: 32.4 mW at TT, an estimate on the abstract SRAM models, and a
-static drop of 0.21% against the tile's 0.4%).
+Every tile port except the busy flags is registered on both sides of the boundary.
+The busy flags leave a flop at the tile pin and enter the matcher with no register, so
+the top keeps about 0.8 ns for the spine wire and the grant.
 
 Scan
 ----
@@ -264,50 +581,153 @@ Scan
 
 Each tile contributes four chains, which the top links with its own flops into the 16
 chains. Every chain stays in one clock domain. The reset synchronisers' flops are not
-in the chains. Shift runs at 100 MHz on both clocks.
+in the chains. The ECO revision adds no flop and keeps the base revision's chains.
 
 ECO revision
 ------------
 
-The ECO revision serves the chip's next floorplan, in which the action-table
-neighbour moves to the block's north. It changes only the top's routing and a few of
-its cells:
+The ECO revision is built by the ECO stage in eco/, a script on the base revision's
+final routed database, into build/flow/lkup_top_eco. It moves the result pins to the
+north edge, moves the result port buffers below them, adds repeaters on the result
+nets and takes hold cells off the ready paths where the new wires leave enough hold
+margin. It routes again only the changed nets and the signal nets of the cells beside
+them. The RTL, the latency, the throughput and the tiles are unchanged, and the top's
+clock tree and registers are frozen. At most 3% of the top's cells are added, resized
+or moved. The revision's functional
+constraints are the base ones with the patch eco/lkup_top_func.sdc.patch applied,
+which raises the key input delay to 688 ps and the result output delay to 625 ps. The
+shift constraints are unchanged.
 
-* The result lanes (res0_*, res1_*) move to the east half of the north edge.
-* The key input delay rises from 500 to 688 ps.
-* The result output delay rises from 500 to 625 ps.
+Sign-off configuration for each layout
+--------------------------------------
 
-The RTL, the latency, the throughput and the tiles are unchanged, and the top's clock
-tree and flops are frozen. Up to 3% of the top's cells are added, resized or moved.
-Both revisions are delivered, each with its own sign-off configuration.
-
-Views
------
-
-For each revision the Makefile builds these views of the block, and of the tile that
-it contains:
+Each layout is signed off with ``signoff run`` on its own configuration, and a top
+configuration takes the tile as a macro with its views and the report of its own
+sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 20 20 60
 
-   * - view
+   * - layout
+     - configuration
      - content
-   * - GDS
-     - full layout of the tile and of the top
-   * - LEF
-     - abstract with pins, obstructions and the free M7 tracks
-   * - Liberty
-     - timing models at the slow, typical and fast corners, written one corner a
-       session
-   * - netlist
-     - Verilog of the routed design
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints of the func and shift modes, with the port budgets and clock
-       arrivals written out as numbers
+   * - build/flow/lkup_tile/final.gds
+     - signoff/lkup_tile.toml
+     - the locked tile limits, the func and shift constraints, the tile budgets
+       above with a BUFx4_ASAP7_75t_R driver and 5 fF loads, and the fakeram
+       behaviour model of the testbench
+   * - build/flow/lkup_top/final.gds
+     - signoff/lkup_top.toml
+     - the locked top limits with the I/O budgets of the base revision, the feed
+       points of signoff/lkup_top_power.toml checked against those that the build
+       wrote, the clock crossings with their reasons, and paddr[1:0] allowed as
+       unread inputs
+   * - build/flow/lkup_top_eco/final.gds
+     - signoff/lkup_top_eco.toml
+     - the same locked limits and feed points, the patched func constraints of the
+       ECO build, its own port entries in func mode (key inputs 0.688 ns, result
+       outputs 0.625 ns), a [frozen] table that starts at the base revision's
+       routed database and keeps the ports, the logic, the clock tree and the
+       outline, and the goal eco_changed_cells_pct of at most 3%
 
-``make handoff`` writes them to build/handoff/lkup_tile and build/handoff/lkup_top
-from the routed databases. The views are built from the repository and are not kept
-in it.
+Both top configurations carry the goals of the locked limits, which are at least 1.8
+keys a cycle on the bench workload, an idle latency of at most 13 cycles and a die
+area of at most 248,000 um2.
+
+Known limits
+------------
+
+The base revision's open sign-off items, each with its best figure, are listed in
+signoff/pending. Every one comes from top-route-3, before the grid resize and the
+post-route repair stage that top-route-4 carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - item
+     - figure in top-route-3
+     - sign-off key
+   * - setup, func, SS
+     - -3.0 ps at 1 of 22,094 endpoints, from a grant slot register to the launch
+       clock gate of bank 7 over 573 um of wire
+     - slack
+   * - hold, FF
+     - -8.1 ps at 1 of 21,666 endpoints, between two registers of the mover
+     - slack
+   * - signal slew, SS
+     - 2 pins over, worst 0.352 ns against 0.32 ns, after extraction
+     - electrical
+   * - clock slew, TT
+     - 116.2 ps against 60 ps at 14 of 10,151 clock pins, on leaf wires of the pclk
+       tree and of clock gate inputs
+     - clocks
+   * - port register skew, clk
+     - 75.5 ps from the mean register arrival against 62.5 ps, at 4 of 299 port
+       registers
+     - clocks
+   * - static IR drop (estimate)
+     - 3.03% on VDD and 2.82% on VSS against 1.6%, at the south tiles, with each tile
+       counted at its recorded 32.4 mW
+     - ir
+   * - sign-off record of the top
+     - no recorded row until the top passes
+     - record
+   * - flat timing over both levels, the project's own check
+     - setup -3.9 ps at SS, hold -0.3 ps at SS and -8.1 ps at FF, and paddr[1:0]
+       counted as drivers without parasitics
+     - flat_timing
+
+These limits hold for every revision:
+
+* The SRAM macros are the abstract fakeram models. Their cells are empty in both
+  layouts, and their timing and power are typical-only estimates. Production SRAMs
+  must match the fakeram_256x128 and fakeram_256x64 abstracts and timing, or the tile
+  must be closed again.
+* The hand-off LEF obstructs every layer up to M9 over the whole outline, the chip's
+  M7 tracks included (see Layers and M7 tracks).
+* The parasitics are one extraction with the kit's single rule set, which every corner
+  uses.
+* The DRC check of the tile ran its deck on 45 of the die's 221 windows, and 20,391
+  markers of rules that stock blocks also break were not judged (tile-route-5). LVS
+  traces metal and vias to the cells' pins, because the kit has no LVS deck.
+* The ECO revision has not been built. Its share of changed cells, its port budgets,
+  its result pins and its chip tracks are measured in sign-off of its first build and
+  by the project's own ECO check (scripts/check_eco_top.py).
+
+Hand-off views
+--------------
+
+``make handoff`` runs ``make handoff-tile`` and ``make handoff-top``, which write the
+views of each routed level to build/handoff/lkup_tile and build/handoff/lkup_top. The
+views are built from the repository and are not kept in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - content
+   * - NAME.gds
+     - layout of the routed level, in which the top holds the tiles' layouts and the
+       SRAM cells are empty
+   * - NAME.lef
+     - abstract with the outline, the signal pins, the supply straps as pins and
+       every occupied layer obstructed
+   * - NAME_ss.lib, NAME_tt.lib, NAME_ff.lib
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
+       each written in its own session from the routed database with its extracted
+       parasitics and the func constraints without input drivers
+   * - NAME.v
+     - netlist of the routed level without fill and taps, in which the top
+       instantiates lkup_tile eight times
+   * - NAME.spef
+     - parasitics of the routed level, used at every corner
+   * - NAME_func.sdc, NAME_shift.sdc
+     - constraints of each mode with every port budget written out as a number
+       against a register clock pin at the mean arrival
+
+The views of the ECO revision are not yet among the targets of ``make handoff``. Its
+layout, netlist and parasitics are written to build/flow/lkup_top_eco by the ECO stage,
+with its patched func constraints.
