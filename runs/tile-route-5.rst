@@ -87,3 +87,17 @@ the die's 221 windows, and 20,391 markers of rules that stock blocks also break
 were not judged. LVS traced metal and vias to the cells' pins (the kit has no LVS
 deck). Timing through the SRAMs, power and IR drop rest on the abstract SRAM views
 and are estimates.
+
+Sign-off again with the outline goal
+------------------------------------
+
+The outline joined the locked limits as a goal on die_area_um2 (21,450 um2 for the
+tile). The tile's final stage became extraction followed by a copy of the extracted
+files (commit b859734), and make wrote the same database, netlist and views byte for
+byte (the SPEF differs only in its header). The whole sign-off run on this layout at
+commit 6a22343 gave::
+
+    SIGNOFF PASS lkup_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with die_area_um2 21,450, setup +82.0 ps and hold +10.0 ps, and the figures of the
+recorded run unchanged in runs/signoff.csv.
