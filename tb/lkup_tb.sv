@@ -185,7 +185,7 @@ module lkup_tb;
   localparam string TEST_NAMES [12] = '{"workload", "apb_basic", "displace", "stash", "relocate", "ecc",
                                         "backpressure", "core_reset", "apb_reset", "repeat_key", "rmw_pass_through",
                                         "murphi"};
-  localparam int TEST_WATCHDOG_US [12] = '{150, 120, 150, 60, 300, 300, 60, 60, 80, 40, 80, 120};
+  localparam int TEST_WATCHDOG_US [12] = '{150, 120, 150, 60, 300, 300, 60, 60, 80, 40, 120, 120};
   string   test_name = "";
   int      test_number = -1;
   bit      test_start = 1'b0;
@@ -3641,6 +3641,65 @@ module lkup_tb;
     end
   endtask
 
+  // a double-bit soft error in one pair of a full bucket while a WRITE updates a slot of the other pair
+  // The WRITE reads the bucket six edges before it writes its own pair, so the error is placed every
+  // third clk cycle from the CMD write to the command's end. Wherever it falls, the pair that the
+  // WRITE does not own must keep it, and the key in the damaged slot must miss.
+  task automatic other_pair_kept(input logic [3:0] bank);
+    logic [55:0] keys [4];
+    logic [25:0] results [4];
+    logic [7:0] bucket;
+    logic [127:0] clean_word;
+    logic [127:0] flip;
+    logic [12:0] kept_place;
+    realtime flipped_at;
+    response_t response;
+    int kept;
+    int delay;
+    fill_bucket(bank, keys, results, bucket);
+    flip = 128'h3;
+    bulk = 1'b1;
+    for (int written = 2; written >= 0; written -= 2) begin
+      kept = 2 - written;
+      clean_word = {key_codeword(keys[kept + 1]), key_codeword(keys[kept])};
+      delay = 0;
+      flipped_at = 0.0;
+      response.completed = 1.0;
+      while (flipped_at < response.completed && delay < COMMAND_BOUND_CYCLES) begin
+        fork
+          command(OP_INSERT, keys[written], results[written], 4'h0, {1'b0, ST_UPDATED}, response);
+          begin
+            wait (psel && penable && paddr == REG_CMD);
+            wait_cycles(delay);
+            soft_error(128, bucket, clean_word, flip);
+            flipped_at = $realtime;
+          end
+        join
+        if (response.bank != bank || response.bucket != bucket || response.slot != 2'(written)) begin
+          fail($sformatf("UPDATE of slot %0d of bank %0d bucket %0d reports bank %0d bucket %0d slot %0d", written,
+                         bank, bucket, response.bank, response.bucket, response.slot));
+        end
+
+        // the damaged key misses until its bits are flipped back
+        kept_place = model_place[keys[kept]];
+        set_model(keys[kept], ABSENT, 26'h0);
+        probe(keys[kept]);
+        soft_error(128, bucket, clean_word ^ flip, flip);
+        set_model(keys[kept], GOOD, results[kept]);
+        model_place[keys[kept]] = kept_place;
+        delay += 3;
+      end
+      if (flipped_at < response.completed) begin
+        fail($sformatf("bank %0d: soft errors up to %0d cycles after the CMD write did not reach the end of the UPDATE",
+                       bank, delay));
+      end
+    end
+    bulk = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      probe(keys[slot]);
+    end
+  endtask
+
   task automatic test_rmw_pass_through();
     logic [55:0] damaged;
     logic [55:0] partner;
@@ -3711,6 +3770,11 @@ module lkup_tb;
     for (int bank = 0; bank < 8; bank++) begin
       damaged_across_words(3'(bank), 1'b1);
       damaged_across_words(3'(bank), 1'b0);
+    end
+
+    // a write leaves the other pair of its bucket as it finds it
+    for (int bank = 0; bank < 2; bank++) begin
+      other_pair_kept(4'(bank));
     end
     verify_fills(1'b0);
   endtask
