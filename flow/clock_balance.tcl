@@ -244,6 +244,10 @@ proc clock_balance::run {} {
         set means [means]
     }
 
+    # the new buffers sit at their midpoints or on their loads, some over a tile, where the router has no room
+    detailed_placement
+    global_connect
+
     dict for {name count} $added {
         if {[dict exists $means $name]} {
             puts [format "clock_balance: %s %d buffers, mean %.1f ps" $name $count [dict get $means $name]]
