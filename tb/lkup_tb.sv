@@ -216,6 +216,7 @@ module lkup_tb;
   logic [55:0] repeat_key = 56'h0;
   logic [55:0] traffic_pool [$];
   logic [55:0] sequence_keys [$];
+  bit          sequence_gaps [$];
   int          sequence_index = 0;
   bit          probe_lanes [2] = '{1'b0, 1'b0};
   logic [55:0] probe_keys [2] = '{56'h0, 56'h0};
@@ -773,9 +774,9 @@ module lkup_tb;
             lane_probe[lane] = 1'b1;
             lane_timed[lane] = 1'b1;
           end else if (traffic_mode == TRAFFIC_SEQUENCE) begin
-            lane_valid[lane] = 1'b1;
+            lane_valid[lane] = sequence_gaps.size() == 0 || !sequence_gaps[sequence_index % sequence_gaps.size()];
             lane_key[lane] = sequence_keys[sequence_index % sequence_keys.size()];
-            lane_timed[lane] = 1'b1;
+            lane_timed[lane] = lane_valid[lane];
             sequence_index++;
           end else if (traffic_mode != TRAFFIC_OFF && lane_mask[lane] && random_below(100) < offer_percent) begin
             lane_valid[lane] = 1'b1;
@@ -3385,6 +3386,137 @@ module lkup_tb;
     end
   endtask
 
+  // groups of four keys every four cycles while commands write bank x
+  // A, B and F need north bank x and C does not, but shares its south bank with B. The matcher
+  // grants x to F, A and B at three edges in four, so the mover reads and writes x at the fourth,
+  // and its write blocks x six edges later, when A is due. A then goes one edge late, and C, the
+  // oldest later entry whose banks are free and differ from A's, goes with it; B waits for A and
+  // leaves with C. Without the block C waits for B.
+  task automatic busy_flag_phase();
+    logic [55:0] group [4];
+    logic [55:0] key;
+    logic [2:0] bank;
+    logic [2:0] south;
+    int late;
+    int writes;
+    int normal [4];
+    int blocked [4];
+    bit on_time;
+    bit one_late;
+    response_t response;
+    bank = 3'(random_below(8));
+    south = 3'(random_below(8));
+    group[0] = key_at({south, 8'h0, bank, 8'h0}, 22'h380700);
+    group[1] = key_at({south + 3'd1, 8'h0, bank, 8'h0}, 22'h380700);
+    group[2] = key_at({south + 3'd1, 8'h0, bank + 3'd1, 8'h0}, 22'h380700);
+    group[3] = key_at({south + 3'd2, 8'h0, bank, 8'h0}, 22'h380700);
+    normal = '{IDLE_LATENCY, IDLE_LATENCY, IDLE_LATENCY + 1, IDLE_LATENCY};
+    blocked = '{IDLE_LATENCY + 1, IDLE_LATENCY + 1, IDLE_LATENCY + 1, IDLE_LATENCY};
+
+    // lane 0 and lane 1 of four cycles: A, then B and C, then none, then F
+    sequence_keys = {group[0], group[0], group[1], group[2], group[0], group[0], group[3], group[3]};
+    sequence_gaps = {1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+    drain(DRAIN_TIMEOUT);
+    wait_cycles(30);
+    probe_latency.delete();
+    sequence_index = 0;
+    ready_low_cycles = 0;
+    start_traffic(TRAFFIC_SEQUENCE, 100, 3);
+    wait_cycles(60);
+    writes = 3;
+    for (int count = 0; count < writes; count++) begin
+      key = key_in_north(free_north_location(bank));
+      mark_used(key);
+      command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+      if (response.bank != {1'b0, bank}) begin
+        fail($sformatf("busy flag phase: a key went to bank %0d, expected north bank %0d", response.bank, bank));
+      end
+    end
+    wait_cycles(60);
+    while (sequence_index % 8 != 0) begin
+      @(posedge clk);
+    end
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+    sequence_gaps.delete();
+    if (ready_low_cycles != 0 || probe_latency.size() % 4 != 0) begin
+      fail($sformatf("busy flag phase: keyN_ready low in %0d cycles, %0d latencies", ready_low_cycles,
+                     probe_latency.size()));
+      return;
+    end
+
+    // every group is on time or blocked once at A, and each write blocks one group
+    late = 0;
+    for (int first = 0; first < probe_latency.size(); first += 4) begin
+      on_time = 1'b1;
+      one_late = 1'b1;
+      for (int position = 0; position < 4; position++) begin
+        on_time &= probe_latency[first + position] == normal[position];
+        one_late &= probe_latency[first + position] == blocked[position];
+      end
+      if (one_late) begin
+        late++;
+      end else if (!on_time) begin
+        fail($sformatf("busy flag phase: group %0d of north bank %0d has latencies %0d %0d %0d %0d, neither on time nor blocked at A",
+                       first / 4, bank, probe_latency[first], probe_latency[first + 1], probe_latency[first + 2],
+                       probe_latency[first + 3]));
+        break;
+      end
+    end
+    if (late != writes) begin
+      fail($sformatf("busy flag phase: %0d groups blocked at A by %0d writes to north bank %0d", late, writes, bank));
+    end
+    note($sformatf("busy flag phase: north bank %0d, %0d groups, %0d blocked at A", bank, probe_latency.size() / 4, late));
+  endtask
+
+  // keys of north bank x queued behind keys of bank y, while commands make the mover urgent on x
+  // Each key on y shares its south bank with the three keys ahead of it and with none of the three
+  // behind it, which need x. So y is granted only at the head of the queue, together with the key
+  // behind it, x is granted at every edge, and every mover access to x becomes urgent. When the
+  // urgent mover holds x while a key on y is at the head, that key is the only grant of the edge,
+  // and keyN_ready must count one grant, or the full queue overflows.
+  task automatic urgent_mover_phase();
+    logic [55:0] key;
+    logic [2:0] bank;
+    logic [2:0] south;
+    longint accepted_before;
+    response_t response;
+    bank = 3'(random_below(8));
+    south = 3'(random_below(8));
+    sequence_keys.delete();
+    for (int block = 0; block < 2; block++) begin
+      sequence_keys.push_back(key_at({south + 3'(block), 8'h0, bank + 3'd1, 8'h0}, 22'h380700));
+      for (int count = 0; count < 3; count++) begin
+        sequence_keys.push_back(key_at({south + 3'(1 - block), 8'h0, bank, 8'h0}, 22'h380700));
+      end
+    end
+    drain(DRAIN_TIMEOUT);
+    wait_cycles(30);
+    sequence_index = 0;
+    ready_low_cycles = 0;
+    accepted_before = accepted_total;
+    start_traffic(TRAFFIC_SEQUENCE, 100, 3);
+    wait_cycles(60);
+    for (int count = 0; count < 4; count++) begin
+      do begin
+        key = key_at({south + 3'd4, 8'(random_below(256)), bank, 8'(random_below(256))}, 22'h3fffff);
+      end while (!place_free(south_place(key)) || !place_free(north_place(key)));
+      mark_used(key);
+      command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+      if (response.bank != {1'b0, bank}) begin
+        fail($sformatf("urgent mover phase: a key went to bank %0d, expected north bank %0d", response.bank, bank));
+      end
+    end
+    wait_cycles(60);
+    traffic_mode = TRAFFIC_OFF;
+    drain(DRAIN_TIMEOUT);
+    if (ready_low_cycles == 0) begin
+      fail("urgent mover phase: keyN_ready never fell, so the queue never filled");
+    end
+    note($sformatf("urgent mover phase: north bank %0d, %0d keys, keyN_ready low in %0d cycles", bank,
+                   accepted_total - accepted_before, ready_low_cycles));
+  endtask
+
   task automatic test_repeat_key();
     logic [55:0] keys [$];
     logic [55:0] shared [$];
@@ -3485,6 +3617,8 @@ module lkup_tb;
     drain(DRAIN_TIMEOUT);
     heavy_percent = 0;
     $display("FIGURE repeat_keys_per_cycle %0.3f", worst);
+    busy_flag_phase();
+    urgent_mover_phase();
     verify_fills(1'b1);
     check_no_errors();
   endtask
