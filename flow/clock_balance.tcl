@@ -142,6 +142,7 @@ proc clock_balance::delay_pin {pin master index} {
 proc clock_balance::split_far_leaves {reach} {
     set block [ord::get_db_block]
     set index 0
+    set drivers {}
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {![string match {SDFH*} $name] && ![string match {DFF*} $name] && ![string match {ICG*} $name]} {
@@ -149,7 +150,7 @@ proc clock_balance::split_far_leaves {reach} {
         }
         set clock_pin [$inst findITerm CLK]
         set leaf [$clock_pin getNet]
-        if {$leaf eq "NULL" || [$leaf getFirstOutput] eq "NULL"} {
+        if {$leaf eq "NULL" || [$leaf getFirstOutput] eq "NULL" || [llength [$leaf getITerms]] <= 2} {
             continue
         }
         set driver [[$leaf getFirstOutput] getInst]
@@ -163,6 +164,7 @@ proc clock_balance::split_far_leaves {reach} {
         }
         set feed [[$driver findITerm A] getNet]
         lassign [[$feed getFirstOutput] getAvgXY] found fx fy
+        lappend drivers $driver
         set buffer [odb::dbInst_create $block [$driver getMaster] far_leaf_buffer_$index]
         set net [odb::dbNet_create $block far_leaf_net_$index]
         $net setSigType CLOCK
@@ -176,8 +178,18 @@ proc clock_balance::split_far_leaves {reach} {
             [ord::dbu_to_microns [expr {round(abs($x - $dx) + abs($y - $dy))}]] um from [$driver getName]"
         incr index
     }
+    # a leaf buffer whose loads all left it goes, or the router finds its output pin without a route
+    set removed 0
+    foreach driver [lsort -unique $drivers] {
+        set net [[$driver findITerm Y] getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
     global_connect
-    puts "clock_balance: $index far registers and clock gates on leaf buffers of their own"
+    puts "clock_balance: $index far registers and clock gates on leaf buffers of their own, $removed emptied leaf buffers removed"
 }
 
 proc clock_balance::run {} {
