@@ -9,7 +9,7 @@ source flow/read_constraints.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$eco_global_route_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -29,6 +29,25 @@ proc snapshot {} {
             string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
     }
     return [list $cells $nets]
+}
+
+# the global router counts each chip track's obstruction as blocking its neighbours too, and so found room for
+# about ten of the 74 result nets on m7 over the pin group; those obstructions are set aside while the router
+# builds its grid and put back before detailed routing, which keeps to them
+set pin_xs [lmap bterm [$block getBTerms] {
+    expr {[regsub {\[\d+\]$} [$bterm getName] {}] in $eco_pins ? [[[lindex [$bterm getBPins] 0] getBBox] xMin] : [continue]}}]
+set track_layer [[ord::get_db_tech] findLayer $chip_track_layer]
+set corridor [list [expr {[tcl::mathfunc::min {*}$pin_xs] - [$track_layer getPitchX]}] \
+    [expr {[tcl::mathfunc::max {*}$pin_xs] + 2 * [$track_layer getPitchX]}]]
+set die [$block getDieArea]
+set chip_obstructions {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $track_layer && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]
+            && [$box xMin] >= [lindex $corridor 0] && [$box xMax] <= [lindex $corridor 1]} {
+        lappend chip_obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+    }
 }
 
 lassign [snapshot] cells_before nets_before
@@ -248,18 +267,22 @@ proc through_delay {path cell} {
     return [expr {[dict get $arrivals $cell/Y] - [dict get $arrivals $cell/A]}]
 }
 
-set hold_cells [dict create]
-foreach path [find_timing_paths -corner slow -path_delay max -from $ready_ports -group_path_count 500 \
-        -endpoint_path_count 1 -slack_max $eco_ready_setup_margin] {
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-            set cell [get_cells -of_objects $pin]
-            if {[string match HB* [get_property [get_lib_cells -of_objects $cell] name]]} {
-                dict set hold_cells [get_full_name $cell] 1
+# hold cells on the ready paths under the margin, several paths to each endpoint
+proc ready_hold_cells {ports margin} {
+    set cells [dict create]
+    foreach path [find_timing_paths -corner slow -path_delay max -from $ports -group_path_count 1000 \
+            -endpoint_path_count 5 -slack_max $margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                set cell [get_cells -of_objects $pin]
+                if {[string match HB* [get_property [get_lib_cells -of_objects $cell] name]]} {
+                    dict set cells [get_full_name $cell] 1
+                }
             }
         }
     }
+    return [dict keys $cells]
 }
 
 # each cell is judged with the ones taken out before it gone; the resizer refuses to remove them (RSZ-0097),
@@ -281,19 +304,25 @@ proc bypass {name} {
 lassign [snapshot] cells_before_removal nets_before_removal
 global_route -start_incremental
 set taken 0
-foreach cell [dict keys $hold_cells] {
-    set spare {}
-    foreach corner {fast slow} {
-        set path [lindex [find_timing_paths -corner $corner -path_delay min -through [get_pins $cell/Y]] 0]
-        lappend spare [expr {[get_property $path slack] - [through_delay $path $cell]}]
+set judged {}
+for {set round 0} {$round < 3} {incr round} {
+    set found [lmap cell [ready_hold_cells $ready_ports $eco_ready_setup_margin] {
+        expr {$cell in $judged ? [continue] : $cell}}]
+    foreach cell $found {
+        lappend judged $cell
+        set spare {}
+        foreach corner {fast slow} {
+            set path [lindex [find_timing_paths -corner $corner -path_delay min -through [get_pins $cell/Y]] 0]
+            lappend spare [expr {[get_property $path slack] - [through_delay $path $cell]}]
+        }
+        set spare [tcl::mathfunc::min {*}$spare]
+        if {$spare >= $hold_margin} {
+            bypass $cell
+            incr taken
+        }
+        puts [format "buffer: hold cell %s on a ready path, %.1f ps of hold slack without it%s" $cell $spare \
+            [expr {$spare >= $hold_margin ? ", taken out" : ", kept"}]]
     }
-    set spare [tcl::mathfunc::min {*}$spare]
-    if {$spare >= $hold_margin} {
-        bypass $cell
-        incr taken
-    }
-    puts [format "buffer: hold cell %s on a ready path, %.1f ps of hold slack without it%s" $cell $spare \
-        [expr {$spare >= $hold_margin ? ", taken out" : ", kept"}]]
 }
 lassign [snapshot] cells_after nets_after
 set rerouted 0
@@ -318,4 +347,9 @@ foreach {title option ports} [list outputs -to [get_ports {res0_valid res1_valid
         [get_property [lindex [find_timing_paths -corner fast -path_delay min $option $ports] 0] slack]]
 }
 report_check_types -max_slew -max_capacitance -violators > $run_dir/buffer_electrical.rpt
+
+foreach box $chip_obstructions {
+    odb::dbObstruction_create $block $track_layer {*}$box
+}
+puts "buffer: [llength $chip_obstructions] chip track obstructions over the pin group set aside for the global routes and put back"
 write_db $run_dir/buffer.odb

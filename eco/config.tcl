@@ -23,7 +23,7 @@ set eco_repeater_spacing 120.0
 
 # hold cells come off the ready paths that the global routes give less than this setup slack, in ps: those
 # routes read 104 ps on the base revision's worst ready path, which had 22 ps after extraction
-set eco_ready_setup_margin 100
+set eco_ready_setup_margin 120
 
 # the revision may add, resize or move this share of the top's cells, in percent
 set eco_change_limit 3.0
@@ -33,3 +33,12 @@ lappend report_path_sets \
     "result lanes" -to {get_ports {res0_valid res1_valid res0_data[*] res1_data[*]}} \
     "result ready" -from {get_ports {res0_ready res1_ready}} \
     "key lanes" -from {get_ports {key0_valid key1_valid key0_data[*] key1_data[*]}}
+
+# m7 over the north row has one free track in each pin's window, which the base revision's 25% reduction
+# of m7 capacity leaves at none, so the global router took the nets round the tile through the die margin
+dict set routing_adjustments M7 0.0
+
+# the global router leaves m7 over a tile unused while the layer above lies outside the routing layers, so the
+# revision's global routes reach up to m8, which keeps no capacity; detailed routing stays within m7
+set eco_global_route_layer M8
+dict set routing_adjustments M8 1.0

@@ -69,12 +69,13 @@ for bterm, x in zip(pins, positions):
 print(f"pins: {len(pins)} result pins on {layer.getName()} at the north edge, {microns(positions[0]):.3f} to"
       f" {microns(positions[-1]):.3f} um, {microns(step * layer.getPitchX()):.3f} um apart")
 
-# the base revision's m7 blockage over the north row opens on each pin's own track alone; the chip tracks
-# keep their full-height obstructions, which this leaves as they are
+# the base revision's m7 blockage over the north row opens over the pin group, from a track beyond its first
+# pin to a track beyond its last; the chip tracks keep their own full-height obstructions. With windows of
+# three tracks round each pin the global router found no room on m7 there
 north = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock() and inst.getOrient() == "MX"]
 band = (min(box.yMin() for box in north), max(box.yMax() for box in north))
-clearance = half + layer.getSpacing()
-windows = [(x - clearance, x + clearance) for x in positions]
+clearance = layer.getPitchX() + half + layer.getSpacing()
+windows = [(positions[0] - clearance, positions[-1] + clearance)]
 opened = 0
 kept = 0
 for obstruction in list(block.getObstructions()):
@@ -96,7 +97,7 @@ for obstruction in list(block.getObstructions()):
         odb.dbObstruction_create(block, layer, left, y0, x1, y1)
         kept += 1
     opened += 1
-print(f"pins: m7 over the north row, {microns(band[0]):.3f} to {microns(band[1]):.3f} um, opened on {len(windows)} tracks"
-      f" of {microns(2 * clearance):.3f} um; {opened} obstructions cut into {kept}")
+print(f"pins: m7 over the north row, {microns(band[0]):.3f} to {microns(band[1]):.3f} um, opened from"
+      f" {microns(windows[0][0]):.3f} to {microns(windows[0][1]):.3f} um; {opened} obstructions cut into {kept}")
 
 session.design.writeDb(f"{run_dir}/pins.odb")

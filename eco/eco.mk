@@ -1,0 +1,76 @@
+# the revision with the result lanes on the north edge, an eco on the base top's routed database
+ECO_BASE ?= $(FLOW_BUILD)/lkup_top
+ECO_BUILD ?= $(FLOW_BUILD)/lkup_top_eco
+ECO_TILE_NETLIST ?= $(FLOW_BUILD)/lkup_tile/final.v
+ECO_ROUTE_ATTEMPTS ?= 4
+eco_env = LEVEL_CONFIG=eco/config.tcl RUN_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE)
+eco_sources = $(call sums,eco/config.tcl flow/top/config.tcl) $(flow_sources)
+
+# functional constraints with the revision's port budgets; the shift constraints stay as they are
+$(ECO_BUILD)/lkup_top_func.sdc: constraints/lkup_top_func.sdc eco/lkup_top_func.sdc.patch
+	mkdir -p $(@D)
+	patch -s -o $@ constraints/lkup_top_func.sdc eco/lkup_top_func.sdc.patch
+
+# pins onto the north edge and m7 opened over the north row for them
+$(ECO_BUILD)/pins.odb: $(ECO_BASE)/final.odb $(call sums,eco/pins.py) $(eco_sources)
+	mkdir -p $(@D)
+	$(eco_env) $(OPENROAD_PYTHON) eco/pins.py > $(@D)/pins.log 2>&1 || (tail -20 $(@D)/pins.log; false)
+
+# port buffers moved under their pins, repeaters on the result nets, global routes of the changed nets
+$(ECO_BUILD)/buffer.odb: $(ECO_BUILD)/pins.odb $(ECO_BUILD)/lkup_top_func.sdc $(call sums,eco/buffer.tcl flow/read_constraints.tcl) $(eco_sources)
+	$(eco_env) $(OPENROAD) eco/buffer.tcl > $(@D)/buffer.log 2>&1 || (tail -20 $(@D)/buffer.log; false)
+
+# detailed routing of the changed nets, the others held; an attempt that stops on DRT-1231 adds the pins
+# that it names, and the next attempt routes their cells' nets as well
+$(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/buffer.odb $(call sums,eco/route.py) $(eco_sources)
+	rm -f $(@D)/route_retry.pins
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	    $(eco_env) $(OPENROAD_PYTHON) eco/route.py > $(@D)/detail_route.log 2>&1 && exit 0; \
+	    cp $(@D)/detail_route.log $(@D)/detail_route_$$attempt.log; \
+	    grep -q 'ERROR DRT-1231' $(@D)/detail_route.log || { tail -20 $(@D)/detail_route.log; exit 1; }; \
+	    sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(@D)/detail_route.log >> $(@D)/route_retry.pins; \
+	done; \
+	echo "eco: detailed routing stopped on DRT-1231 in all $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+
+# fill, netlist, def, extraction and reports as in the flow's extraction stage; the revision has no
+# post-route repair, so its final files are the extracted ones
+$(ECO_BUILD)/extract.odb: $(ECO_BUILD)/detail_route.odb $(call sums,flow/extract.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl) $(eco_sources)
+	$(eco_env) $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
+
+$(ECO_BUILD)/extract.v $(ECO_BUILD)/extract.def $(ECO_BUILD)/extract.spef: $(ECO_BUILD)/extract.odb
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/extract.odb
+	for suffix in def v spef odb; do cp $(@D)/extract.$$suffix $(@D)/final.$$suffix; done
+
+$(ECO_BUILD)/final.v $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb $(call sums,flow/stream.py) $(flow_sources)
+	/usr/bin/time -f "%e s %M kB" -o $(@D)/stream.time klayout -zz -r flow/stream.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd def_file=$(basename $@).def -rd lef_files="$(call FLOW_LEFS,flow/top/config.tcl)" \
+	    -rd gds_files="$(call FLOW_GDS,flow/top/config.tcl)" -rd design=lkup_top \
+	    -rd empty_cells="fakeram_256x128 fakeram_256x64" -rd gds_file=$@ > $(@D)/stream.log 2>&1 \
+	    || (tail -20 $(@D)/stream.log; false)
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb $(call sums,flow/picture.py flow/write_def.tcl)
+	DATABASE=$< DEF=$(basename $@).def openroad -no_init -exit flow/write_def.tcl > /dev/null
+	klayout -zz -r flow/picture.py -rd def_file=$(basename $@).def -rd lef_files="$(call FLOW_LEFS,flow/top/config.tcl)" -rd image=$@
+
+# scan shift through every chain of the revision's netlist, on the base revision's chains
+$(ECO_BUILD)/scan_shift.log: $(ECO_BUILD)/final.odb $(ECO_TILE_NETLIST) $(call sums,scripts/scan_shift.py)
+	python3 scripts/scan_shift.py --top lkup_top --netlists $(ECO_BUILD)/final.v $(ECO_TILE_NETLIST) \
+	    --chains $(ECO_BASE)/stitch.chains --clocks clk pclk --hold scan_en=1 test_mode=1 rst_n=1 presetn=1 \
+	    --out $(ECO_BUILD)/scan_shift > $@.partial || (cat $@.partial; false)
+	mv $@.partial $@
+
+# the revision's own targets against the base database: share of changed cells, result pins, chip tracks;
+# the self-test shows each check failing on a database that it damages in memory
+.PHONY: flow-top-eco flow-top-eco-scan flow-top-eco-check flow-top-eco-check-test
+flow-top-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
+
+flow-top-eco-scan: $(ECO_BUILD)/scan_shift.log
+
+flow-top-eco-check: $(ECO_BUILD)/final.odb $(call sums,scripts/check_eco_top.py)
+	$(eco_env) CHECK_BASE=$(ECO_BASE)/final.odb CHECK_DATABASE=$< openroad -python -exit scripts/check_eco_top.py
+
+flow-top-eco-check-test: $(ECO_BUILD)/final.odb $(call sums,scripts/check_eco_top.py)
+	$(eco_env) CHECK_BASE=$(ECO_BASE)/final.odb CHECK_DATABASE=$< openroad -python -exit scripts/check_eco_top.py --self-test
