@@ -250,11 +250,13 @@ dict for {name inst} $neighbours {
 puts "buffer: $rerouted nets routed again, and $neighbour_nets more on [dict size $neighbours] cells beside the changed ones"
 global_route -end_incremental -congestion_report_file $run_dir/buffer_congestion.rpt
 
-# the new wire from each ready pin adds delay at both corners, so hold cells that the base revision put on
-# the paths from those ports are taken out where every path through them keeps the hold margin
+# the new wire from each ready pin adds delay at both corners, and the key inputs' delay rises from 500 to
+# 688 ps, so hold cells that the base revision put on the paths from those ports are taken out where every
+# path through them keeps the hold margin
 estimate_parasitics -global_routing
 set ready_ports [get_ports [lmap bterm [$block getBTerms] {
     expr {[$bterm getIoType] eq "INPUT" && [regsub {\[\d+\]$} [$bterm getName] {}] in $eco_pins ? [$bterm getName] : [continue]}}]]
+set key_ports [get_ports [lmap name $eco_key_inputs {string cat $name *}]]
 
 proc through_delay {path cell} {
     set arrivals [dict create]
@@ -267,8 +269,8 @@ proc through_delay {path cell} {
     return [expr {[dict get $arrivals $cell/Y] - [dict get $arrivals $cell/A]}]
 }
 
-# hold cells on the ready paths under the margin, several paths to each endpoint
-proc ready_hold_cells {ports margin} {
+# hold cells on the paths from the ports under the margin, several paths to each endpoint
+proc input_hold_cells {ports margin} {
     set cells [dict create]
     foreach path [find_timing_paths -corner slow -path_delay max -from $ports -group_path_count 1000 \
             -endpoint_path_count 5 -slack_max $margin] {
@@ -306,8 +308,14 @@ global_route -start_incremental
 set taken 0
 set judged {}
 for {set round 0} {$round < 3} {incr round} {
-    set found [lmap cell [ready_hold_cells $ready_ports $eco_ready_setup_margin] {
-        expr {$cell in $judged ? [continue] : $cell}}]
+    set found {}
+    foreach {ports margin} [list $ready_ports $eco_ready_setup_margin $key_ports $eco_key_setup_margin] {
+        foreach cell [input_hold_cells $ports $margin] {
+            if {$cell ni $judged && $cell ni $found} {
+                lappend found $cell
+            }
+        }
+    }
     foreach cell $found {
         lappend judged $cell
         set spare {}
@@ -320,7 +328,7 @@ for {set round 0} {$round < 3} {incr round} {
             bypass $cell
             incr taken
         }
-        puts [format "buffer: hold cell %s on a ready path, %.1f ps of hold slack without it%s" $cell $spare \
+        puts [format "buffer: hold cell %s on an input path, %.1f ps of hold slack without it%s" $cell $spare \
             [expr {$spare >= $hold_margin ? ", taken out" : ", kept"}]]
     }
 }
@@ -340,9 +348,9 @@ global_route -end_incremental -congestion_report_file $run_dir/buffer_removal_co
 estimate_parasitics -global_routing
 
 # result paths on the global routes, before detailed routing
-foreach {title option ports} [list outputs -to [get_ports {res0_valid res1_valid res0_data[*] res1_data[*]}] \
-        ready -from $ready_ports] {
-    puts [format "buffer: result %s, setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $title \
+foreach {title option ports} [list "result outputs" -to [get_ports {res0_valid res1_valid res0_data[*] res1_data[*]}] \
+        "result ready" -from $ready_ports "key inputs" -from $key_ports] {
+    puts [format "buffer: %s, setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" $title \
         [get_property [lindex [find_timing_paths -corner slow -path_delay max $option $ports] 0] slack] \
         [get_property [lindex [find_timing_paths -corner fast -path_delay min $option $ports] 0] slack]]
 }

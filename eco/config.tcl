@@ -25,6 +25,11 @@ set eco_repeater_spacing 120.0
 # routes read 104 ps on the base revision's worst ready path, which had 22 ps after extraction
 set eco_ready_setup_margin 120
 
+# and off the key paths under this setup slack, in ps: key0_valid reached port_valid[0]_reg through four hold
+# cells, and missed by 46.8 ps after extraction at 688 ps, while the key data kept 99.9 ps
+set eco_key_inputs {key0_valid key1_valid key0_data key1_data}
+set eco_key_setup_margin 40
+
 # the revision may add, resize or move this share of the top's cells, in percent
 set eco_change_limit 3.0
 
