@@ -1,20 +1,9 @@
-# post-route repair of a routed and extracted level: NOT YET A STAGE OF THE FLOW
+# post-route repair of a routed and extracted level, between extraction and the final database
 #
-# Status: no make target runs this script. It was tried on a copy of top-route-2's final database (named
-# extract.odb and extract.spef in the run folder, RUN_DIR and LEVEL_CONFIG set by hand, six threads); a
-# first draft and this script both stopped in the first pass of detailed routing, about eight minutes in, with DRT-1231 (no
-# access point) on u_stash.entry_key[286]_reg/SI, a pin whose net the repair had not touched. What is left
-# to do: catch DRT-1231, remove the wires of that pin's nets as well, and route again, as far as needed.
-# A first version also sized up clock buffers whose loads were over a slew bound; the slews barely moved
-# (104.8 ps to 101.1 ps from BUFx12 to BUFx16f on a wire-bound leaf), so that part was taken out.
-#
-# What the script does:
-#   hold  each endpoint under the hold margin at either corner gets a delay cell ahead of its pin, sized
-#         up from the smallest while the endpoint keeps the setup guard
-#   slew  repair_design on the extracted parasitics, with 10% slew and capacitance margins
-# Every cell that was placed stays where it was; new and resized cells are legalised around them, the wires
-# of each net whose pins changed or moved are removed, with those of the cells beside them, and those nets
-# are routed again on new guides. Then fill, extraction and the stage reports, as in the final stage.
+# Slew is repaired on the extracted parasitics, setup paths under the margin get their cells in the fastest
+# flavour, which keeps their layout and wires, and hold endpoints under the margin get a delay cell. Cells
+# as routed stay put while the new and resized cells are legalised, and only the changed nets are routed
+# again. With nothing to repair the level is filled and written as the final stage writes it.
 
 source flow/platform.tcl
 source $::env(LEVEL_CONFIG)
@@ -33,17 +22,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # the fill comes out first and goes in again at the end, so that new cells find room
 remove_fillers
 
-# hold margin and setup guard of this stage, in ps: sign-off needs no more than a non-negative slack, and
-# the stage's own parasitics of the new cells' short nets are estimates
+# margins of this stage, in ps: sign-off needs no more than a non-negative slack, and the short nets of new
+# cells carry no extracted parasitics until the end of the stage
 set post_route_hold_margin 5
+set post_route_setup_margin 5
 set post_route_setup_guard 10
 set hold_cells [lmap size {1 2 3 4} {string cat HB${size}xp67_ASAP7_75t_ $primary_tag}]
+set fast_tag [lindex $vt_tags end]
 
-# cells and net pins as routed, to find what the repair changes
+# cells and net pins as routed, to find what the repair changes; a cell's footprint is its master without
+# the flavour, since the flavours of a cell share one layout
 proc snapshot {} {
     set cells [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        set footprint [regsub {_[A-Z]+$} [[$inst getMaster] getName] ""]
+        dict set cells [$inst getName] [list $footprint [$inst getLocation] [$inst getOrient]]
     }
     set nets [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -83,69 +76,130 @@ proc hold_misses {} {
 }
 
 lassign [snapshot] cells_before nets_before
-set misses [hold_misses]
 set worst_setup [worst_slack -corner slow -max]
 set worst_hold [tcl::mathfunc::min [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
-puts [format "post_route: setup %.1f ps, hold %.1f ps, %d hold endpoints under %s ps" $worst_setup $worst_hold \
-    [dict size $misses] $post_route_hold_margin]
+puts [format "post_route: before repair, setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
 report_check_types -max_slew -max_capacitance -violators > $run_dir/post_route_electrical_before.rpt
 
 global_route -start_incremental
 
-# the repair runs where the level's settings ask for it (post_route_repair); elsewhere the level passes
-set repair [expr {[info exists post_route_repair] && $post_route_repair}]
-set index 0
-if {$repair} {
-    # hold: a delay cell at each endpoint, the smallest first, sized up while the endpoint stays under the hold
-    # margin and keeps the setup guard; an endpoint still under the margin gets another in the next round
-    set index 0
-    for {set round 0} {$round < 3 && [dict size $misses] > 0} {incr round} {
-        dict for {name values} $misses {
-            lassign $values hold setup pin
-            if {[get_property $pin is_port]} {
-                puts [format "post_route: port %s hold %.1f ps left" $name $hold]
-                continue
-            }
-            if {$setup < $post_route_setup_guard} {
-                puts [format "post_route: %s hold %.1f ps left, setup %.1f ps is under the guard" $name $hold $setup]
-                continue
-            }
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            # insert_buffer appends a number to the names that it is given, and returns the new cell
-            set cell_name [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name post_route_hold_$index -net_name post_route_hold_net_$index]]
-            set kept [lindex $hold_cells 0]
-            foreach cell [lrange $hold_cells 1 end] {
-                if {[get_property $pin slack_min] >= $post_route_hold_margin} {
-                    break
-                }
-                replace_cell $cell_name $cell
-                if {[get_property $pin slack_max] < $post_route_setup_guard} {
-                    replace_cell $cell_name $kept
-                    break
-                }
-                set kept $cell
-            }
-            puts [format "post_route: %s hold %.1f ps, setup %.1f ps; %s added, hold %.1f ps, setup %.1f ps" \
-                $name $hold $setup $kept [get_property $pin slack_min] [get_property $pin slack_max]]
-            incr index
-        }
-        set misses [hold_misses]
-        # endpoints left alone in this round are not tried again
-        set misses [dict filter $misses script {name values} {
-            expr {![get_property [lindex $values 2] is_port] && [lindex $values 1] >= $post_route_setup_guard}
-        }]
+# signal slew and capacitance on the extracted parasitics, without the platform's weak cells
+set_dont_use $dont_use_cells
+repair_design -slew_margin 10 -cap_margin 10
+
+# setup: the cells of each path under the margin move to the fastest flavour, the slowest stage first,
+# one at a time; a flavour keeps the layout and the extracted wires, which resizing and buffers would lose
+for {set round 0} {$round < 20} {incr round} {
+    set paths [find_timing_paths -corner slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $post_route_setup_margin]
+    if {[llength $paths] == 0} {
+        break
     }
-    puts "post_route: $index hold cells"
-
-    # signal slew and capacitance on the extracted parasitics, without the platform's weak cells
-    set_dont_use $dont_use_cells
-    repair_design -slew_margin 10 -cap_margin 10
-
+    set path [lindex $paths 0]
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set stages {}
+    set previous ""
+    set launch 1
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            # the launching register keeps its flavour
+            if {!$launch} {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                set fast_master [regsub {_[A-Z]+$} $master _$fast_tag]
+                if {$fast_master ne $master && [llength [get_lib_cells -quiet */$fast_master]] > 0} {
+                    lappend stages [list [expr {$arrival - $previous}] $cell $master $fast_master]
+                }
+            }
+            set launch 0
+        }
+        set previous $arrival
+    }
+    if {[llength $stages] == 0} {
+        puts [format "post_route: %s setup %.1f ps left, no cell on its path to swap" [get_full_name $endpoint] $slack]
+        break
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] delay cell master fast_master
+    replace_cell $cell $fast_master
+    puts [format "post_route: %s setup %.1f ps; %s from %s to %s, setup %.1f ps" [get_full_name $endpoint] $slack \
+        [get_full_name $cell] $master $fast_master [get_property $endpoint slack_max]]
 }
 
-# what changed: new cells, resized cells and changed nets
+# hold: a delay cell at each endpoint, the smallest first, sized up while the endpoint stays under the hold
+# margin and keeps the setup guard; an endpoint still under the margin gets another in the next round
+set misses [hold_misses]
+set index 0
+for {set round 0} {$round < 3 && [dict size $misses] > 0} {incr round} {
+    dict for {name values} $misses {
+        lassign $values hold setup pin
+        if {[get_property $pin is_port]} {
+            puts [format "post_route: port %s hold %.1f ps left" $name $hold]
+            continue
+        }
+        if {$setup < $post_route_setup_guard} {
+            puts [format "post_route: %s hold %.1f ps left, setup %.1f ps is under the guard" $name $hold $setup]
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        # insert_buffer appends a number to the names that it is given, and returns the new cell
+        set cell_name [get_full_name [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name post_route_hold_$index -net_name post_route_hold_net_$index]]
+        set kept [lindex $hold_cells 0]
+        foreach cell [lrange $hold_cells 1 end] {
+            if {[get_property $pin slack_min] >= $post_route_hold_margin} {
+                break
+            }
+            replace_cell $cell_name $cell
+            if {[get_property $pin slack_max] < $post_route_setup_guard} {
+                replace_cell $cell_name $kept
+                break
+            }
+            set kept $cell
+        }
+        puts [format "post_route: %s hold %.1f ps, setup %.1f ps; %s added, hold %.1f ps, setup %.1f ps" \
+            $name $hold $setup $kept [get_property $pin slack_min] [get_property $pin slack_max]]
+        incr index
+    }
+    set misses [hold_misses]
+    # endpoints left alone in this round are not tried again
+    set misses [dict filter $misses script {name values} {
+        expr {![get_property [lindex $values 2] is_port] && [lindex $values 1] >= $post_route_setup_guard}
+    }]
+}
+set worst_setup [worst_slack -corner slow -max]
+set worst_hold [tcl::mathfunc::min [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
+puts [format "post_route: after repair, setup %.1f ps, hold %.1f ps, %d hold cells" $worst_setup $worst_hold $index]
+
+# detailed routing of the nets without wires: the router's own schedule sweeps a routed level three times,
+# each sweep as long as routing it afresh (55 minutes at four threads on the top), so one sweep routes the
+# new nets and the passes after it, with the costs of the router's own later passes, work only where
+# violations are
+proc route_changed_nets {run_dir} {
+    detailed_route -single_step_dr -output_drc $run_dir/post_route_drc.rpt -verbose 1
+    # size, offset, maze iterations, costs of violations, markers and fixed shapes, marker decay,
+    # rip-up mode (0 violations, 2 near violations, 3 nets without wires), guides followed
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set pass 0
+    foreach {offset drc_cost fixed_cost mode} {
+        0 8 16 0  -1 8 16 0  -2 8 16 0  -3 8 16 0  -4 8 16 0  -5 8 16 0  -6 8 16 0
+        0 16 24 0  -1 16 24 0  -2 16 24 0  -3 16 24 0  -4 16 24 0  -5 16 32 0  -6 16 32 0
+        0 32 32 0  -1 32 32 0  -2 32 80 0  -3 32 80 0  -4 32 80 0  -5 8 80 2  -6 32 80 0
+    } {
+        set violations [drt::detailed_route_num_drvs]
+        puts "post_route: routing pass [incr pass], $violations violations"
+        if {$violations == 0} {
+            break
+        }
+        drt::step_dr 7 $offset 8 $drc_cost 32 $fixed_cost 0.95 $mode 0
+    }
+    drt::step_end
+}
+
+# what changed: new cells, cells of another footprint and nets of other pins
 lassign [snapshot] cells_after nets_after
 set changed_cells {}
 dict for {name value} $cells_after {
@@ -184,7 +238,7 @@ if {[llength $changed_cells] > 0 || $removed_cells > 0} {
             dict set moved $name 1
         }
     }
-    set rerouted 0
+    set rerouted {}
     foreach net [$block getNets] {
         set name [$net getName]
         set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
@@ -200,59 +254,123 @@ if {[llength $changed_cells] > 0 || $removed_cells > 0} {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
-            incr rerouted
+            lappend rerouted $name
         }
     }
-    # the router finds no access point on an untouched pin beside a new cell while that pin's old wire stays
-    # (DRT-1231), so the nets of every cell within reach of a new or moved cell are routed again as well
-    set reach_x [ord::microns_to_dbu 1.5]
-    set reach_y [ord::microns_to_dbu 0.3]
-    set bin [ord::microns_to_dbu 10.0]
-    set bins [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-                dict lappend bins $bx,$by $inst
+    # the router's first pass reads the wires of the untouched nets box by box, seven gcells a side, and
+    # takes a pin into any box where a wire ends on it; a wire that runs along a pin's own metal across a box
+    # edge gives the pin to the box beyond, which holds none of its access points, and the router stops there
+    # (DRT-1231, seen on an SDFHx1's SI in top-route-2); such nets lose their wires as well, where the pin is
+    # a standard cell's, whose few access points lie close together
+    lassign [[$block getGCellGrid] getGridX] origin_x next_x
+    lassign [[$block getGCellGrid] getGridY] origin_y next_y
+    set box_x [expr {7 * ($next_x - $origin_x)}]
+    set box_y [expr {7 * ($next_y - $origin_y)}]
+    set crossing {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set points {}
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                set layers [list [$decoder getLayer]]
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA && [info exists x]} {
+                set via [$decoder getTechVia]
+                set layers [list [$via getBottomLayer] [$via getTopLayer]]
+            } else {
+                continue
+            }
+            if {($x - $origin_x) % $box_x == 0 || ($y - $origin_y) % $box_y == 0} {
+                foreach layer $layers {
+                    lappend points [list $layer $x $y]
+                }
             }
         }
-    }
-    set neighbours [dict create]
-    dict for {name value} $moved {
-        set box [[$block findInst $name] getBBox]
-        set x0 [expr {[$box xMin] - $reach_x}]
-        set x1 [expr {[$box xMax] + $reach_x}]
-        set y0 [expr {[$box yMin] - $reach_y}]
-        set y1 [expr {[$box yMax] + $reach_y}]
-        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-                if {![dict exists $bins $bx,$by]} {
-                    continue
-                }
-                foreach inst [dict get $bins $bx,$by] {
-                    set other [$inst getBBox]
-                    if {[$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1
-                            && [[$inst getMaster] getType] eq "CORE"} {
-                        dict set neighbours [$inst getName] $inst
+        unset -nocomplain x y
+        if {[llength $points] == 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] ne "CORE"} {
+                continue
+            }
+            set transform [[$iterm getInst] getTransform]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    set low [odb::new_Point [$shape xMin] [$shape yMin]]
+                    set high [odb::new_Point [$shape xMax] [$shape yMax]]
+                    $transform apply $low
+                    $transform apply $high
+                    lassign [lsort -integer [list [$low getX] [$high getX]]] x0 x1
+                    lassign [lsort -integer [list [$low getY] [$high getY]]] y0 y1
+                    foreach point $points {
+                        lassign $point layer x y
+                        if {$layer eq [$shape getTechLayer] && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                            dict set crossing [$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                        }
                     }
                 }
             }
         }
     }
-    set neighbour_nets 0
-    dict for {name inst} $neighbours {
+    dict for {name pin} $crossing {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+        lappend rerouted $name
+        puts "post_route: $name is routed again, its wire crosses a box edge on $pin"
+    }
+    puts "post_route: [dict size $moved] cells placed anew, [llength $rerouted] nets routed again"
+    set channel [open $run_dir/post_route_nets.txt w]
+    puts $channel [join $rerouted \n]
+    close $channel
+    global_route -end_incremental
+
+    # a pin without access point (DRT-1231) stops the router: that pin's cell loses the wires of all its
+    # nets, the router starts again from the database, and after three such rounds the stage stops
+    for {set attempt 1} {1} {incr attempt} {
+        set code [catch {tee -variable route_log [list route_changed_nets $run_dir]} message]
+        if {$code == 0} {
+            break
+        }
+        if {![regexp {Pin (\S+) does not have access point} $route_log line pin_name] || $attempt >= 3} {
+            error "post_route: detailed routing failed in attempt $attempt: $message"
+        }
+        set inst_name [regsub {/[^/]+$} [string map {\\ ""} $pin_name] ""]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "post_route: detailed routing stopped on $pin_name, whose cell $inst_name is not found"
+        }
+        lassign [$inst getLocation] x y
+        puts "post_route: attempt $attempt stopped on $pin_name, a [[$inst getMaster] getName] at\
+            ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) [$inst getOrient], [$inst getPlacementStatus],\
+            placed anew [dict exists $moved $inst_name]"
+        set cleared 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            puts "post_route:   [[$iterm getMTerm] getName] on [$net getName], wires [expr {[$net getWire] ne "NULL"}],\
+                [llength [$net getGuides]] guides, routed again [expr {[$net getName] in $rerouted}]"
+            if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
-                incr neighbour_nets
+                lappend rerouted [$net getName]
+                incr cleared
             }
         }
+        puts "post_route: $cleared nets of $inst_name lose their wires"
+        # the router keeps its design between runs; pin access reads it again from the database
+        pin_access
     }
-    puts "post_route: [dict size $moved] cells placed anew, $rerouted nets routed again,\
-        and $neighbour_nets more on [dict size $neighbours] cells beside them"
-    global_route -end_incremental
-    detailed_route -output_drc $run_dir/post_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    puts "post_route: detailed routing ended in attempt $attempt with $violations violations"
+    if {$violations > 0} {
+        error "post_route: $violations routing violations left, see $run_dir/post_route_drc.rpt"
+    }
     check_antennas -report_file $run_dir/post_route_antennas.rpt
 } else {
     global_route -end_incremental
@@ -270,12 +388,30 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# Verilog keeps nets and instances in one name space, and a net named like a cell takes a suffix
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+    dict set cell_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $cell_names $name]} {
+        set new ${name}_net
+        if {[$block findNet $new] ne "NULL" || [dict exists $cell_names $new] || ![$net rename $new]} {
+            error "post_route: net $name is named like a cell and cannot be renamed to $new"
+        }
+        incr renamed
+    }
+}
+puts "post_route: $renamed nets named like cells renamed"
+
 # database, layout and netlist before extraction, which drops the router's patches
 write_db $run_dir/final.odb
 write_def $run_dir/final.def
 write_verilog -remove_cells [concat $fillers $tap_master] $run_dir/final.v
 
-# extracted parasitics, one rule set for all corners, timed with the scan enable held again
+# extracted parasitics, one rule set for both corners, timed with the scan enable held again
 set_case_analysis 0 [get_ports $scan_enable_port]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $run_dir/final.spef

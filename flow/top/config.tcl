@@ -89,8 +89,9 @@ set port_register_early 40.0
 # registers and clock gates further than this many um from their leaf buffer get a leaf buffer of their own
 set far_leaf_reach 50
 
-# post-route repair of hold, setup and slew on the extracted database
-set post_route_repair 1
+# post-route repair of hold, setup and slew on the extracted database, off until its detailed routing
+# finishes on a top database: the final stage then takes the extracted files as they are
+set post_route_repair 0
 
 # paths reported apart: the matcher loop and the tile boundary
 set report_path_sets {
