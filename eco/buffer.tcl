@@ -251,8 +251,8 @@ puts "buffer: $rerouted nets routed again, and $neighbour_nets more on [dict siz
 global_route -end_incremental -congestion_report_file $run_dir/buffer_congestion.rpt
 
 # the new wire from each ready pin adds delay at both corners, and the key inputs' delay rises from 500 to
-# 688 ps, so hold cells that the base revision put on the paths from those ports are taken out where every
-# path through them keeps the hold margin
+# 688 ps, so hold cells that the base revision put on the paths from those ports are taken out, or made
+# smaller, where every path through them keeps the hold margin of this stage
 estimate_parasitics -global_routing
 set ready_ports [get_ports [lmap bterm [$block getBTerms] {
     expr {[$bterm getIoType] eq "INPUT" && [regsub {\[\d+\]$} [$bterm getName] {}] in $eco_pins ? [$bterm getName] : [continue]}}]]
@@ -306,6 +306,7 @@ proc bypass {name} {
 lassign [snapshot] cells_before_removal nets_before_removal
 global_route -start_incremental
 set taken 0
+set resized 0
 set judged {}
 for {set round 0} {$round < 3} {incr round} {
     set found {}
@@ -324,26 +325,58 @@ for {set round 0} {$round < 3} {incr round} {
             lappend spare [expr {[get_property $path slack] - [through_delay $path $cell]}]
         }
         set spare [tcl::mathfunc::min {*}$spare]
-        if {$spare >= $hold_margin} {
+        if {$spare >= $eco_hold_removal_margin} {
             bypass $cell
             incr taken
+            puts [format "buffer: hold cell %s on an input path taken out, %.1f ps of hold slack without it" $cell $spare]
+            continue
         }
-        puts [format "buffer: hold cell %s on an input path, %.1f ps of hold slack without it%s" $cell $spare \
-            [expr {$spare >= $hold_margin ? ", taken out" : ", kept"}]]
+
+        # else the smallest hold cell that keeps the margin
+        set master [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
+        regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} $master -> size tag
+        set kept $master
+        for {set smaller 1} {$smaller < $size} {incr smaller} {
+            replace_cell $cell HB${smaller}xp67_ASAP7_75t_$tag
+            set hold [tcl::mathfunc::min {*}[lmap corner {fast slow} {get_property [lindex [find_timing_paths \
+                -corner $corner -path_delay min -through [get_pins $cell/Y]] 0] slack}]]
+            if {$hold >= $eco_hold_removal_margin} {
+                set kept HB${smaller}xp67_ASAP7_75t_$tag
+                incr resized
+                break
+            }
+        }
+        if {$kept eq $master} {
+            replace_cell $cell $master
+        }
+        puts [format "buffer: hold cell %s on an input path, %.1f ps of hold slack without it, %s" $cell $spare \
+            [expr {$kept eq $master ? "kept" : "now $kept"}]]
     }
 }
+# nets whose pins changed, and those of the smaller hold cells, whose pins lie elsewhere, are routed again
 lassign [snapshot] cells_after nets_after
+set resized_nets [dict create]
+dict for {name value} $cells_after {
+    if {[dict exists $cells_before_removal $name] && [lindex [dict get $cells_before_removal $name] 0] ne [lindex $value 0]} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set resized_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
 set rerouted 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $nets_before_removal $name] || [dict get $nets_before_removal $name] ne [dict get $nets_after $name]} {
+    if {![dict exists $nets_before_removal $name] || [dict get $nets_before_removal $name] ne [dict get $nets_after $name]
+            || ([dict exists $resized_nets $name] && [$net getSigType] eq "SIGNAL")} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         incr rerouted
     }
 }
-puts "buffer: $taken hold cells taken out, $rerouted nets routed again"
+puts "buffer: $taken hold cells taken out and $resized made smaller, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $run_dir/buffer_removal_congestion.rpt
 estimate_parasitics -global_routing
 

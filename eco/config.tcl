@@ -30,6 +30,10 @@ set eco_ready_setup_margin 120
 set eco_key_inputs {key0_valid key1_valid key0_data key1_data}
 set eco_key_setup_margin 40
 
+# hold margin of those removals on the global routes, in ps: they read 36.6 ps on key1_valid's path to
+# port_valid[1]_reg with two of its hold cells out, where extraction gave -7.8 ps
+set eco_hold_removal_margin 60
+
 # the revision may add, resize or move this share of the top's cells, in percent
 set eco_change_limit 3.0
 
@@ -39,8 +43,8 @@ lappend report_path_sets \
     "result ready" -from {get_ports {res0_ready res1_ready}} \
     "key lanes" -from {get_ports {key0_valid key1_valid key0_data[*] key1_data[*]}}
 
-# m7 over the north row has one free track in each pin's window, which the base revision's 25% reduction
-# of m7 capacity leaves at none, so the global router took the nets round the tile through the die margin
+# the base revision's 25% reduction of m7 capacity left the global router too little room over the pin
+# group, and it took the result nets round the tile through the die margin
 dict set routing_adjustments M7 0.0
 
 # the global router leaves m7 over a tile unused while the layer above lies outside the routing layers, so the

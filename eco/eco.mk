@@ -16,7 +16,8 @@ $(ECO_BUILD)/pins.odb: $(ECO_BASE)/final.odb $(call sums,eco/pins.py) $(eco_sour
 	mkdir -p $(@D)
 	$(eco_env) $(OPENROAD_PYTHON) eco/pins.py > $(@D)/pins.log 2>&1 || (tail -20 $(@D)/pins.log; false)
 
-# port buffers moved under their pins, repeaters on the result nets, global routes of the changed nets
+# port buffers moved under their pins, repeaters on the result nets, hold cells off the input paths,
+# global routes of the changed nets
 $(ECO_BUILD)/buffer.odb: $(ECO_BUILD)/pins.odb $(ECO_BUILD)/lkup_top_func.sdc $(call sums,eco/buffer.tcl flow/read_constraints.tcl) $(eco_sources)
 	$(eco_env) $(OPENROAD) eco/buffer.tcl > $(@D)/buffer.log 2>&1 || (tail -20 $(@D)/buffer.log; false)
 
