@@ -30,7 +30,7 @@ if os.path.isfile(retry_file):
 
 # every net that keeps its wires is held as a special net, its wires copied as special wires and its own
 # wire and guides set aside, so that the router routes the changed nets alone and moves nothing else;
-# in a plain incremental run it rerouted untouched nets across the whole die at 20 GB
+# a plain incremental run worked through the whole die and passed 17 GB in its first pass
 held = []
 for net in block.getNets():
     wire = net.getWire()
