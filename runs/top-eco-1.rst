@@ -113,8 +113,8 @@ Results
      - -8.1 ps (-15.8), and -7.8 ps on key1_valid to port_valid[1]_reg
    * - detailed route
      -
-     - 495 nets, 815 s, 9.2 GB, 0 violations
-     - 497 nets, 855 s, 9.2 GB, 0 violations
+     - 495 nets, 815 s, 9.2 GB, 0 router violations (sign-off: 30)
+     - 497 nets, 855 s, 9.2 GB, 0 router violations
    * - own checks, scan shift
      -
      - all passed, SCAN SHIFT PASS
@@ -149,9 +149,9 @@ trial folders from the command line (the committed file unchanged)::
     signoff run signoff/lkup_top_eco.toml -D eco=<trial A> -D base=<copy of top-route-3> \
         --out <sign-off folder> -j 6 -v
 
-It had not ended when this record was written: DRC was then in about its 75th of
-512 windows, after 58 minutes, and routing, power, ir, levels, goals, record and
-faults had no verdict yet. The checks that had ended::
+It had not ended when this record was written: DRC had finished 232 of its 512
+windows after 90 minutes, and levels, goals, record and faults had no verdict yet.
+The checks that had ended::
 
     PASS  frozen       4 of 4 items passed, 381 s
             pass ports: 0 changes
@@ -161,17 +161,30 @@ faults had no verdict yet. The checks that had ended::
     PASS  gatesim      24 of 24 items passed, 856 s
     PASS  sdc          21 of 21 items passed, 2636 s
     PASS  lvs          7 of 7 items passed, 3006 s
+    FAIL  routing      5 of 12 items passed, 5009 s
+            pass opens: 0 of 49407 signal nets open
+            pass shorts: 0 shorts
+            fail rules/Corner_Spacing/M3: 10 in .../routing/violations.txt: _07521_ and _17464_ at 686.007 181.919 um, ...
     FAIL  slack        30 of 33 items passed, 1746 s
             fail setup/func/SS: -0.047079 ns (at least 0), key0_valid to port_valid[0]_reg/D; 5 of 22094 endpoints miss, by 0.1131 ns in all
             fail hold/func/FF: -0.008058 ns (at least 0), u_mover.path_count_q[2]_reg/QN to u_mover.revisit_q_reg/SI; 1 of 21666 endpoints miss, by 0.008058 ns in all
 
 Also passed: lock, rebuilt, size, design, structure, bench (16 of 16), equiv,
 coverage, crossings, rtl, grid, placement, macros, mutants, parasitics, corners,
-exceptions and constrained. antenna is not applicable. electrical and clocks failed
-on top-route-3's own misses (2 pins over the slew limit at place14556/A and
+exceptions, constrained and power. antenna is not applicable. electrical, clocks and
+ir failed on top-route-3's own misses (2 pins over the slew limit at place14556/A and
 place14555/A, 0.352 ns; port skew 75.6 ps at g_bank[13].u_bank_port.req_valid_reg;
-clock slew 116.2 ps at u_apb.handshake_q[2]_reg/CLK), with the same figures as in
+clock slew 116.2 ps at u_apb.handshake_q[2]_reg/CLK; static IR drop 3.03% on VDD
+at u_tile_s2 and 2.82% on VSS at u_tile_s3, an estimate), with the same figures as in
 top-route-3's own run. The setup miss is the key input path that trial B repairs.
+
+The routing failure is the revision's own. Sign-off found 30 rule violations on M2,
+M3 and M4 (corner spacing 15, end-of-line keep-out 12, end-of-line spacing 2, metal
+spacing 1), all in the east end of the spine between x = 560 and 695 um, each
+between a rerouted net and a held one (for example the port buffer nets net16700 and
+net16758 against _07629_ and _07605_, and one against the clock net
+clknet_3_5_0_g_bank[7].u_bank_port.launch_clk). The router, which saw the held
+nets' wires as special wires, reported none. top-route-3 passed this check.
 
 The port budgets bind: an early run (``--early`` on top-route-3's database) with the
 revision's SDC passed sdc, and with the key inputs at 600 ps and the result outputs
@@ -186,8 +199,12 @@ Trials B and C have not been through sign-off.
 Open
 ----
 
-- Trial C's detailed route, extraction and checks had not run when this record was
-  written: the route waits for 20 GB of free memory, which other runs held. Its
+- The held-net route leaves spacing violations against the held wires (30 in
+  trial A). The nets whose wires lie in the changed nets' guides must be routed with
+  them, or a plain incremental detailed route must follow where memory allows; the
+  same applies to trial B, whose routing was not judged.
+- Trial C's detailed route, extraction and checks did not run: the route waited
+  for 20 GB of free memory, which other runs held, and was stopped. Its
   global routes read 124.1 ps of setup and 58.2 ps of hold on the key inputs, and
   135.5 and 65.8 ps on the ready inputs. Trial B's hold miss on key1_valid (-7.8
   ps) stands until then.
