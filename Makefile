@@ -3,6 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/xcheck/xcheck.mk
 
 # hand-off views of both levels from their routed databases
@@ -59,15 +60,18 @@ LEVEL ?= top
 flat-timing:
 	python3 scripts/flat_timing.py --level $(LEVEL)$(if $(EXTRA_SDC), --extra-sdc $(EXTRA_SDC))
 
-# every level from a clean checkout to GDS with its hand-off views, the project's own scripts, then sign-off
+# every level from a clean checkout to GDS with its hand-off views, then the ECO revision on the base top,
+# the project's own scripts and sign-off of all three
 # (hours, outside ci); every step runs even after a failure, and any failure fails the target
 signoff: flow-tile flow-tile-scan flow-top flow-top-scan handoff
 	@failed=0; \
-	for step in flow-tile-check flow-top-check flow-tile-check-routed flow-top-check-routed xcheck flat-timing; do \
+	for step in flow-tile-check flow-top-check flow-tile-check-routed flow-top-check-routed xcheck flat-timing \
+	    flow-top-eco flow-top-eco-scan flow-top-eco-check flow-top-eco-check-test; do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "== $$step failed"; }; \
 	done; \
 	signoff run signoff/lkup_tile.toml || failed=1; \
 	signoff run signoff/lkup_top.toml || failed=1; \
+	signoff run signoff/lkup_top_eco.toml || failed=1; \
 	[ $$failed -eq 0 ]
 
 clean:
