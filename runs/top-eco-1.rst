@@ -3,7 +3,7 @@ Top ECO revision, first trials on top-route-3
 
 The ECO revision moves the result lanes to the east half of the north edge and
 raises the key input and result output budgets to 688 and 625 ps. Its stage
-(eco/eco.mk, not yet included by the Makefile) was tried on a copy of
+(eco/eco.mk, included by the Makefile since commit 23ae567) was tried on a copy of
 top-route-3's routed database at four threads, with the top's make rules and the
 ECO's output folder overridden::
 
