@@ -162,6 +162,90 @@ is an estimate.
      - 8,209
      - top-route-3.rst
 
+   * - top-grid-1
+     - b859734
+     - lkup_top
+     - power grid only, IR analysis of six grids
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-grid-1.rst
+
+   * - top-place-2
+     - 6a22343
+     - lkup_top
+     - global placement of top-route-3's database on tile-route-4's views
+     - +25.1 (placement)
+     - 0
+     -
+     -
+     -
+     -
+     - top-route-4.rst
+
+   * - top-eco-1
+     - 80a3222
+     - lkup_top_eco
+     - ECO trials on top-route-3, whole sign-off of trial A stopped in DRC
+     - -46.8 (SS, sign-off, trial A)
+     -
+     - -8.1 (FF)
+     - 0
+     - 30 (routing check)
+     -
+     - top-eco-1.rst
+
+   * - post-route-1
+     - 8b6c2ab
+     - lkup_top
+     - post-route repair on top-route-3, stopped in the second routing pass (out of memory)
+     - +15.7 (SS, old parasitics)
+     -
+     - +6.0 (FF, old parasitics)
+     -
+     - 1,508 (router, after its first pass)
+     -
+     - top-route-4.rst
+
+   * - top-route-4a
+     - b859734
+     - lkup_top
+     - global route, stopped (GRT-0116 over u_tile_s1)
+     - +34.9 (placement)
+     -
+     -
+     - congested
+     -
+     -
+     - top-route-4.rst
+
+   * - top-route-4b
+     - 61ad2c9
+     - lkup_top
+     - detailed route, stopped at once (DRT-0222)
+     - +40.1 (global route)
+     - 0
+     - +15.0 (FF)
+     - 0
+     -
+     -
+     - top-route-4.rst
+
+   * - top-route-4
+     - 4946f48
+     - lkup_top
+     - routed and extracted, no sign-off
+     - -28.5 (SS, extracted)
+     - -83.0
+     - +0.4 (FF)
+     - 0
+     - 0 (router)
+     -
+     - top-route-4.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on.

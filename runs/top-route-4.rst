@@ -1,0 +1,103 @@
+Top rebuilt with the resized grid, the grant registers at the spine's centre and leaf and port balancing
+========================================================================================================
+
+The top was rebuilt from synthesis on the views of tile-route-5 (``make
+build/flow/lkup_top/extract.odb``), at eight threads to the clock tree and at twelve
+from global route on. Each change came from a class of top-route-3's misses:
+
+- **Grid** (top-grid-1, commit b859734). M8 straps over every tile M6 strap, three
+  cuts a stack, M9 straps 3.0 um wide.
+- **Setup on the grant's fan-out.** The grant and slot registers (24 cells) are fixed
+  at the spine's centre by the floorplan stage. In top-route-3 they sat 100 um west
+  of it beside the queue, which the key pins pull west, and bank 7's launch gate was
+  385 um away.
+- **Clock slew.** A register or clock gate more than 50 um from its leaf buffer gets a
+  copy of that buffer, at the same depth, halfway to the driver (global route stage,
+  before the gated branches are balanced). In top-route-3 the pclk leaf to the APB
+  registers also ran 110 um south to the APB reset synchroniser, whose flops are not
+  scan flops, so the clock tree stage's own far-register rule (scan flops only) left
+  it. 32.8 fF of wire gave 116 ps at u_apb.handshake_q[2]_reg/CLK.
+- **Port skew.** A free-running port register more than 40 ps before the
+  free-running mean gets a delay buffer of its own, in the same stage.
+
+Two attempts at the global route stage stopped before this build: GRT-0116, since the
+new leaf buffers sat at their midpoints over u_tile_s1 until the next legalisation
+(they are now legalised at once), and DRT-0222 in detailed routing, since a clock
+tree buffer that had driven one far register was left with no load (single-load
+leaves are now left alone, and an emptied buffer is removed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - hold (ps)
+     - notes
+   * - global placement
+     - +34.9
+     -
+     - top-route-3: -2.4; 1,561 s
+   * - detailed placement
+     - +9.7
+     - +14.6 (SS)
+     - top-route-3: -28.3
+   * - clock tree
+     - +27.6
+     - +8.2 (FF)
+     - top-route-3: +42.3 and +12.4
+   * - global route
+     - +32.3
+     - +15.0 (FF)
+     - no overflow, 15.4% used; 31 registers and clock gates on leaf buffers of their
+       own, 80 delay buffers on 58 clock gates and port registers; 1,591 s at twelve
+       threads
+   * - detailed route
+     -
+     -
+     - 26,080, 5,372, 4,309, 90, 8, 8, 0 violations; 7,595 s at twelve threads, 23.3 GB
+   * - extracted
+     - -28.5 (TNS -83.0, 5 endpoints)
+     - +0.4 (FF)
+     - 145 s; 6 slew pins over at SS, worst 0.346 ns at output16954/A
+
+Hold at FF is met after extraction (top-route-3: -8.1 ps). Setup is worse. The
+worst path runs from slot1_entry[3]_reg to g_bank[6].u_bank_port.req_key[20]_reg over
+585 um of wire::
+
+    -28.5  11 levels  585.4 um  slot1_entry[3]_reg/QN  g_bank[6].u_bank_port.req_key[20]_reg/D
+    -18.7  18 levels  253.5 um  slot1_entry[1]_reg/QN  stash1_result[13]_reg/D
+    -17.5  11 levels  584.3 um  slot1_entry[1]_reg/QN  g_bank[6].u_bank_port.req_key[47]_reg/D
+    -14.4  11 levels  383.4 um  slot1_entry[0]_reg/QN  g_bank[5].u_bank_port.u_launch_gate.u_icg/ENA
+     -3.9  10 levels  327.4 um  slot1_entry[6]_reg/QN  g_bank[4].u_bank_port.u_launch_gate.u_icg/ENA
+
+The slot registers select the queue entry whose key goes to the bank's request
+register. With the slot registers at the spine's centre and the queue still beside
+the key pins to the west, that path now runs from the centre to the queue and back
+east to bank 6. Fixing the grant registers alone moved the miss from the enables to
+the request keys. The queue has to move with them, since the keys' own path from the
+port registers to the queue spans a whole cycle.
+
+Global placement of top-route-3 came out 27 ps worse than top-route-2's with the same
+top RTL. The cause is the tile's views. Global placement of top-route-3's own scan
+database on tile-route-4's views, at eight threads (run top-place-2), gave +25.05 ps,
+top-route-2's figure. Between the two tile runs the views' arcs moved by up to 110 ps.
+Setup on some bank0 request inputs rose by up to 37 ps, and busy's clock-to-output by
+13 ps on one flag.
+
+The post-route repair stage (flow/post_route.tcl) was tried on a copy of top-route-3
+(run post-route-1). The cause of DRT-1231 was found and fixed there. The router's
+first pass on a routed database keeps only a pin's access points inside the box it
+works on, and u_stash.entry_key[286]_reg/SI's own wire ended on a box edge
+(x = 303.240 um) with the pin's access point to the west of it. The repair took
+setup from -3.0 to +15.7 ps and hold from -8.1 to +6.0 ps on the old parasitics, and
+the first routing pass ran without DRT-1231 (1,508 violations, 49 minutes at four
+threads, 21.5 GB). The second pass was killed when the machine ran out of memory. The
+stage is therefore off at the top (post_route_repair 0), and top-route-4's final
+files are its extracted ones.
+
+After extraction, a make of the final files rebuilt the top from synthesis, because
+the setting's checksum file had been rewritten by hand, which made it newer than the
+stages. It was stopped in the global route stage. The detailed route and extraction
+of this run are intact, but the databases from the floorplan to the clock tree in
+the build folder now come from that stopped run. No sign-off ran on top-route-4, so
+the grid's IR drop, clock slew and port skew of this build are not measured.
