@@ -101,3 +101,30 @@ stages. It was stopped in the global route stage. The detailed route and extract
 of this run are intact, but the databases from the floorplan to the clock tree in
 the build folder now come from that stopped run. No sign-off ran on top-route-4, so
 the grid's IR drop, clock slew and port skew of this build are not measured.
+
+Surviving mutants
+-----------------
+
+The bench gained two checks in repeat_key (commit 155ff87), which kill the top's
+mutants 100 and 105, and one in rmw_pass_through (commit b46fa88), which kills the
+tile's mutants 90, 97 and 102 (``signoff run --only lock,design,bench,coverage,mutants``:
+top 28 of 30 and control 19 of 20, tile 28 of 30 and control 20 of 20). These remain:
+
+- Tile 13 and 20 accept a request during SRAM initialisation. No port can send one
+  then, since the matcher grants no bank whose busy flag is high, and busy stays high
+  through initialisation.
+- Top 27 sets a grant-mask bit for the mover. It can matter only while a busy flag
+  is high and the mover has a live request, and the mover withdraws its request once
+  granted and asks again only after the response, after its own write's busy flag has
+  fallen. A probe over all twelve runs saw no live mover request in 3,300 busy cycles.
+- Top 99 keeps bank 15's launch open, so the bank reads bucket 0 in idle cycles. The
+  merge takes a bank's response only for its own grants, so no port changes. The RTL's
+  own assertion (no read and write at one SRAM edge) catches it, and the mutant check
+  removes assertions.
+- Top 13 resets the APB command register's operation to SEARCH instead of INSERT. It
+  shows only in a reset race that the RTL itself gets wrong: two presetn pulses during
+  one long command, with a second command written between them, make the core execute
+  the registers' reset values. An experiment outside the bench showed a SEARCH of the
+  all-zero key returning FOUND afterwards at clk periods of 1.19 to 1.30 ns. A bench
+  check for it would fail on the present RTL, so it is not in the bench. The fix
+  belongs in the RTL (the core taking only a request that it saw rise while idle).

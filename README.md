@@ -20,15 +20,31 @@ runs/lkup_tile_route.png.
 The RTL is frozen at commit b4c56a9: later RTL changes need a reason from a
 report, a review finding or a failing test, and CI checks coverage from that
 commit on. One change since then: the bank's read-write assertion waits for the
-first reset (commit 7780761), for the top's failing gate-level simulation. The tile
-passes sign-off in full (SIGNOFF PASS, run tile-route-5). The top is routed to GDS
-on that tile (top-route-3), and its whole sign-off run fails on one setup endpoint
-(-3.0 ps), one hold endpoint (-8.1 ps), two slew pins, clock slew and port skew on a
-few clock pins, and IR drop. Two further failures are fixed: the crossing entry that
-matched nothing is removed (a run of that check alone then passed), and gatesim
-passed all 24 runs and failed only on its stale pending row. Each open item
-stands in signoff/pending with its figure. The design is **not signed off**, and
-the ECO revision is not started.
+first reset (commit 7780761). The tile passes sign-off in full (SIGNOFF PASS, run
+tile-route-5, signed again with the outline goal at commit 6a22343). The top's last
+whole sign-off run (top-route-3) failed on one setup endpoint (-3.0 ps), one hold
+endpoint (-8.1 ps), two slew pins, clock slew and port skew on a few clock pins, and
+IR drop. The next build, top-route-4, carries a grid sized for the tiles' current
+(1.12% IR drop on the grid alone, an estimate, top-grid-1), the grant registers at
+the spine's centre, leaf buffers for far registers and clock gates, and balancing of
+early port registers. It is routed with no router violation and meets hold after
+extraction (+0.4 ps at FF), but its setup is -28.5 ps on five request-key and enable
+paths, because the queue stayed beside the key pins, and it has six slew pins over.
+It has not been through sign-off. The post-route repair stage exists
+(flow/post_route.tcl) but is off at the top, since its detailed routing has not yet
+finished on a top database. The ECO revision's stage (eco/) runs end to end on
+top-route-3 (top-eco-1) and leaves 30 spacing violations in its rerouted region.
+Each open item stands in signoff/pending with its figure. The design is **not
+signed off**.
+
+Known weakness, found by a probe of a surviving mutant and not fixed: a second
+presetn pulse in the one or two clk cycles before a long command ends, with a second
+command written after the first pulse, makes the core execute the APB command
+registers' reset values, an INSERT of the all-zero key. The surviving mutants are
+13 and 20 of the tile's draw (a request accepted during initialisation, which no
+port can send then) and 13, 27 and 99 of the top's draw (13 is visible only in that
+reset race, 27 and 99 change no port in any reachable state, as the record of run
+top-route-4 argues).
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
@@ -37,26 +53,26 @@ the ECO revision is not started.
 | latency, uncontended | at most 13 cycles | 11 | signoff bench, 9e007c1 | met |
 | random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20) | `python3 model/fill.py`, 13abad5 | met |
 | RTL coverage, top bench | 90% lines and branches | tile 98.9% lines, 96.8% branches; top passed | tile-route-5, top-route-3 | met |
-| mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | top-route-3 | met |
-| mutants caught, tile's own draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | tile-route-5 | met |
+| mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only, 155ff87 | met (survivors 13, 27, 99) |
+| mutants caught, tile's own draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff --only, 155ff87 | met (survivors 13, 20) |
 | tile setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +82.0 ps (func, SS), hold +10.0 ps (FF) | tile-route-5 | met (estimate over the SRAM views) |
 | tile clock and signal slew | 60 ps clock, Liberty limits | clock 49.4 ps, no pin over | tile-route-5 | met |
 | tile static IR drop | 0.4% | 0.21% (estimate) | tile-route-5 | met |
 | tile DRC and LVS | clean | 0 markers judged, LVS traced clean | tile-route-5 | met |
-| top setup and hold | slack at least 0 | setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); shift setup met | top-route-3 | open |
+| top setup and hold | slack at least 0 | sign-off: setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); extracted: setup -28.5 ps (5 endpoints), hold +0.4 ps (FF) | top-route-3; top-route-4 (4946f48) | open |
 | key and result ready budget | 563 ps | met in sign-off's func timing | top-route-3 | met |
-| key input, result output budget | 500 ps (ECO 688 and 625 ps) | base in the SDC; ECO not started | | open |
-| SLVT share, each level | at most 35% | 1.1% tile, 0.0% top at placement | tile-route-1, top-route-3 | met so far |
+| key input, result output budget | 500 ps (ECO 688 and 625 ps) | base met in sign-off; ECO trial A: results +34.1 ps, keys -46.8 ps (trial B +99.9 ps, not signed off) | top-route-3, top-eco-1 | open |
+| SLVT share, each level | at most 35% | 0.3% tile, 0.7% top, on the routed databases | tile-route-5, top-route-3 (262e296) | met |
 | tile starting utilisation | 52% | 52.1% at global placement, 54.8% routed | tile-place-1, tile-route-4 | met |
 | channels between tiles | at most 12 um | 10.008 um | top-route-3 | met |
-| chip M7 tracks | free of this block's shapes | 0 shapes on the 3,657 chip tracks (placed) | top-route-3 | met so far |
-| top static IR drop | 1.6% (2% with the tile's) | 3.03% VDD, 2.82% VSS (estimate), with each tile counted at its 32.4 mW | top-route-3 | open |
-| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | 2 pins over (worst 0.352 ns), clock slew 116.2 ps at TT (14 pins over), port skew 75.5 ps (4 registers) | top-route-3 | open |
+| chip M7 tracks | free of this block's shapes | 0 shapes on the 3,657 chip tracks, routed; the top's abstract leaves them open | top-route-3 (262e296, 9c7986a) | met |
+| top static IR drop | 1.6% (2% with the tile's) | sign-off 3.03% VDD, 2.82% VSS; resized grid alone 1.12% VDD, 1.05% VSS (estimates) | top-route-3, top-grid-1 | open |
+| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | 2 pins over (worst 0.352 ns), clock slew 116.2 ps at TT (14 pins over), port skew 75.5 ps (4 registers); top-route-4 extracted: 6 slew pins over, clocks not measured | top-route-3, top-route-4 | open |
 | top DRC and LVS | clean | 0 markers judged, LVS traced clean | top-route-3 | met |
 | gate-level simulation, top | every run passes | 24 of 24 | top-route-3 | met |
 | cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 16,754 a tile, 48,548 top, 182,580 in all | tile-route-5, top-route-3 | size corrected, see runs/ |
 | scan shift through every chain | every bit through | tile 4 chains, top 16 chains through the tiles, 0 errors | tile-route-5, top-route-3 | met |
-| flat timing over both levels | slack at least 0 | setup -3.9 ps (SS), hold -0.3 ps (SS) and -8.1 ps (FF); 2 unread inputs counted as drivers without parasitics | `make flat-timing`, top-route-3 | open |
+| flat timing over both levels | slack at least 0 | setup -3.9 ps (SS), hold -0.3 ps (SS) and -8.1 ps (FF); no driver without parasitics, unread inputs listed as without load | `make flat-timing`, top-route-3 (4c36ca4) | open |
 | four-state check after reset | no unknown control output | none unknown | `make xcheck`, b3805c8 | met |
 
 Figures that rest on the fakeram SRAM models, which are abstract and have a typical
@@ -67,7 +83,7 @@ view only, are estimates.
 | path | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking top-level testbench (12 runs, about 18 s on the RTL) and its SRAM model with soft-error requests |
+| tb/ | the self-checking top-level testbench (12 runs, about 20 s on the RTL) and its SRAM model with soft-error requests |
 | model/ | Python reference model, fill run and case generator; model/murphi/ the Murphi models |
 | tests/cases/ | test inputs written by model/cases.py |
 | constraints/ | SDC of each level and mode |
@@ -75,6 +91,7 @@ view only, are estimates.
 | scripts/ | the project's own checks of the floorplan and flow settings |
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, interface, integration notes, design review |
+| eco/ | the ECO revision's stage on the base top's routed database and its SDC patch |
 | runs/ | run table and records |
 
 ## Tools
