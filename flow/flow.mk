@@ -1,4 +1,7 @@
 FLOW_THREADS ?= 8
+# the top's stages run at twelve threads, which keeps its detailed route at about 23 GB; a run repeats
+# exactly only at the thread count that made it
+TOP_FLOW_THREADS ?= 12
 FLOW_BUILD := build/flow
 export FLOW_THREADS
 
@@ -131,6 +134,7 @@ $(eval $(call flow_synthesis,lkup_tile,tile))
 $(eval $(call flow_layout,lkup_tile,tile,stitch,check_floorplan.py))
 $(eval $(call flow_route,lkup_tile))
 $(eval $(call flow_views,lkup_tile,tile,final))
+$(FLOW_BUILD)/lkup_top/%: private FLOW_THREADS = $(TOP_FLOW_THREADS)
 $(eval $(call flow_synthesis,lkup_top,top))
 $(eval $(call flow_layout,lkup_top,top,detail_place,check_top_floorplan.py))
 $(eval $(call flow_route,lkup_top,$(lkup_tile_views) $(FLOW_BUILD)/lkup_tile/final.gds))

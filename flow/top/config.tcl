@@ -46,6 +46,17 @@ set result_registers {res[01]_data\[\d+\]_reg u_reorder\.g_stage\[\d+\]\.data\[\
 set port_register_reach 20.0
 # the grant and its slot registers, fixed at the spine's centre
 set grant_registers {slot[01]_entry\[\d+\]_reg slot[01]_valid_reg slot1_shared_reg core_ready_reg mover_req_valid_reg mover_req_urgent_reg scrub_taken_reg mover_valid_reg}
+# the core reset synchroniser beside them, whose output gates the ready and result valid outputs at both edges
+set core_reset_registers {u_core_reset_sync\.first_stage_reg u_core_reset_sync\.second_stage_reg}
+set core_reset_offset 6.0
+# the queue's entry storage, fixed as a block west of the grant registers: a column for each entry at this
+# pitch in um, a row for each bit of the fields in this order, every this many cell rows
+set queue_entries 8
+set queue_fields {entry_key entry_context entry_banks entry_north_bucket entry_south_bucket entry_tag}
+set queue_gates {u_queue\.g_entry\[\d+\]\.u_entry_gate\.u_icg}
+set queue_column_pitch 2.700
+set queue_row_pitch 2
+set queue_offset 4.0
 
 # launch and capture registers of each bank, found from the tile pins, fixed in a band of the spine beside their tile
 set bank_band_height 8.0
@@ -86,12 +97,12 @@ set hold_margin 15
 set balance_gated_clocks 1
 # port registers more than this many ps before the free-running mean get a delay buffer, inside the port skew limit
 set port_register_early 40.0
-# registers and clock gates further than this many um from their leaf buffer get a leaf buffer of their own
-set far_leaf_reach 50
+# registers and clock gates further than this many um from their leaf buffer get a leaf buffer of their own;
+# at 50 um, top-route-4's pclk leaf clkbuf_1_0_0_pclk_regs drove ten registers 41 to 49 um away, 60.015 ps at TT
+set far_leaf_reach 40
 
-# post-route repair of hold, setup and slew on the extracted database, off until its detailed routing
-# finishes on a top database: the final stage then takes the extracted files as they are
-set post_route_repair 0
+# post-route repair of hold, setup and slew on the extracted database, as the final stage
+set post_route_repair 1
 
 # paths reported apart: the matcher loop and the tile boundary
 set report_path_sets {

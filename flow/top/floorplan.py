@@ -308,6 +308,53 @@ spine_centre = ((core.xMin() + core.xMax()) // 2, (spine_bottom + spine_top) // 
 place_group("grant registers", by_name(session.setting("grant_registers")),
             (spine_centre[0] - reach, spine_centre[1] - reach, spine_centre[0] + reach, spine_centre[1] + reach), spine_centre)
 
+# the core reset synchroniser east of the grant registers: its output gates key0_ready, key1_ready and the
+# result valid outputs, which have 649 and 712 ps after launch; beside the rst_n pin at the south edge it gave
+# key1_ready 5.2 ps on the placement after the queue moved to the centre
+reset_target = (spine_centre[0] + to_dbu(session.number("core_reset_offset")), spine_centre[1])
+place_group("core reset synchroniser", by_name(session.setting("core_reset_registers")),
+            (reset_target[0] - reach, reset_target[1] - reach, reset_target[0] + reach, reset_target[1] + reach), reset_target)
+
+# the queue's entry storage beside the grant registers, as a block with a column for each entry and a row for
+# each bit of the entry's fields, so that each bit's read select is local and its output starts at the spine's
+# centre; placed freely the queue sat beside the key pins in the west, HPWL being the same wherever the read
+# select lies between the banks, and slot1_entry to bank 6's request keys ran 585 um and missed setup by
+# 28.5 ps after extraction in top-route-4
+entries = int(session.number("queue_entries"))
+fields = session.setting("queue_fields").split()
+column_pitch = to_dbu(session.number("queue_column_pitch"))
+row_pitch = int(session.number("queue_row_pitch")) * row_height
+storage = {}
+for inst in by_name(" ".join(rf"u_queue\.{field}\[\d+\]_reg" for field in fields)):
+    field, index = re.fullmatch(r"u_queue\.(\w+)\[(\d+)\]_reg", inst.getName().replace("\\", "")).groups()
+    storage.setdefault(field, []).append((int(index), inst))
+slices = []
+for field in fields:
+    bits, remainder = divmod(len(storage[field]), entries)
+    if remainder:
+        sys.exit(f"floorplan: queue field {field} has {len(storage[field])} registers, not a multiple of {entries}")
+    for index, inst in sorted(storage[field], key=lambda item: item[0]):
+        slices.append((field, index % bits, index // bits, inst))
+bit_rows = sorted({(fields.index(field), bit) for field, bit, _, _ in slices})
+block_width = entries * column_pitch
+block_height = len(bit_rows) * row_pitch
+if block_height > spine_top - spine_bottom - 2 * to_dbu(session.number("bank_band_height")):
+    sys.exit(f"floorplan: the queue block ({microns(block_height):.1f} um) does not fit between the bank bands")
+block_x = spine_centre[0] - to_dbu(session.number("queue_offset")) - block_width
+block_y = spine_centre[1] - block_height // 2
+queue_area = (block_x - column_pitch, block_y - row_pitch, block_x + block_width + column_pitch, block_y + block_height + row_pitch)
+costs = []
+for field, bit, entry, inst in slices:
+    target = (block_x + entry * column_pitch + column_pitch // 2,
+              block_y + bit_rows.index((fields.index(field), bit)) * row_pitch)
+    costs.append(place_near(inst, target, queue_area))
+# each entry's clock gate at the middle of its column
+for entry, gate in enumerate(sorted(by_name(session.setting("queue_gates")), key=lambda inst: inst.getName())):
+    index = int(re.search(r"\[(\d+)\]", gate.getName().replace("\\", "")).group(1))
+    costs.append(place_near(gate, (block_x + index * column_pitch + column_pitch // 2, spine_centre[1]), queue_area))
+print(f"queue storage: {len(costs)} cells fixed in {microns(block_width):.1f} x {microns(block_height):.1f} um"
+      f" west of the spine's centre, farthest {microns(max(costs)):.1f} um from its target")
+
 # launch and capture registers of each bank: the flops that drive or load its tile pins through buffers and inverters
 def drivers(net, seen):
     found = []
