@@ -80,7 +80,9 @@ $(eval $(call openroad_stage,$(1),detail_route,detail_route.tcl,global_route.odb
 $(eval $(call openroad_stage,$(1),extract,extract.tcl,detail_route.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
 
 # the post-route repair where the level's settings ask for it, else the extracted database as it is
-$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/extract.odb $(call sums,flow/post_route.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)) $(flow_sources) $$(call sums,flow/$$($(1)_folder)/config.tcl)
+# (a level without the repair does not depend on its script)
+$(1)_post_route := $$(shell sed -n 's/^set post_route_repair //p' flow/$$($(1)_folder)/config.tcl)
+$(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/extract.odb $$(if $$(filter 1,$$($(1)_post_route)),$$(call sums,flow/post_route.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc))) $(flow_sources) $$(call sums,flow/$$($(1)_folder)/config.tcl)
 	if grep -q '^set post_route_repair 1' flow/$$($(1)_folder)/config.tcl; then \
 	    $$($(1)_env) $$(OPENROAD) flow/post_route.tcl > $$(@D)/final.log 2>&1 || (tail -20 $$(@D)/final.log; false); \
 	else \

@@ -9,18 +9,29 @@ source flow/platform.tcl
 source $::env(LEVEL_CONFIG)
 set run_dir $::env(RUN_DIR)
 read_corner_libraries
-read_db $run_dir/extract.odb
+
+# the routed database without fill: with the fill placed, the router's own check finds about 2,000 violations
+# across the routed top (260 in a 100 x 80 um window of top-route-4), also once the fill is removed, where the
+# database before the fill has none; its nets take the names that extraction gave them
+read_db $run_dir/detail_route.odb
+set block [ord::get_db_block]
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+    dict set cell_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $cell_names $name] && ![$net rename ${name}_net]} {
+        error "post_route: net $name is named like a cell and cannot be renamed"
+    }
+}
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
-set block [ord::get_db_block]
 foreach corner {slow fast} {
     read_spef -corner $corner $run_dir/extract.spef
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-
-# the fill comes out first and goes in again at the end, so that new cells find room
-remove_fillers
 
 # margins of this stage, in ps: sign-off needs no more than a non-negative slack, and the short nets of new
 # cells carry no extracted parasitics until the end of the stage

@@ -102,6 +102,32 @@ of this run are intact, but the databases from the floorplan to the clock tree i
 the build folder now come from that stopped run. No sign-off ran on top-route-4, so
 the grid's IR drop, clock slew and port skew of this build are not measured.
 
+Sign-off of four checks
+-----------------------
+
+The sign-off command was run on top-route-4's extracted database with ``--only
+clocks,ir,slack,electrical`` (a copy of the top's configuration whose database entry
+names that file; no sign-off verdict, 2,131 s for ir at four cores). These are the
+first sign-off figures of the resized grid and of the leaf and port balancing::
+
+    PASS  ir           2 of 2 items passed, 2131 s
+            drop/VDD: 1.0817 % (at most 1.6), 7.57 mV at u_tile_n2 (438.549, 281.81)
+            drop/VSS: 1.0436 % (at most 1.6), 7.3 mV at u_tile_s3 (613.557, 71.21)
+    FAIL  clocks       14 of 16 items passed, 1460 s
+            port_skew/func/SS/clk: 0.052659 ns (at most 0.0625), g_bank[3].u_bank_port.req_result[9]_reg/CLK at 0.7669, mean 0.7142; 0 of 296 port registers over
+            fail slew/func/TT: 60.015 ps (at most 60), u_apb.u_ready_sync.first_stage_reg/CLK; 1 of 10151 pins over
+    FAIL  slack        32 of 33 items passed, 968 s
+            fail setup/func/SS: -0.028513 ns (at least 0), slot1_entry[3]_reg/QN to g_bank[6].u_bank_port.req_key[20]_reg/D; 5 of 22094 endpoints miss, by 0.08299 ns in all
+    FAIL  electrical   9 of 13 items passed, 968 s
+            fail slew/func/SS: 6 pins over; worst output16954/A 0.3459 ns (at most 0.32), _56282_/B 0.3439 ns (at most 0.32)
+
+IR drop, port skew and hold are met. The drop agrees with the grid-alone estimate of
+top-grid-1 (1.12% and 1.05%). Setup and the slew pins are as the flow's extraction
+gave them. The one clock pin over the limit is on the pclk leaf
+clkbuf_1_0_0_pclk_regs, a BUFx12 in the channel between u_tile_s1 and u_tile_s2 at
+(348.2, 115.3) um, which drives ten APB registers 41 to 49 um away, just inside the
+far-leaf reach of 50 um. The reach is 40 um from top-route-5 on.
+
 Surviving mutants
 -----------------
 
