@@ -94,13 +94,74 @@ report_check_types -max_slew -max_capacitance -violators > $run_dir/post_route_e
 
 global_route -start_incremental
 
-# signal slew and capacitance on the extracted parasitics, without the platform's weak cells
-set_dont_use $dont_use_cells
-repair_design -slew_margin 10 -cap_margin 10
+# a cell's flavour: another flavour keeps the layout and the extracted wires, so that nothing is routed again
+proc flavour_master {cell tag} {
+    set master [get_property $cell ref_name]
+    set other [regsub {_[A-Z]+$} $master _$tag]
+    if {$other eq $master || [llength [get_lib_cells -quiet */$other]] == 0} {
+        return ""
+    }
+    return $other
+}
+
+# pins over their slew or capacitance limit, from the violator report
+proc electrical_violators {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set pins {}
+    foreach line [split [read [set channel [open $file]]] \n] {
+        if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+
+# signal slew and capacitance: the driver of a net over its limit moves to the fastest flavour where its own
+# paths keep the hold margin; what is left goes to repair_design, without the platform's weak cells, whose
+# new or resized cells are routed again
+set flavour_swaps 0
+foreach name [electrical_violators $run_dir/post_route_electrical_swap.rpt] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        puts "post_route: $name over its electrical limit is a port, left to repair_design"
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        puts "post_route: $name over its electrical limit has no single cell driver, left to repair_design"
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set fast_master [flavour_master $cell $fast_tag]
+    if {$fast_master eq ""} {
+        continue
+    }
+    # a register's own inputs see another setup and hold time in the new flavour
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    set inputs_before [tcl::mathfunc::min $post_route_hold_margin {*}[lmap input $inputs {get_property $input slack_min}]]
+    replace_cell $cell $fast_master
+    set inputs_after [tcl::mathfunc::min $post_route_hold_margin {*}[lmap input $inputs {get_property $input slack_min}]]
+    if {[get_property $driver slack_min] < $post_route_hold_margin || $inputs_after < $inputs_before} {
+        replace_cell $cell $master
+        puts [format "post_route: %s over its electrical limit; %s to %s would break hold, kept" $name \
+            [get_full_name $cell] $fast_master]
+        continue
+    }
+    incr flavour_swaps
+    puts "post_route: $name over its electrical limit; [get_full_name $cell] from $master to $fast_master"
+}
+set electrical_left [llength [electrical_violators $run_dir/post_route_electrical_swap.rpt]]
+puts "post_route: $flavour_swaps drivers to the fastest flavour, $electrical_left pins over their limits left"
+if {$electrical_left > 0} {
+    set_dont_use $dont_use_cells
+    repair_design -slew_margin 10 -cap_margin 10
+}
 
 # setup: the cells of each path under the margin move to the fastest flavour, the slowest stage first,
 # one at a time; a flavour keeps the layout and the extracted wires, which resizing and buffers would lose
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 60} {incr round} {
     set paths [find_timing_paths -corner slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
         -slack_max $post_route_setup_margin]
     if {[llength $paths] == 0} {
@@ -138,6 +199,67 @@ for {set round 0} {$round < 20} {incr round} {
     puts [format "post_route: %s setup %.1f ps; %s from %s to %s, setup %.1f ps" [get_full_name $endpoint] $slack \
         [get_full_name $cell] $master $fast_master [get_property $endpoint slack_max]]
 }
+
+# hold by flavour: the cells of each endpoint's worst path under the margin, the endpoint's side first, move
+# to the slowest flavour while the setup through each keeps the guard; the launching register and the clock
+# network keep theirs
+set slow_tag R
+set hold_swaps 0
+dict for {name values} [hold_misses] {
+    lassign $values hold setup pin
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    # a search frees the paths of the one before, so each path is read out at once: its slack and the
+    # output pins of its cells, without registers and clock gates (which have a clock pin)
+    set worst_slack ""
+    set cells {}
+    foreach corner {fast slow} {
+        foreach path [find_timing_paths -corner $corner -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] {
+            set path_slack [get_property $path slack]
+            if {$worst_slack ne "" && $path_slack >= $worst_slack} {
+                continue
+            }
+            set worst_slack $path_slack
+            set cells {}
+            foreach point [get_property $path points] {
+                set point_pin [get_property $point pin]
+                if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $point_pin]
+                if {[llength [get_pins -quiet [get_full_name $cell]/CLK]] > 0} {
+                    continue
+                }
+                lappend cells [list [get_full_name $cell] [get_full_name $point_pin]]
+            }
+        }
+    }
+    set swapped 0
+    foreach item [lreverse $cells] {
+        if {[get_property $pin slack_min] >= $post_route_hold_margin} {
+            break
+        }
+        lassign $item cell_name pin_name
+        set cell [get_cells $cell_name]
+        set out_pin [get_pins $pin_name]
+        set master [get_property $cell ref_name]
+        set slow_master [flavour_master $cell $slow_tag]
+        if {$slow_master eq ""} {
+            continue
+        }
+        replace_cell $cell $slow_master
+        if {[get_property $out_pin slack_max] < $post_route_setup_guard} {
+            replace_cell $cell $master
+            continue
+        }
+        incr swapped
+    }
+    incr hold_swaps $swapped
+    puts [format "post_route: %s hold %.1f ps, setup %.1f ps; %d cells to the slowest flavour, hold %.1f ps, setup %.1f ps" \
+        $name $hold $setup $swapped [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+puts "post_route: $hold_swaps cells to the slowest flavour for hold"
 
 # hold: a delay cell at each endpoint, the smallest first, sized up while the endpoint stays under the hold
 # margin and keeps the setup guard; an endpoint still under the margin gets another in the next round
