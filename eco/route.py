@@ -10,6 +10,8 @@ run_dir = os.environ["RUN_DIR"]
 session = Session()
 session.read_database(f"{run_dir}/buffer.odb")
 block = session.design.getBlock()
+tech = block.getDataBase().getTech()
+layers = {layer.getId(): layer for layer in tech.getLayers()}
 
 # pins that the router found without an access point in an earlier attempt (DRT-1231) lose the wires of every
 # net on their cell, and those nets are routed with the changed ones
@@ -28,15 +30,25 @@ if os.path.isfile(retry_file):
                 cleared += 1
     print(f"route: {len(pins)} pins without access point before, wires of {cleared} nets removed")
 
-# every net that keeps its wires is held as a special net, its wires copied as special wires and its own
-# wire and guides set aside, so that the router routes the changed nets alone and moves nothing else;
-# a plain incremental run worked through the whole die and passed 17 GB in its first pass
-held = []
-for net in block.getNets():
-    wire = net.getWire()
-    if net.isSpecial() or wire is None:
-        continue
-    swire = odb.dbSWire_create(net, "ROUTED")
+# nets that the check after an earlier attempt found too close to a routed net are routed again as well
+retry_file = f"{run_dir}/route_retry.nets"
+if os.path.isfile(retry_file):
+    names = open(retry_file).read().split()
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"route: no net {name}")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"route: {len(names)} nets too close to a routed net before, their wires removed")
+
+routed = [net for net in block.getNets() if not net.isSpecial() and net.getSigType() in ("SIGNAL", "CLOCK")
+          and net.getWire() is None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1]
+
+
+# the shapes of a wire: segments and vias as the path iterator gives them
+def wire_shapes(wire):
+    shapes = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -46,17 +58,100 @@ for net in block.getNets():
             shape = item.shape
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
-                odb.dbSBox_create(swire, via, shape.xMin() - via.getBBox().xMin(), shape.yMin() - via.getBBox().yMin(), "NONE")
+                shapes.append((via, shape.xMin() - via.getBBox().xMin(), shape.yMin() - via.getBBox().yMin(), shape))
             else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
+                shapes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
+
+
+# and the router's patches (RECT in DEF), which that iterator leaves out
+def patches(wire):
+    shapes = []
+    layer = None
+    x = y = 0
+    at = {}
+    for index in range(wire.length()):
+        opcode = wire.getOpcode(index) & 0x1f
+        value = wire.getData(index)
+        if opcode in (0, 1, 13):
+            layer = layers[value]
+        elif opcode == 2:
+            layer, x, y = at[value]
+        elif opcode == 4:
+            x = value
+        elif opcode == 5:
+            y = value
+        elif opcode == 14:
+            shapes.append((layer, x + value, y + wire.getData(index + 1), x + wire.getData(index + 2), y + wire.getData(index + 3)))
+        at[index] = (layer, x, y)
+    return shapes
+
+
+def extent(shape):
+    if len(shape) == 4:
+        box = shape[3]
+        return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+    return shape[1:]
+
+
+def signature(shapes):
+    return sorted((shape[0].getName(), *extent(shape)) for shape in shapes)
+
+
+# the changed nets' guides, widened by the clearance, mark where the router must see the other nets' wires as
+# ordinary wires: it checks no corner spacing against a special wire, so a rerouted net kept 30 such
+# violations against held wires that sign-off found
+clearance = int(round(session.number("eco_route_clearance") * block.getDbUnitsPerMicron()))
+bin_size = 10 * clearance
+bins = {}
+for net in routed:
+    for guide in net.getGuides():
+        box = guide.getBox()
+        area = (box.xMin() - clearance, box.yMin() - clearance, box.xMax() + clearance, box.yMax() + clearance)
+        for bin_x in range(area[0] // bin_size, area[2] // bin_size + 1):
+            for bin_y in range(area[1] // bin_size, area[3] // bin_size + 1):
+                bins.setdefault((bin_x, bin_y), []).append(area)
+
+
+def near(x0, y0, x1, y1):
+    for bin_x in range(x0 // bin_size, x1 // bin_size + 1):
+        for bin_y in range(y0 // bin_size, y1 // bin_size + 1):
+            for area in bins.get((bin_x, bin_y), ()):
+                if x0 <= area[2] and x1 >= area[0] and y0 <= area[3] and y1 >= area[1]:
+                    return True
+    return False
+
+
+# every other net that keeps its wires is held as a special net, its wires copied as special wires and its own
+# wire and guides set aside, so that the router routes the changed nets alone and moves nothing else; a plain
+# incremental run worked through the whole die and passed 17 GB in its first pass. Nets near the changed ones
+# stay ordinary nets with their wires, which the router keeps unless they break a rule. The held copies leave
+# out the patches, which lie within the clearance of their own vias: as special wires the router took each
+# patch's ends for line ends, and found end-of-line violations that the merged shapes do not have
+held = []
+kept = []
+for net in block.getNets():
+    wire = net.getWire()
+    if net.isSpecial() or wire is None:
+        continue
+    shapes = wire_shapes(wire)
+    if any(near(*extent(shape)) for shape in shapes + patches(wire)):
+        kept.append((net, signature(shapes + patches(wire))))
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for shape in shapes:
+        if len(shape) == 4:
+            odb.dbSBox_create(swire, shape[0], shape[1], shape[2], "NONE")
+        else:
+            odb.dbSBox_create(swire, *shape, "NONE")
     guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(), guide.isConnectedToTerm(), guide.isJumper())
               for guide in net.getGuides()]
     net.clearGuides()
     wire.detach()
     net.setSpecial()
     held.append((net, swire, wire, guides))
-routed = [net for net in block.getNets() if not net.isSpecial() and net.getSigType() in ("SIGNAL", "CLOCK")]
-print(f"route: {len(held)} nets held, {len(routed)} to route")
+print(f"route: {len(held)} nets held, {len(kept)} kept as ordinary nets within {session.setting('eco_route_clearance')} um"
+      f" of the changed nets' guides, {len(routed)} to route")
 
 # with the other nets held, the router ended in a segmentation fault while it wrote its access points back
 # over those of the base revision's route (updateDbAccessPoints); they are cleared first, as in a database
@@ -82,10 +177,16 @@ for net, swire, wire, guides in held:
         guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
         guide.setIsConnectedToTerm(to_term)
         guide.setIsJumper(jumper)
-unrouted = [net.getName() for net in routed if net.getWire() is None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1]
+unrouted = [net.getName() for net in routed + [net for net, _ in kept] if net.getWire() is None]
 if unrouted:
     sys.exit(f"route: {len(unrouted)} nets left without wires: {unrouted[:5]}")
 print(f"route: {len(routed)} nets routed, {len(held)} held nets restored")
 
+# the nets whose wires the router wrote, for the check that follows
+rewired = [net for net, before in kept if signature(wire_shapes(net.getWire()) + patches(net.getWire())) != before]
+print(f"route: {len(rewired)} of the {len(kept)} ordinary nets with other wires than before")
+with open(f"{run_dir}/route.nets", "w") as names:
+    names.write("".join(f"{net.getName()}\n" for net in routed + rewired))
+
 session.tcl(f"check_antennas -report_file {run_dir}/detail_route_antennas.rpt")
-session.design.writeDb(f"{run_dir}/detail_route.odb")
+session.design.writeDb(f"{run_dir}/route.odb")

@@ -1,0 +1,95 @@
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, "flow")
+from session import Session
+
+run_dir = os.environ["RUN_DIR"]
+database = sys.argv[1] if len(sys.argv) > 1 else f"{run_dir}/route.odb"
+session = Session()
+session.read_database(database)
+block = session.design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+# the nets that the route wrote, and every net by its name without the escapes of the report
+changed = {name for name in open(f"{run_dir}/route.nets").read().split()}
+nets = {}
+for net in block.getNets():
+    nets.setdefault(net.getName().replace("\\", ""), []).append(net.getName())
+
+# the router's own check over windows that hold wires of those nets; the whole area at once took 15 GB. Each
+# window is checked with a margin, and a violation belongs to the window that holds its centre
+window = int(round(session.number("eco_check_window") * dbu))
+margin = int(round(session.number("eco_check_margin") * dbu))
+die = block.getDieArea()
+windows = set()
+for name in changed:
+    wire = block.findNet(name).getWire()
+    if wire is None:
+        sys.exit(f"route_check: routed net {name} has no wire")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            for column in range((shape.xMin() - die.xMin()) // window, (shape.xMax() - die.xMin()) // window + 1):
+                for row in range((shape.yMin() - die.yMin()) // window, (shape.yMax() - die.yMin()) // window + 1):
+                    windows.add((column, row))
+print(f"route_check: {len(changed)} nets routed or rewired, {len(windows)} windows of {window / dbu:g} um")
+
+marker = re.compile(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)")
+found = []
+report = f"{run_dir}/route_check_window.rpt"
+for column, row in sorted(windows):
+    x0 = die.xMin() + column * window
+    y0 = die.yMin() + row * window
+    x1 = min(x0 + window, die.xMax())
+    y1 = min(y0 + window, die.yMax())
+    box = [max(x0 - margin, die.xMin()), max(y0 - margin, die.yMin()), min(x1 + margin, die.xMax()), min(y1 + margin, die.yMax())]
+    if os.path.exists(report):
+        os.remove(report)
+    session.tcl(f"drt::check_drc -box {{{' '.join(map(str, box))}}} -output_file {report}")
+    if not os.path.isfile(report):
+        sys.exit(f"route_check: no report for the window at {x0 / dbu:g} {y0 / dbu:g} um")
+    for kind, sources, *corners, layer in marker.findall(open(report).read()):
+        xl, yl, xh, yh = (round(float(value) * dbu) for value in corners)
+        if not (x0 <= (xl + xh) // 2 < x1 and y0 <= (yl + yh) // 2 < y1):
+            continue
+        names = sorted({name for source in sources.split() if source.startswith("net:")
+                        for name in nets.get(source[4:].replace("\\", ""), [source[4:]])})
+        found.append((kind, layer, xl / dbu, yl / dbu, names))
+
+# a violation between a net that the route wrote and one that kept its wire is the revision's, and that net is
+# routed again in the next attempt; one among written nets alone is the router's own. Violations that name
+# one net alone stand at the tiles' edges on nets of the base revision too, and the router's own count
+# covers those of the written nets, so they are only counted here
+retry = set()
+own = 0
+single = 0
+base = 0
+for kind, layer, x, y, names in found:
+    written = [name for name in names if name in changed]
+    if not written:
+        base += 1
+        continue
+    if len(names) < 2:
+        single += 1
+        continue
+    others = [name for name in names if name not in changed]
+    print(f"route_check: {kind} on {layer} at {x:.3f} {y:.3f} um between {' and '.join(names)}")
+    if others:
+        retry.update(others)
+    else:
+        own += 1
+print(f"route_check: {len(found) - base - single} violations between routed or rewired nets and others, {len(retry)} of"
+      f" those others, {own} among routed nets alone; {single} on one routed net alone and {base} among nets that"
+      f" kept their wires, not judged")
+if retry:
+    with open(f"{run_dir}/route_retry.nets", "a") as names:
+        names.write("".join(f"{name}\n" for name in sorted(retry)))
+sys.exit(1 if retry or own else 0)
