@@ -41,10 +41,12 @@ Status
      - not signed off
 
 The block is not signed off. top-route-3 was built before the top's power grid was
-resized. The next build of the base revision, top-route-4, carries the resized grid
-and the post-route repair stage, and it is being built. Its figures, and every figure
-of the ECO revision, are measured in sign-off of the current build. The open items are
-listed under Known limits.
+resized. top-route-4 carries the resized grid, and a sign-off probe of four checks on
+its extracted database met IR drop and port skew but not setup, signal slew and one
+clock pin's slew. top-route-5 adds the queue's placement beside the grant registers
+and the post-route repair; it has not been through sign-off. The figures of the
+current build, and every figure of the ECO revision, are measured in sign-off of that
+build. The open items are listed under Known limits.
 
 .. list-table:: Measured results
    :header-rows: 1

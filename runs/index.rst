@@ -246,6 +246,79 @@ is an estimate.
      -
      - top-route-4.rst
 
+   * - post-route-2
+     - 843be49
+     - lkup_top
+     - post-route repair on top-route-4's extracted database (with fill), stopped after the first routing pass
+     - +8.2 (SS, old parasitics)
+     -
+     - +5.3 (FF, old parasitics)
+     -
+     - 2,121 (router, after its first pass; the fill's)
+     -
+     - top-route-5.rst
+
+   * - top-route-5a
+     - 843be49
+     - lkup_top
+     - detailed route, lost with its machine
+     - +9.8 (global route)
+     - 0
+     - +15.0 (FF)
+     - 0
+     -
+     -
+     - top-route-5.rst
+
+   * - post-route-3
+     - aecf81f
+     - lkup_tile
+     - post-route repair with a 12 ps hold margin on tile-route-5's routed database, stopped in the second routing pass
+     - +83.2
+     -
+     - +12.0 (SS and FF)
+     -
+     - 126 (router, after its first pass)
+     -
+     - top-route-5.rst
+
+   * - post-route-3b
+     - 63d5366
+     - lkup_tile
+     - repair by flavour with a 200 ps slew limit and a 12 ps hold margin, stopped before routing (a first try crashed on a freed path)
+     - +86.5
+     -
+     - +12.0
+     -
+     -
+     -
+     - top-route-5.rst
+
+   * - post-route-4
+     - 63d5366
+     - lkup_tile
+     - post-route repair by flavour with the stage's margins, to the final files, nothing changed
+     - +83.2
+     - 0
+     - +9.9 (FF)
+     -
+     -
+     -
+     - top-route-5.rst
+
+   * - top-route-5
+     - 63d5366
+     - lkup_top
+     - detailed route, stopped in its second pass by the end of the working session
+     - +9.8 (global route)
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 29,649 (router, after its first pass)
+     -
+     - top-route-5.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
-threads, the default, from tile-route-3 on.
+threads, the default, from tile-route-3 on. From top-route-5 on, every top stage runs at
+twelve threads (TOP_FLOW_THREADS).

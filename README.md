@@ -21,21 +21,25 @@ The RTL is frozen at commit b4c56a9: later RTL changes need a reason from a
 report, a review finding or a failing test, and CI checks coverage from that
 commit on. One change since then: the bank's read-write assertion waits for the
 first reset (commit 7780761). The tile passes sign-off in full (SIGNOFF PASS, run
-tile-route-5, signed again with the outline goal at commit 6a22343). The top's last
-whole sign-off run (top-route-3) failed on one setup endpoint (-3.0 ps), one hold
-endpoint (-8.1 ps), two slew pins, clock slew and port skew on a few clock pins, and
-IR drop. The next build, top-route-4, carries a grid sized for the tiles' current
-(1.12% IR drop on the grid alone, an estimate, top-grid-1), the grant registers at
-the spine's centre, leaf buffers for far registers and clock gates, and balancing of
-early port registers. It is routed with no router violation and meets hold after
-extraction (+0.4 ps at FF), but its setup is -28.5 ps on five request-key and enable
-paths, because the queue stayed beside the key pins, and it has six slew pins over.
-It has not been through sign-off. The post-route repair stage exists
-(flow/post_route.tcl) but is off at the top, since its detailed routing has not yet
-finished on a top database. The ECO revision's stage (eco/) runs end to end on
-top-route-3 (top-eco-1) and leaves 30 spacing violations in its rerouted region.
-Each open item stands in signoff/pending with its figure. The design is **not
-signed off**.
+tile-route-5, signed again with the outline goal at commit 6a22343, and run again
+with the same figures on its rebuild from an empty build folder at commit aecf81f).
+The top's last whole sign-off run (top-route-3) failed on one setup endpoint
+(-3.0 ps), one hold endpoint (-8.1 ps), two slew pins, clock slew and port skew on a
+few clock pins, and IR drop. top-route-4 carries a grid sized for the tiles' current:
+a sign-off probe of four checks on its extracted database read IR drop 1.08% on VDD
+and 1.04% on VSS and port skew 52.7 ps (both met), one clock pin at 60.015 ps against
+60 at TT, setup -28.5 ps on five request-key paths (the queue stayed beside the key
+pins) and six slew pins over. top-route-5 moves the queue's storage beside the grant
+registers at the spine's centre, shortens the clock tree's far leaves to 40 um and
+turns the post-route repair on, which now tries flavour swaps for setup, hold and
+slew first, since they need no new routing. top-route-5 repeats the earlier attempt's figures
+to global route (setup +9.8 ps, hold +15.0 ps at FF, no overflow), but its global
+route took 77 minutes and its detailed router left 29,649 violations after the first
+pass and was stopped in the second when the working session ended: the queue's fixed
+block carries three to five times the spine's mean routing demand on M2 to M4, and
+two other places in the spine more (runs/top-route-5.rst). The ECO revision's route (eco/) was
+changed against top-eco-1's 30 spacing violations and has not run since. Each open
+item stands in signoff/pending with its figure. The design is **not signed off**.
 
 Known weakness, found by a probe of a surviving mutant and not fixed: a second
 presetn pulse in the one or two clk cycles before a long command ends, with a second
@@ -59,15 +63,15 @@ top-route-4 argues).
 | tile clock and signal slew | 60 ps clock, Liberty limits | clock 49.4 ps, no pin over | tile-route-5 | met |
 | tile static IR drop | 0.4% | 0.21% (estimate) | tile-route-5 | met |
 | tile DRC and LVS | clean | 0 markers judged, LVS traced clean | tile-route-5 | met |
-| top setup and hold | slack at least 0 | sign-off: setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); extracted: setup -28.5 ps (5 endpoints), hold +0.4 ps (FF) | top-route-3; top-route-4 (4946f48) | open |
+| top setup and hold | slack at least 0 | sign-off: setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); top-route-4 extracted: setup -28.5 ps (5 endpoints), hold +0.4 ps (FF); top-route-5 at global route: setup +9.8 ps, hold +15.0 ps (FF), detailed route stopped | top-route-3; top-route-4 (4946f48); top-route-5 (63d5366) | open |
 | key and result ready budget | 563 ps | met in sign-off's func timing | top-route-3 | met |
 | key input, result output budget | 500 ps (ECO 688 and 625 ps) | base met in sign-off; ECO trial A: results +34.1 ps, keys -46.8 ps (trial B +99.9 ps, not signed off) | top-route-3, top-eco-1 | open |
 | SLVT share, each level | at most 35% | 0.3% tile, 0.7% top, on the routed databases | tile-route-5, top-route-3 (262e296) | met |
 | tile starting utilisation | 52% | 52.1% at global placement, 54.8% routed | tile-place-1, tile-route-4 | met |
 | channels between tiles | at most 12 um | 10.008 um | top-route-3 | met |
 | chip M7 tracks | free of this block's shapes | 0 shapes on the 3,657 chip tracks, routed; the top's abstract leaves them open | top-route-3 (262e296, 9c7986a) | met |
-| top static IR drop | 1.6% (2% with the tile's) | sign-off 3.03% VDD, 2.82% VSS; resized grid alone 1.12% VDD, 1.05% VSS (estimates) | top-route-3, top-grid-1 | open |
-| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | 2 pins over (worst 0.352 ns), clock slew 116.2 ps at TT (14 pins over), port skew 75.5 ps (4 registers); top-route-4 extracted: 6 slew pins over, clocks not measured | top-route-3, top-route-4 | open |
+| top static IR drop | 1.6% (2% with the tile's) | sign-off 3.03% VDD, 2.82% VSS (top-route-3); resized grid, sign-off probe of ir: 1.08% VDD, 1.04% VSS (estimates) | top-route-3; top-route-4 (aecf81f records the probe) | open: met in the probe, no whole run |
+| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | sign-off: 2 pins over (worst 0.352 ns), clock slew 116.2 ps at TT (14 pins over), port skew 75.5 ps (4 registers); probe: 6 slew pins over (worst 0.346 ns), clock slew 60.015 ps at TT (1 pin over), port skew 52.7 ps | top-route-3; top-route-4 probe | open |
 | top DRC and LVS | clean | 0 markers judged, LVS traced clean | top-route-3 | met |
 | gate-level simulation, top | every run passes | 24 of 24 | top-route-3 | met |
 | cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 16,754 a tile, 48,548 top, 182,580 in all | tile-route-5, top-route-3 | size corrected, see runs/ |
@@ -108,7 +112,7 @@ Debian's rumur.
 |---|---|
 | `make ci` | the test command: model tests, the four-state check, bench, coverage and mutants at the top and at the tile, the tile through global placement with its floorplan and chain check, and early sign-off of both levels |
 | `make bench` | the testbench through sign-off on the RTL |
-| `make flow-tile`, `make flow-top` | each level to GDS at eight threads (the tile in about 20 minutes, the top in about two hours) |
+| `make flow-tile`, `make flow-top` | each level to GDS, the tile at eight threads (44 minutes from synthesis, tile-route-5's rebuild) and the top at twelve (top-route-5: global placement 37 minutes, global route 77, detailed route over two hours) |
 | `make flow-tile-place`, `make flow-top-place` | each level through detailed placement |
 | `make xcheck` | the four-state Icarus check of the control outputs after reset |
 | `make flow-tile-scan` | the scan shift simulation of the routed tile |
