@@ -309,7 +309,7 @@ is an estimate.
    * - top-route-5
      - 63d5366
      - lkup_top
-     - detailed route, stopped in its second pass by the end of the working session
+     - detailed route, stopped by hand in its second pass (too slow to end in the time left)
      - +9.8 (global route)
      - 0
      - +15.0 (FF)

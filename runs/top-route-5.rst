@@ -52,8 +52,9 @@ Stages
      -
      -
      - 29,649 violations after the first pass (top-route-4: 26,080), 4,594 s of wall
-       time, peak 18,773 MB; stopped in the second pass when the working session
-       ended (30% of the die after 32 minutes, 23,184 violations)
+       time, peak 18,773 MB; stopped by hand in the second pass (30% of the die
+       after 32 minutes, 23,184 violations), at a pace that would not end in
+       the time left, to free the machine for top-place-3
 
 An earlier attempt of this build, from the same settings (top-route-5a), gave the same
 figures to global route (+81.17 ps at global placement, +33.4 ps and +15.9 ps after the

@@ -17,29 +17,30 @@ runs/lkup_tile_route.png.
 
 ## Status
 
-The RTL is frozen at commit b4c56a9: later RTL changes need a reason from a
-report, a review finding or a failing test, and CI checks coverage from that
-commit on. One change since then: the bank's read-write assertion waits for the
-first reset (commit 7780761). The tile passes sign-off in full (SIGNOFF PASS, run
-tile-route-5, signed again with the outline goal at commit 6a22343, and run again
-with the same figures on its rebuild from an empty build folder at commit aecf81f).
-The top's last whole sign-off run (top-route-3) failed on one setup endpoint
-(-3.0 ps), one hold endpoint (-8.1 ps), two slew pins, clock slew and port skew on a
-few clock pins, and IR drop. top-route-4 carries a grid sized for the tiles' current:
-a sign-off probe of four checks on its extracted database read IR drop 1.08% on VDD
-and 1.04% on VSS and port skew 52.7 ps (both met), one clock pin at 60.015 ps against
-60 at TT, setup -28.5 ps on five request-key paths (the queue stayed beside the key
-pins) and six slew pins over. top-route-5 moves the queue's storage beside the grant
-registers at the spine's centre, shortens the clock tree's far leaves to 40 um and
-turns the post-route repair on, which now tries flavour swaps for setup, hold and
-slew first, since they need no new routing. top-route-5 repeats the earlier attempt's figures
-to global route (setup +9.8 ps, hold +15.0 ps at FF, no overflow), but its global
-route took 77 minutes and its detailed router left 29,649 violations after the first
-pass and was stopped in the second when the working session ended: the queue's fixed
-block carries three to five times the spine's mean routing demand on M2 to M4, and
-two other places in the spine more (runs/top-route-5.rst). The ECO revision's route (eco/) was
-changed against top-eco-1's 30 spacing violations and has not run since. Each open
-item stands in signoff/pending with its figure. The design is **not signed off**.
+The RTL is frozen at commit b4c56a9: later RTL changes need a reason from a report,
+a review finding or a failing test, and CI checks coverage from that commit on. One
+change since then: the bank's read-write assertion waits for the first reset (commit
+7780761). The tile passes sign-off in full (SIGNOFF PASS, run tile-route-5, signed
+again with the outline goal at commit 6a22343, and run again with the same figures
+on its rebuild from an empty build folder at commit aecf81f). The top's last whole
+sign-off run (top-route-3) failed on one setup endpoint (-3.0 ps), one hold endpoint
+(-8.1 ps), two slew pins, clock slew and port skew on a few clock pins, and IR drop.
+top-route-4 carries a grid sized for the tiles' current: a sign-off probe of four
+checks on its extracted database read IR drop 1.08% on VDD and 1.04% on VSS and port
+skew 52.7 ps (both met), one clock pin at 60.015 ps against 60 at TT, setup -28.5 ps
+on five request-key paths (the queue stayed beside the key pins) and six slew pins
+over. top-route-5 moves the queue's storage beside the grant registers at the
+spine's centre, shortens the clock tree's far leaves to 40 um and turns the
+post-route repair on, which now tries flavour swaps for setup, hold and slew first,
+since they need no new routing. It repeats its first attempt's (top-route-5a) figures to
+global route (setup +9.8 ps, hold +15.0 ps at FF, no overflow), but its global route
+took 77 minutes and its detailed router left 29,649 violations after the first pass
+and was stopped by hand in the second, whose pace would have outlasted top-route-4's
+whole detailed route: the queue's fixed block carries three to five times the
+spine's mean routing demand on M2 to M4, and two other places in the spine more
+(runs/top-route-5.rst). The ECO revision's route (eco/) was changed against
+top-eco-1's 30 spacing violations and has not run since. Each open item stands in
+signoff/pending with its figure. The design is **not signed off**.
 
 Known weakness, found by a probe of a surviving mutant and not fixed: a second
 presetn pulse in the one or two clk cycles before a long command ends, with a second
