@@ -318,6 +318,18 @@ is an estimate.
      -
      - top-route-5.rst
 
+   * - top-place-3
+     - ebdcbd1
+     - lkup_top
+     - global placement of top-route-5's scan database at a density of 0.45 (settings copied outside the repository)
+     - +62.9
+     - 0
+     -
+     -
+     -
+     -
+     - top-route-5.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on. From top-route-5 on, every top stage runs at

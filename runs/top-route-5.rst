@@ -161,3 +161,19 @@ the cost of longer wires from the centre, where global placement had 81 ps of se
 to spare. That is the change to judge at global route, by its overflow passes and
 its run time, in the next build. No figure after global route exists for this
 build, so top-route-5 has no extracted timing and no sign-off.
+
+A placement trial: top-place-3
+------------------------------
+
+Global placement alone was run again on top-route-5's scan database with the density
+target at 0.45 instead of 0.60 (a copy of the top's settings outside the repository,
+flow/global_place.tcl at twelve threads, 2,007 s). Setup after global placement is
++62.9 ps (top-route-5: +81.2 ps), and the cluster widens from about 140 um to about
+170 um (x 256 to 427 um) at a visibly lower density:
+
+.. image:: lkup_top_place_3.png
+
+(flow/picture.py on the trial's global placement database.) The trial stopped at
+global placement: neither its global route nor its routing demand was measured, so
+whether 0.45 removes the overflow passes and the router's slow passes is not known.
+The setting in the repository stays at 0.60.
