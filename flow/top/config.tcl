@@ -82,8 +82,11 @@ set stack_cuts 3
 set bump_pitch 50.0
 set bump_pad 16.0
 
-# placement
-set place_density 0.60
+# placement: at 0.60 (top-route-5) the spine's logic packed into one cluster about 140 um wide at the centre,
+# where the guides' demand on m2 to m4 ran to three to five times the spine's mean, global route needed
+# overflow passes (77 min) and the detailed route's first pass left 29,649 violations; at 0.45 (top-place-3)
+# the cluster is about 170 um wide, for 18 ps less slack at global placement
+set place_density 0.45
 
 # clock tree and repair, margins in ps
 set clock_layer M5
