@@ -6,8 +6,8 @@ include flow/flow.mk
 include eco/eco.mk
 include scripts/xcheck/xcheck.mk
 
-# hand-off views of both levels from their routed databases
-handoff: handoff-tile handoff-top
+# hand-off views of the tile, the base top and the ECO revision from their routed databases
+handoff: handoff-tile handoff-top handoff-top-eco
 
 .PHONY: all handoff signoff model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top flat-timing clean
 
@@ -63,10 +63,10 @@ flat-timing:
 # every level from a clean checkout to GDS with its hand-off views, then the ECO revision on the base top,
 # the project's own scripts and sign-off of all three
 # (hours, outside ci); every step runs even after a failure, and any failure fails the target
-signoff: flow-tile flow-tile-scan flow-top flow-top-scan handoff
+signoff: flow-tile flow-tile-scan flow-top flow-top-scan handoff-tile handoff-top
 	@failed=0; \
 	for step in flow-tile-check flow-top-check flow-tile-check-routed flow-top-check-routed xcheck flat-timing \
-	    flow-top-eco flow-top-eco-scan flow-top-eco-check flow-top-eco-check-test; do \
+	    flow-top-eco handoff-top-eco flow-top-eco-scan flow-top-eco-check flow-top-eco-check-test; do \
 	  $(MAKE) --no-print-directory $$step || { failed=1; echo "== $$step failed"; }; \
 	done; \
 	signoff run signoff/lkup_tile.toml || failed=1; \

@@ -85,3 +85,43 @@ flow-top-eco-check: $(ECO_BUILD)/final.odb $(call sums,scripts/check_eco_top.py)
 
 flow-top-eco-check-test: $(ECO_BUILD)/final.odb $(call sums,scripts/check_eco_top.py)
 	$(eco_env) CHECK_BASE=$(ECO_BASE)/final.odb CHECK_DATABASE=$< openroad -python -exit scripts/check_eco_top.py --self-test
+
+# hand-off views of the revision, as the base top's: the abstract and a timing view a corner, each in a session
+# of its own, from the revision's final database, and its constraints by mode (func with the revision's port
+# budgets, shift as the base's); the cell in every view keeps the name lkup_top
+ECO_HANDOFF := $(HANDOFF)/lkup_top_eco
+$(ECO_BUILD)/views/lkup_top.lef: $(ECO_BUILD)/final.odb $(call sums,flow/write_views.tcl) $(eco_sources)
+	mkdir -p $(@D)
+	$(eco_env) VIEW=abstract VIEW_STAGE=final $(OPENROAD) flow/write_views.tcl > $(@D)/abstract.log 2>&1 || (tail -20 $(@D)/abstract.log; false)
+
+$(ECO_BUILD)/views/lkup_top_%.lib: $(ECO_BUILD)/final.odb $(ECO_BUILD)/lkup_top_func.sdc $(call sums,flow/write_views.tcl flow/read_constraints.tcl) $(eco_sources)
+	mkdir -p $(@D)
+	$(eco_env) VIEW=$* VIEW_STAGE=final $(OPENROAD) flow/write_views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
+
+$(ECO_HANDOFF)/lkup_top_eco_func.sdc: $(ECO_BUILD)/final.odb $(ECO_BUILD)/lkup_top_func.sdc $(call sums,flow/write_handoff.tcl) $(eco_sources)
+	mkdir -p $(@D)
+	$(eco_env) MODE=func HANDOFF_SDC=$(ECO_BUILD)/lkup_top_func.sdc HANDOFF_DIR=$(@D) $(OPENROAD) flow/write_handoff.tcl > $(@D)/func_sdc.log 2>&1 || (tail -20 $(@D)/func_sdc.log; false)
+	mv $(@D)/lkup_top_func.sdc $@
+
+$(ECO_HANDOFF)/lkup_top_eco_shift.sdc: $(ECO_BUILD)/final.odb $(call sums,flow/write_handoff.tcl constraints/lkup_top_shift.sdc) $(eco_sources)
+	mkdir -p $(@D)
+	$(eco_env) MODE=shift HANDOFF_DIR=$(@D) $(OPENROAD) flow/write_handoff.tcl > $(@D)/shift_sdc.log 2>&1 || (tail -20 $(@D)/shift_sdc.log; false)
+	mv $(@D)/lkup_top_shift.sdc $@
+
+$(ECO_HANDOFF)/lkup_top_eco.%: $(ECO_BUILD)/final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/lkup_top_eco.lef: $(ECO_BUILD)/views/lkup_top.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF)/lkup_top_eco_%.lib: $(ECO_BUILD)/views/lkup_top_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: handoff-top-eco
+handoff-top-eco: $(foreach file,gds v spef lef,$(ECO_HANDOFF)/lkup_top_eco.$(file)) \
+    $(foreach corner,ss tt ff,$(ECO_HANDOFF)/lkup_top_eco_$(corner).lib) \
+    $(ECO_HANDOFF)/lkup_top_eco_func.sdc $(ECO_HANDOFF)/lkup_top_eco_shift.sdc
+.SECONDARY: $(foreach corner,ss tt ff,$(ECO_BUILD)/views/lkup_top_$(corner).lib)

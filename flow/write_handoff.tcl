@@ -8,5 +8,10 @@ set ::clock_tree_built 1
 
 # the mode's constraints with every port budget and clock arrival resolved to numbers, for tools
 # that cannot source the sign-off helper that the project's constraints use
-read_sdc constraints/${top}_$mode.sdc
+# a revision may give its own constraints for a mode (the ECO revision's func constraints are a patched copy)
+set sdc_file constraints/${top}_$mode.sdc
+if {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC) ne ""} {
+    set sdc_file $::env(HANDOFF_SDC)
+}
+read_sdc $sdc_file
 write_sdc -no_timestamp -digits 3 $::env(HANDOFF_DIR)/${top}_$mode.sdc
