@@ -701,8 +701,9 @@ These limits hold for every revision:
 Hand-off views
 --------------
 
-``make handoff`` runs ``make handoff-tile`` and ``make handoff-top``, which write the
-views of each routed level to build/handoff/lkup_tile and build/handoff/lkup_top. The
+``make handoff`` runs ``make handoff-tile``, ``make handoff-top`` and ``make
+handoff-top-eco``, which write the views of each routed level to build/handoff/lkup_tile,
+build/handoff/lkup_top and build/handoff/lkup_top_eco. The
 views are built from the repository and are not kept in it.
 
 .. list-table::
@@ -730,6 +731,10 @@ views are built from the repository and are not kept in it.
      - constraints of each mode with every port budget written out as a number
        against a register clock pin at the mean arrival
 
-The views of the ECO revision are not yet among the targets of ``make handoff``. Its
-layout, netlist and parasitics are written to build/flow/lkup_top_eco by the ECO stage,
-with its patched func constraints.
+The ECO revision's files are named lkup_top_eco.gds and so on; the cell in
+every view keeps the name lkup_top. Its timing views and its func constraints come from
+the revision's patched func constraints (key inputs at 688 ps, result outputs at
+625 ps); its shift constraints are the base revision's.
+
+The kit has one extraction rule set, so each level has one SPEF, which serves at SS, TT
+and FF alike; the corners differ in the Liberty of the cells only.
