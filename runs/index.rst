@@ -330,6 +330,18 @@ is an estimate.
      -
      - top-route-5.rst
 
+   * - top-route-6
+     - 2846607
+     - lkup_top
+     - placement density 0.45; detailed route in its fifth pass (34 violations) when this record was written
+     - +6.0 (global route)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 34 (router, fifth pass at 70%)
+     -
+     - top-route-6.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on. From top-route-5 on, every top stage runs at

@@ -38,7 +38,11 @@ took 77 minutes and its detailed router left 29,649 violations after the first p
 and was stopped by hand in the second, whose pace would have outlasted top-route-4's
 whole detailed route: the queue's fixed block carries three to five times the
 spine's mean routing demand on M2 to M4, and two other places in the spine more
-(runs/top-route-5.rst). The ECO revision's route (eco/) was changed against
+(runs/top-route-5.rst). top-route-6 lowers the placement density from 0.60 to 0.45:
+global route took 54 minutes (setup +6.0 ps, hold +11.8 ps at FF, no overflow), and
+the detailed router went 25,242, 4,949, 3,607, 88 and 34 violations over more than
+four hours; it has no extracted or signed-off figure yet (runs/top-route-6.rst).
+The ECO revision's route (eco/) was changed against
 top-eco-1's 30 spacing violations and has not run since. Each open item stands in
 signoff/pending with its figure. The design is **not signed off**.
 
@@ -64,7 +68,7 @@ top-route-4 argues).
 | tile clock and signal slew | 60 ps clock, Liberty limits | clock 49.4 ps, no pin over | tile-route-5 | met |
 | tile static IR drop | 0.4% | 0.21% (estimate) | tile-route-5 | met |
 | tile DRC and LVS | clean | 0 markers judged, LVS traced clean | tile-route-5 | met |
-| top setup and hold | slack at least 0 | sign-off: setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); top-route-4 extracted: setup -28.5 ps (5 endpoints), hold +0.4 ps (FF); top-route-5 at global route: setup +9.8 ps, hold +15.0 ps (FF), detailed route stopped | top-route-3; top-route-4 (4946f48); top-route-5 (63d5366) | open |
+| top setup and hold | slack at least 0 | sign-off: setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); top-route-4 extracted: setup -28.5 ps (5 endpoints), hold +0.4 ps (FF); top-route-5 at global route: setup +9.8 ps, hold +15.0 ps (FF), detailed route stopped; top-route-6 at global route: setup +6.0 ps, hold +11.8 ps (FF) | top-route-3; top-route-4 (4946f48); top-route-5 (63d5366); top-route-6 (2846607) | open |
 | key and result ready budget | 563 ps | met in sign-off's func timing | top-route-3 | met |
 | key input, result output budget | 500 ps (ECO 688 and 625 ps) | base met in sign-off; ECO trial A: results +34.1 ps, keys -46.8 ps (trial B +99.9 ps, not signed off) | top-route-3, top-eco-1 | open |
 | SLVT share, each level | at most 35% | 0.3% tile, 0.7% top, on the routed databases | tile-route-5, top-route-3 (262e296) | met |
@@ -113,14 +117,14 @@ Debian's rumur.
 |---|---|
 | `make ci` | the test command: model tests, the four-state check, bench, coverage and mutants at the top and at the tile, the tile through global placement with its floorplan and chain check, and early sign-off of both levels |
 | `make bench` | the testbench through sign-off on the RTL |
-| `make flow-tile`, `make flow-top` | each level to GDS, the tile at eight threads (44 minutes from synthesis, tile-route-5's rebuild) and the top at twelve (top-route-5: global placement 37 minutes, global route 77, detailed route over two hours) |
+| `make flow-tile`, `make flow-top` | each level to GDS, the tile at eight threads (44 minutes from synthesis, tile-route-5's rebuild) and the top at twelve (top-route-6: global placement 33 minutes, global route 54, detailed route over four hours) |
 | `make flow-tile-place`, `make flow-top-place` | each level through detailed placement |
 | `make xcheck` | the four-state Icarus check of the control outputs after reset |
 | `make flow-tile-scan` | the scan shift simulation of the routed tile |
 | `make flow-tile-views` | the routed tile's LEF and Liberty views for the top |
 | `make flow-top-scan` | the scan shift simulation of the routed top, through the tiles' netlists |
 | `make flat-timing` | flat timing of the routed top and tile netlists with their parasitics in OpenSTA, SS and FF, both modes (`LEVEL=tile` for the tile alone) |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and an SDC a mode of each routed level, in build/handoff |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and an SDC a mode of the tile, the base top and the ECO revision, in build/handoff |
 | `make signoff` | every level from a clean checkout to GDS, the project's own checks, then `signoff run` at both levels (hours, outside CI) |
 | `make model` | the Murphi models (outside CI, about 1.5 minutes); stops with a message when rumur is missing |
 
