@@ -7,6 +7,6 @@ read_db $run_dir/global_route.odb
 # the level's own layers, on the guides of the global route; m1 serves pin access only
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route -save_guide_updates \
-    -output_drc $run_dir/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+    -output_drc $run_dir/detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $run_dir/detail_route_antennas.rpt
 write_db $run_dir/detail_route.odb
