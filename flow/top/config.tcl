@@ -49,8 +49,13 @@ set grant_registers {slot[01]_entry\[\d+\]_reg slot[01]_valid_reg slot1_shared_r
 # the core reset synchroniser beside them, whose output gates the ready and result valid outputs at both edges
 set core_reset_registers {u_core_reset_sync\.first_stage_reg u_core_reset_sync\.second_stage_reg}
 set core_reset_offset 6.0
-# the queue's entry storage, fixed as a block west of the grant registers: a column for each entry at this
-# pitch in um, a row for each bit of the fields in this order, every this many cell rows
+# the queue's entry storage, fixed as a block west of the grant registers (queue_block 1): a column for each
+# entry at this pitch in um, a row for each bit of the fields in this order, every this many cell rows; off
+# since top-route-7: with the block (top-route-5 and 6) global route took 54 to 77 min with extra passes against
+# overflow and each detailed route pass ran 70 to 111 min, against 27 min and a 127 min detailed route in all
+# for top-route-4 without it; the block was to close top-route-4's -28.5 ps on slot1_entry to the request keys,
+# which the post-route repair's swaps took to +8.2 ps on that database (post-route-2)
+set queue_block 0
 set queue_entries 8
 set queue_fields {entry_key entry_context entry_banks entry_north_bucket entry_south_bucket entry_tag}
 set queue_gates {u_queue\.g_entry\[\d+\]\.u_entry_gate\.u_icg}

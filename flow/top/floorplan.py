@@ -320,40 +320,46 @@ place_group("core reset synchroniser", by_name(session.setting("core_reset_regis
 # centre; placed freely the queue sat beside the key pins in the west, HPWL being the same wherever the read
 # select lies between the banks, and slot1_entry to bank 6's request keys ran 585 um and missed setup by
 # 28.5 ps after extraction in top-route-4
-entries = int(session.number("queue_entries"))
-fields = session.setting("queue_fields").split()
-column_pitch = to_dbu(session.number("queue_column_pitch"))
-row_pitch = int(session.number("queue_row_pitch")) * row_height
-storage = {}
-for inst in by_name(" ".join(rf"u_queue\.{field}\[\d+\]_reg" for field in fields)):
-    field, index = re.fullmatch(r"u_queue\.(\w+)\[(\d+)\]_reg", inst.getName().replace("\\", "")).groups()
-    storage.setdefault(field, []).append((int(index), inst))
-slices = []
-for field in fields:
-    bits, remainder = divmod(len(storage[field]), entries)
-    if remainder:
-        sys.exit(f"floorplan: queue field {field} has {len(storage[field])} registers, not a multiple of {entries}")
-    for index, inst in sorted(storage[field], key=lambda item: item[0]):
-        slices.append((field, index % bits, index // bits, inst))
-bit_rows = sorted({(fields.index(field), bit) for field, bit, _, _ in slices})
-block_width = entries * column_pitch
-block_height = len(bit_rows) * row_pitch
-if block_height > spine_top - spine_bottom - 2 * to_dbu(session.number("bank_band_height")):
-    sys.exit(f"floorplan: the queue block ({microns(block_height):.1f} um) does not fit between the bank bands")
-block_x = spine_centre[0] - to_dbu(session.number("queue_offset")) - block_width
-block_y = spine_centre[1] - block_height // 2
-queue_area = (block_x - column_pitch, block_y - row_pitch, block_x + block_width + column_pitch, block_y + block_height + row_pitch)
-costs = []
-for field, bit, entry, inst in slices:
-    target = (block_x + entry * column_pitch + column_pitch // 2,
-              block_y + bit_rows.index((fields.index(field), bit)) * row_pitch)
-    costs.append(place_near(inst, target, queue_area))
-# each entry's clock gate at the middle of its column
-for entry, gate in enumerate(sorted(by_name(session.setting("queue_gates")), key=lambda inst: inst.getName())):
-    index = int(re.search(r"\[(\d+)\]", gate.getName().replace("\\", "")).group(1))
-    costs.append(place_near(gate, (block_x + index * column_pitch + column_pitch // 2, spine_centre[1]), queue_area))
-print(f"queue storage: {len(costs)} cells fixed in {microns(block_width):.1f} x {microns(block_height):.1f} um"
-      f" west of the spine's centre, farthest {microns(max(costs)):.1f} um from its target")
+# the block is a setting: with it, top-route-5 and top-route-6 needed extra global route passes against overflow
+# and their detailed route passes ran three times as long as top-route-4's, without it
+if int(session.number("queue_block")):
+    entries = int(session.number("queue_entries"))
+    fields = session.setting("queue_fields").split()
+    column_pitch = to_dbu(session.number("queue_column_pitch"))
+    row_pitch = int(session.number("queue_row_pitch")) * row_height
+    storage = {}
+    for inst in by_name(" ".join(rf"u_queue\.{field}\[\d+\]_reg" for field in fields)):
+        field, index = re.fullmatch(r"u_queue\.(\w+)\[(\d+)\]_reg", inst.getName().replace("\\", "")).groups()
+        storage.setdefault(field, []).append((int(index), inst))
+    slices = []
+    for field in fields:
+        bits, remainder = divmod(len(storage[field]), entries)
+        if remainder:
+            sys.exit(f"floorplan: queue field {field} has {len(storage[field])} registers, not a multiple of {entries}")
+        for index, inst in sorted(storage[field], key=lambda item: item[0]):
+            slices.append((field, index % bits, index // bits, inst))
+    bit_rows = sorted({(fields.index(field), bit) for field, bit, _, _ in slices})
+    block_width = entries * column_pitch
+    block_height = len(bit_rows) * row_pitch
+    if block_height > spine_top - spine_bottom - 2 * to_dbu(session.number("bank_band_height")):
+        sys.exit(f"floorplan: the queue block ({microns(block_height):.1f} um) does not fit between the bank bands")
+    block_x = spine_centre[0] - to_dbu(session.number("queue_offset")) - block_width
+    block_y = spine_centre[1] - block_height // 2
+    queue_area = (block_x - column_pitch, block_y - row_pitch, block_x + block_width + column_pitch, block_y + block_height + row_pitch)
+    costs = []
+    for field, bit, entry, inst in slices:
+        target = (block_x + entry * column_pitch + column_pitch // 2,
+                  block_y + bit_rows.index((fields.index(field), bit)) * row_pitch)
+        costs.append(place_near(inst, target, queue_area))
+    # each entry's clock gate at the middle of its column
+    for entry, gate in enumerate(sorted(by_name(session.setting("queue_gates")), key=lambda inst: inst.getName())):
+        index = int(re.search(r"\[(\d+)\]", gate.getName().replace("\\", "")).group(1))
+        costs.append(place_near(gate, (block_x + index * column_pitch + column_pitch // 2, spine_centre[1]), queue_area))
+    print(f"queue storage: {len(costs)} cells fixed in {microns(block_width):.1f} x {microns(block_height):.1f} um"
+          f" west of the spine's centre, farthest {microns(max(costs)):.1f} um from its target")
+else:
+    print("queue storage: placed freely (queue_block 0)")
+
 
 # launch and capture registers of each bank: the flops that drive or load its tile pins through buffers and inverters
 def drivers(net, seen):
