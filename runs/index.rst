@@ -342,6 +342,18 @@ is an estimate.
      -
      - top-route-6.rst
 
+   * - top-route-7
+     - 6387a17
+     - lkup_top
+     - queue placed freely; routed and extracted (8,311 s detailed route, 0 violations); post-route repair stopped in its first routing pass; whole sign-off on the extracted database (probe, no fill)
+     - -59.7 (extracted)
+     - -863.2
+     - -13.8 (FF)
+     - 0
+     - 0 (router)
+     -
+     - top-route-7.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on. From top-route-5 on, every top stage runs at

@@ -42,6 +42,21 @@ spine's mean routing demand on M2 to M4, and two other places in the spine more
 global route took 54 minutes (setup +6.0 ps, hold +11.8 ps at FF, no overflow), and
 the detailed router went 25,242, 4,949, 3,607, 88 and 34 violations over more than
 four hours; it has no extracted or signed-off figure yet (runs/top-route-6.rst).
+top-route-7 (commit 6387a17) places the queue's storage freely again, on a machine
+whose build folder started empty: the tile was rebuilt and passed its sign-off again
+with the recorded figures, and the top's detailed route ended clean in 2 h 19 min
+(seven passes). The flow's extraction stage reads setup -59.7 ps at SS on the result
+ready inputs and hold -13.8 ps at FF, with 35 result data outputs missing hold by up to 11.6 ps:
+with the extracted wires the clock reaches the east port registers 56 to 92 ps
+earlier than the global route's estimate, on which they were balanced. The
+post-route repair could not close the outputs' hold and was stopped in its first
+routing pass, so top-route-7 has no final database. A whole sign-off run on its
+extracted database (a probe, without fill; not a sign-off) passed drc, lvs, ir
+(1.08% VDD, 1.04% VSS), power, grid and the function checks, and failed slack
+(setup -25.0 ps on 5 stash compare endpoints, hold -13.8 ps at FF on 13 merge scan
+inputs), electrical (9 slew pins at SS) and clocks (port skew 65.3 ps on 35 result
+side port registers, one clock pin at 102.5 ps at TT); its routing, levels and
+record checks had not ended when it was recorded (runs/top-route-7.rst).
 The ECO revision's route (eco/) was changed against
 top-eco-1's 30 spacing violations and has not run since. Each open item stands in
 signoff/pending with its figure. The design is **not signed off**.
@@ -68,15 +83,15 @@ top-route-4 argues).
 | tile clock and signal slew | 60 ps clock, Liberty limits | clock 49.4 ps, no pin over | tile-route-5 | met |
 | tile static IR drop | 0.4% | 0.21% (estimate) | tile-route-5 | met |
 | tile DRC and LVS | clean | 0 markers judged, LVS traced clean | tile-route-5 | met |
-| top setup and hold | slack at least 0 | sign-off: setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); top-route-4 extracted: setup -28.5 ps (5 endpoints), hold +0.4 ps (FF); top-route-5 at global route: setup +9.8 ps, hold +15.0 ps (FF), detailed route stopped; top-route-6 at global route: setup +6.0 ps, hold +11.8 ps (FF) | top-route-3; top-route-4 (4946f48); top-route-5 (63d5366); top-route-6 (2846607) | open |
+| top setup and hold | slack at least 0 | sign-off: setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); top-route-4 extracted: setup -28.5 ps (5 endpoints), hold +0.4 ps (FF); top-route-5 at global route: setup +9.8 ps, hold +15.0 ps (FF), detailed route stopped; top-route-6 at global route: setup +6.0 ps, hold +11.8 ps (FF); top-route-7 extracted: setup -59.7 ps (SS), hold -13.8 ps (FF) | top-route-3; top-route-4 (4946f48); top-route-5 (63d5366); top-route-6 (2846607); top-route-7 (6387a17) | open |
 | key and result ready budget | 563 ps | met in sign-off's func timing | top-route-3 | met |
 | key input, result output budget | 500 ps (ECO 688 and 625 ps) | base met in sign-off; ECO trial A: results +34.1 ps, keys -46.8 ps (trial B +99.9 ps, not signed off) | top-route-3, top-eco-1 | open |
 | SLVT share, each level | at most 35% | 0.3% tile, 0.7% top, on the routed databases | tile-route-5, top-route-3 (262e296) | met |
 | tile starting utilisation | 52% | 52.1% at global placement, 54.8% routed | tile-place-1, tile-route-4 | met |
 | channels between tiles | at most 12 um | 10.008 um | top-route-3 | met |
 | chip M7 tracks | free of this block's shapes | 0 shapes on the 3,657 chip tracks, routed; the top's abstract leaves them open | top-route-3 (262e296, 9c7986a) | met |
-| top static IR drop | 1.6% (2% with the tile's) | sign-off 3.03% VDD, 2.82% VSS (top-route-3); resized grid, sign-off probe of ir: 1.08% VDD, 1.04% VSS (estimates) | top-route-3; top-route-4 (aecf81f records the probe) | open: met in the probe, no whole run |
-| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | sign-off: 2 pins over (worst 0.352 ns), clock slew 116.2 ps at TT (14 pins over), port skew 75.5 ps (4 registers); probe: 6 slew pins over (worst 0.346 ns), clock slew 60.015 ps at TT (1 pin over), port skew 52.7 ps | top-route-3; top-route-4 probe | open |
+| top static IR drop | 1.6% (2% with the tile's) | sign-off 3.03% VDD, 2.82% VSS (top-route-3); resized grid, sign-off probe of ir: 1.08% VDD, 1.04% VSS (estimates) | top-route-3; top-route-4 (aecf81f records the probe) ; top-route-7 probe (whole run on the extracted database): 1.08% VDD, 1.04% VSS | open: met in two probes, no sign-off |
+| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | sign-off: 2 pins over (worst 0.352 ns), clock slew 116.2 ps at TT (14 pins over), port skew 75.5 ps (4 registers); probe: 6 slew pins over (worst 0.346 ns), clock slew 60.015 ps at TT (1 pin over), port skew 52.7 ps; top-route-7 probe: 9 slew pins over at SS (worst 0.414 ns), clock slew 102.5 ps at TT (1 pin), port skew 65.3 ps (35 registers) | top-route-3; top-route-4 probe; top-route-7 probe (6387a17) | open |
 | top DRC and LVS | clean | 0 markers judged, LVS traced clean | top-route-3 | met |
 | gate-level simulation, top | every run passes | 24 of 24 | top-route-3 | met |
 | cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 16,754 a tile, 48,548 top, 182,580 in all | tile-route-5, top-route-3 | size corrected, see runs/ |
@@ -117,7 +132,7 @@ Debian's rumur.
 |---|---|
 | `make ci` | the test command: model tests, the four-state check, bench, coverage and mutants at the top and at the tile, the tile through global placement with its floorplan and chain check, and early sign-off of both levels |
 | `make bench` | the testbench through sign-off on the RTL |
-| `make flow-tile`, `make flow-top` | each level to GDS, the tile at eight threads (44 minutes from synthesis, tile-route-5's rebuild) and the top at twelve (top-route-6: global placement 33 minutes, global route 54, detailed route over four hours) |
+| `make flow-tile`, `make flow-top` | each level to GDS, the tile at eight threads (24 minutes from synthesis in top-route-7's rebuild, 44 in tile-route-5's) and the top at twelve (top-route-7: global placement 23 minutes, global route 19, detailed route 2 h 19 min) |
 | `make flow-tile-place`, `make flow-top-place` | each level through detailed placement |
 | `make xcheck` | the four-state Icarus check of the control outputs after reset |
 | `make flow-tile-scan` | the scan shift simulation of the routed tile |
