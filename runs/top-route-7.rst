@@ -168,9 +168,13 @@ folder whose odb and gds entries name those files; no fill, no post-route repair
        u_reorder.g_stage[3].data[11]_reg/CLK (603 ps against a mean of 668.3 ps),
        35 of 298 port registers over; clock slew at TT 102.5 ps (limit 60) at
        port_valid[0]_reg/CLK, 1 of 10,151 pins
-   * - routing, levels, goals, faults, record
-     - not ended when this record was written (the routing check was running
-       after 76 minutes)
+   * - routing, levels, goals
+     - PASS (routing 4,919 s into the run)
+   * - record
+     - FAIL: runs/signoff.csv has no row for the top
+   * - verdict
+     - SIGNOFF FAIL probe_top7: 27 passed; failed slack, clocks, electrical, record;
+       not applicable frozen, antenna, faults; 82 minutes at twelve jobs
 
 Sign-off does not list the ready inputs or the result outputs among its slack
 misses, where the flow's extraction stage put its worst setup and hold: the flow

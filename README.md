@@ -55,8 +55,8 @@ extracted database (a probe, without fill; not a sign-off) passed drc, lvs, ir
 (1.08% VDD, 1.04% VSS), power, grid and the function checks, and failed slack
 (setup -25.0 ps on 5 stash compare endpoints, hold -13.8 ps at FF on 13 merge scan
 inputs), electrical (9 slew pins at SS) and clocks (port skew 65.3 ps on 35 result
-side port registers, one clock pin at 102.5 ps at TT); its routing, levels and
-record checks had not ended when it was recorded (runs/top-route-7.rst).
+side port registers, one clock pin at 102.5 ps at TT) and record (no top row);
+routing and levels passed (runs/top-route-7.rst).
 The ECO revision's route (eco/) was changed against
 top-eco-1's 30 spacing violations and has not run since. Each open item stands in
 signoff/pending with its figure. The design is **not signed off**.
