@@ -34,15 +34,6 @@ set eco_key_setup_margin 40
 # port_valid[1]_reg with two of its hold cells out, where extraction gave -7.8 ps
 set eco_hold_removal_margin 60
 
-# nets with a wire within this many um of a changed net's guides are routed as ordinary nets, the others are
-# held as special nets, against whose wires the router checks no corner spacing
-set eco_route_clearance 0.5
-
-# the router's own check after the route, over windows of this many um that hold wires of the routed nets,
-# each with this margin in um
-set eco_check_window 30.0
-set eco_check_margin 2.0
-
 # the revision may add, resize or move this share of the top's cells, in percent
 set eco_change_limit 3.0
 

@@ -21,27 +21,10 @@ $(ECO_BUILD)/pins.odb: $(ECO_BASE)/final.odb $(call sums,eco/pins.py) $(eco_sour
 $(ECO_BUILD)/buffer.odb: $(ECO_BUILD)/pins.odb $(ECO_BUILD)/lkup_top_func.sdc $(call sums,eco/buffer.tcl flow/read_constraints.tcl) $(eco_sources)
 	$(eco_env) $(OPENROAD) eco/buffer.tcl > $(@D)/buffer.log 2>&1 || (tail -20 $(@D)/buffer.log; false)
 
-# detailed routing of the changed nets, the others held; an attempt that stops on DRT-1231 adds the pins
-# that it names, and the next attempt routes their cells' nets as well. The router's own check then runs
-# with every net as an ordinary net, and an attempt whose routes break a rule against a held wire adds that
-# net, which the next attempt routes again
-$(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/buffer.odb $(call sums,eco/route.py eco/route_check.py) $(eco_sources)
-	rm -f $(@D)/route_retry.pins $(@D)/route_retry.nets
-	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	    if $(eco_env) $(OPENROAD_PYTHON) eco/route.py > $(@D)/detail_route.log 2>&1; then \
-	        $(eco_env) /usr/bin/time -f "%e s %M kB" -o $(@D)/route_check.time openroad -python -exit eco/route_check.py \
-	            > $(@D)/route_check.log 2>&1 \
-	            && mv $(@D)/route.odb $@ && exit 0; \
-	        cp $(@D)/route_check.log $(@D)/route_check_$$attempt.log; \
-	        grep -q 'route_check: .* violations between routed' $(@D)/route_check.log || { tail -20 $(@D)/route_check.log; exit 1; }; \
-	        test -s $(@D)/route_retry.nets || { tail -20 $(@D)/route_check.log; exit 1; }; \
-	        continue; \
-	    fi; \
-	    cp $(@D)/detail_route.log $(@D)/detail_route_$$attempt.log; \
-	    grep -q 'ERROR DRT-1231' $(@D)/detail_route.log || { tail -20 $(@D)/detail_route.log; exit 1; }; \
-	    sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(@D)/detail_route.log >> $(@D)/route_retry.pins; \
-	done; \
-	echo "eco: detailed routing not clean in all $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1
+# detailed routing of the changed nets, the others held, with the router's own check around them, in up to
+# ECO_ROUTE_ATTEMPTS attempts (flow/route_changed.sh)
+$(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/buffer.odb $(call sums,flow/route_changed.sh flow/route_changed.py flow/route_check.py flow/route_settings.tcl) $(eco_sources)
+	$(eco_env) ROUTE_FROM=$< ROUTE_TO=$@ ROUTE_STAGE=detail_route ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) flow/route_changed.sh
 
 # fill, netlist, def, extraction and reports as in the flow's extraction stage; the revision has no
 # post-route repair, so its final files are the extracted ones

@@ -2,8 +2,9 @@
 #
 # Slew is repaired on the extracted parasitics, setup paths under the margin get their cells in the fastest
 # flavour, which keeps their layout and wires, and hold endpoints under the margin get a delay cell. Cells
-# as routed stay put while the new and resized cells are legalised, and only the changed nets are routed
-# again. With nothing to repair the level is filled and written as the final stage writes it.
+# as routed stay put while the new and resized cells are legalised, and the changed nets lose their wires
+# and get global route guides; flow/route_changed.sh then routes them with every other net held, and
+# flow/extract.tcl fills and extracts the result as the final database.
 
 source flow/platform.tcl
 source $::env(LEVEL_CONFIG)
@@ -26,11 +27,15 @@ foreach net [$block getNets] {
     }
 }
 source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-source flow/read_constraints.tcl
+# parasitics before the constraints, as sign-off reads them: the port budgets take the register nearest the
+# mean clock arrival as their reference, and one picked before the parasitics were read made this stage read
+# top-route-7's ready inputs 59.7 ps short of setup, where the same database read -13.5 ps with the
+# parasitics read first
 foreach corner {slow fast} {
     read_spef -corner $corner $run_dir/extract.spef
 }
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # margins of this stage, in ps: sign-off needs no more than a non-negative slack, and the short nets of new
@@ -93,6 +98,202 @@ puts [format "post_route: before repair, setup %.1f ps, hold %.1f ps" $worst_set
 report_check_types -max_slew -max_capacitance -violators > $run_dir/post_route_electrical_before.rpt
 
 global_route -start_incremental
+
+# clock pins of registers and clock gates whose slew at the slow corner exceeds this many ps, against the
+# specification's 60 ps at the typical corner: in top-route-7 only port_valid[0]_reg/CLK, 96 um from its
+# leaf buffer, was over 63 (109 ps at SS, 102.5 at TT), and no other pin
+set post_route_clock_slew 80
+# port registers whose clock arrives further than this many ps from the mean register arrival at either
+# corner are trimmed, inside the specification's 62.5 ps (5% of the period)
+set post_route_port_band 45
+
+# a clock pin over the slew bound gets a copy of its leaf buffer halfway along the leaf wire, one level deeper
+set split 0
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $post_route_clock_slew} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        error "post_route: clock pin [get_full_name $pin] over the slew bound has no single cell driver"
+    }
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+    set slew [get_property $pin slew_max]
+    set cell [insert_buffer -buffer_cell $master -load_pins $pin \
+        -location [list [ord::dbu_to_microns [expr {($x + $dx) / 2}]] [ord::dbu_to_microns [expr {($y + $dy) / 2}]]] \
+        -buffer_name post_route_clock_$split -net_name post_route_clock_net_$split]
+    [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]] setSigType CLOCK
+    puts [format "post_route: clock pin %s at %.1f ps, %.1f um from %s; %s added halfway, %.1f ps" [get_full_name $pin] \
+        $slew [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] [get_full_name $driver] $master \
+        [get_property $pin slew_max]]
+    incr split
+}
+puts "post_route: $split clock pins over the slew bound on leaf buffers of their own"
+
+# registers on port paths: those that an input port reaches through logic alone, and those that reach an
+# output port so, the clock, reset, scan enable and test ports aside; registers and clock gates have a CLK pin
+proc port_path_registers {} {
+    global scan_enable_port
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq $scan_enable_port} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set front [list $net]
+        set seen [dict create]
+        while {[llength $front] > 0} {
+            set net [lindex $front end]
+            set front [lrange $front 0 end-1]
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set terms [expr {$input ? [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] \
+                : [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]}]
+            foreach iterm $terms {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    if {![string match ICG* [[$inst getMaster] getName]]} {
+                        dict set found [$inst getName] 1
+                    }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$next ne "NULL" && [$next getSigType] eq "SIGNAL" &&
+                            ($input ? [$other isOutputSignal] : [$other isInputSignal])} {
+                        lappend front $next
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# the port registers of a clock with their clock arrival against the mean of all its registers, in ps,
+# {register {corner offset}}
+proc port_offsets {clock ports} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set offsets [dict create]
+    dict for {pin corners} $pins {
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        if {![dict exists $ports $name]} {
+            continue
+        }
+        dict for {corner time} $corners {
+            dict set offsets $name $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+        }
+    }
+    return $offsets
+}
+
+# the registers that a clock cell drives, through buffers, inverters and clock gates
+proc clock_cone {inst} {
+    set found {}
+    set front [list $inst]
+    while {[llength $front] > 0} {
+        set cell [lindex $front end]
+        set front [lrange $front 0 end-1]
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[[$load getMaster] isBlock]} {
+                    continue
+                }
+                if {[string match ICG* [[$load getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+                    lappend front $load
+                } else {
+                    lappend found [$load getName]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# port registers outside the band move by the flavour of their clock cells, which keeps the layout and the
+# wires: an early register's cells go to the slowest flavour, a late one's to the fastest, the cell nearest
+# the register first, and only a cell whose other port registers all stand on the same side of the mean;
+# one cell a register in each round, then the arrivals are read again
+set slow_tag R
+set ports [port_path_registers]
+set trimmed 0
+for {set round 0} {$round < 8} {incr round} {
+    set offsets [port_offsets $balanced_clock $ports]
+    set outside [dict filter $offsets script {name corners} {
+        expr {[tcl::mathfunc::min {*}[dict values $corners]] < -$post_route_port_band ||
+            [tcl::mathfunc::max {*}[dict values $corners]] > $post_route_port_band}
+    }]
+    set worst [tcl::mathfunc::max 0 {*}[lmap corners [dict values $offsets] {
+        tcl::mathfunc::max {*}[lmap value [dict values $corners] {expr {abs($value)}}]}]]
+    puts [format "post_route: port round %d, %d port registers, %d outside %.1f ps, worst %.1f ps" $round \
+        [dict size $offsets] [dict size $outside] $post_route_port_band $worst]
+    if {[dict size $outside] == 0} {
+        break
+    }
+    set chosen [dict create]
+    dict for {name corners} $outside {
+        set early [expr {[tcl::mathfunc::min {*}[dict values $corners]] < -$post_route_port_band}]
+        set tag [expr {$early ? $slow_tag : $fast_tag}]
+        set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+        set net [$net getNet]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL"} {
+            set cell [[$net getFirstOutput] getInst]
+            set master [[$cell getMaster] getName]
+            set other [regsub {_[A-Z]+$} $master _$tag]
+            set inputs [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+                [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]}}]
+            if {$other ne $master && [llength [get_lib_cells -quiet */$other]] > 0} {
+                set side_ok 1
+                foreach load [clock_cone $cell] {
+                    if {[dict exists $offsets $load]} {
+                        set values [dict values [dict get $offsets $load]]
+                        if {($early && [tcl::mathfunc::max {*}$values] > 0) || (!$early && [tcl::mathfunc::min {*}$values] < 0)} {
+                            set side_ok 0
+                            break
+                        }
+                    }
+                }
+                if {!$side_ok} {
+                    break
+                }
+                dict set chosen [$cell getName] $other
+                break
+            }
+            if {[llength $inputs] != 1} {
+                break
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    if {[dict size $chosen] == 0} {
+        puts "post_route: no clock cell left to trim"
+        break
+    }
+    dict for {cell_name master} $chosen {
+        set cell [get_cells $cell_name]
+        puts "post_route: clock cell [get_full_name $cell] from [get_property $cell ref_name] to $master"
+        replace_cell $cell $master
+        incr trimmed
+    }
+}
+puts "post_route: $trimmed clock cells to another flavour for the port registers"
 
 # a cell's flavour: another flavour keeps the layout and the extracted wires, so that nothing is routed again
 proc flavour_master {cell tag} {
@@ -161,7 +362,7 @@ if {$electrical_left > 0} {
 
 # setup: the cells of each path under the margin move to the fastest flavour, the slowest stage first,
 # one at a time; a flavour keeps the layout and the extracted wires, which resizing and buffers would lose
-for {set round 0} {$round < 60} {incr round} {
+for {set round 0} {$round < 200} {incr round} {
     set paths [find_timing_paths -corner slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
         -slack_max $post_route_setup_margin]
     if {[llength $paths] == 0} {
@@ -307,31 +508,6 @@ set worst_setup [worst_slack -corner slow -max]
 set worst_hold [tcl::mathfunc::min [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
 puts [format "post_route: after repair, setup %.1f ps, hold %.1f ps, %d hold cells" $worst_setup $worst_hold $index]
 
-# detailed routing of the nets without wires: the router's own schedule sweeps a routed level three times,
-# each sweep as long as routing it afresh (55 minutes at four threads on the top), so one sweep routes the
-# new nets and the passes after it, with the costs of the router's own later passes, work only where
-# violations are
-proc route_changed_nets {run_dir} {
-    detailed_route -single_step_dr -output_drc $run_dir/post_route_drc.rpt -verbose 1
-    # size, offset, maze iterations, costs of violations, markers and fixed shapes, marker decay,
-    # rip-up mode (0 violations, 2 near violations, 3 nets without wires), guides followed
-    drt::step_dr 7 0 3 8 0 8 0.95 3 1
-    set pass 0
-    foreach {offset drc_cost fixed_cost mode} {
-        0 8 16 0  -1 8 16 0  -2 8 16 0  -3 8 16 0  -4 8 16 0  -5 8 16 0  -6 8 16 0
-        0 16 24 0  -1 16 24 0  -2 16 24 0  -3 16 24 0  -4 16 24 0  -5 16 32 0  -6 16 32 0
-        0 32 32 0  -1 32 32 0  -2 32 80 0  -3 32 80 0  -4 32 80 0  -5 8 80 2  -6 32 80 0
-    } {
-        set violations [drt::detailed_route_num_drvs]
-        puts "post_route: routing pass [incr pass], $violations violations"
-        if {$violations == 0} {
-            break
-        }
-        drt::step_dr 7 $offset 8 $drc_cost 32 $fixed_cost 0.95 $mode 0
-    }
-    drt::step_end
-}
-
 # what changed: new cells, cells of another footprint and nets of other pins
 lassign [snapshot] cells_after nets_after
 set changed_cells {}
@@ -462,95 +638,11 @@ if {[llength $changed_cells] > 0 || $removed_cells > 0} {
     close $channel
     global_route -end_incremental
 
-    # a pin without access point (DRT-1231) stops the router: that pin's cell loses the wires of all its
-    # nets, the router starts again from the database, and after three such rounds the stage stops
-    for {set attempt 1} {1} {incr attempt} {
-        set code [catch {tee -variable route_log [list route_changed_nets $run_dir]} message]
-        if {$code == 0} {
-            break
-        }
-        if {![regexp {Pin (\S+) does not have access point} $route_log line pin_name] || $attempt >= 3} {
-            error "post_route: detailed routing failed in attempt $attempt: $message"
-        }
-        set inst_name [regsub {/[^/]+$} [string map {\\ ""} $pin_name] ""]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "post_route: detailed routing stopped on $pin_name, whose cell $inst_name is not found"
-        }
-        lassign [$inst getLocation] x y
-        puts "post_route: attempt $attempt stopped on $pin_name, a [[$inst getMaster] getName] at\
-            ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) [$inst getOrient], [$inst getPlacementStatus],\
-            placed anew [dict exists $moved $inst_name]"
-        set cleared 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-                continue
-            }
-            puts "post_route:   [[$iterm getMTerm] getName] on [$net getName], wires [expr {[$net getWire] ne "NULL"}],\
-                [llength [$net getGuides]] guides, routed again [expr {[$net getName] in $rerouted}]"
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                lappend rerouted [$net getName]
-                incr cleared
-            }
-        }
-        puts "post_route: $cleared nets of $inst_name lose their wires"
-        # the router keeps its design between runs; pin access reads it again from the database
-        pin_access
-    }
-    set violations [drt::detailed_route_num_drvs]
-    puts "post_route: detailed routing ended in attempt $attempt with $violations violations"
-    if {$violations > 0} {
-        error "post_route: $violations routing violations left, see $run_dir/post_route_drc.rpt"
-    }
-    check_antennas -report_file $run_dir/post_route_antennas.rpt
 } else {
     global_route -end_incremental
 }
 
-# fill every free site, every supply pin on the grid
-# a gap between cells of one flavour takes only that flavour's fillers
-set fillers {}
-foreach tag $vt_tags {
-    foreach master $filler_masters {
-        lappend fillers [regsub {_[A-Z]+$} $master _$tag]
-    }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-# Verilog keeps nets and instances in one name space, and a net named like a cell takes a suffix
-set cell_names [dict create]
-foreach inst [$block getInsts] {
-    dict set cell_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $cell_names $name]} {
-        set new ${name}_net
-        if {[$block findNet $new] ne "NULL" || [dict exists $cell_names $new] || ![$net rename $new]} {
-            error "post_route: net $name is named like a cell and cannot be renamed to $new"
-        }
-        incr renamed
-    }
-}
-puts "post_route: $renamed nets named like cells renamed"
-
-# database, layout and netlist before extraction, which drops the router's patches
-write_db $run_dir/final.odb
-write_def $run_dir/final.def
-write_verilog -remove_cells [concat $fillers $tap_master] $run_dir/final.v
-
-# extracted parasitics, one rule set for both corners, timed with the scan enable held again
-set_case_analysis 0 [get_ports $scan_enable_port]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $run_dir/final.spef
-}
-set stage_name final
-source flow/report_corners.tcl
-source flow/report_paths.tcl
+# the repaired database, its changed nets without wires and with global route guides, for their detailed
+# route (flow/route_changed.sh), after which the extraction stage's script fills and extracts it as the
+# final database
+write_db $run_dir/post_route.odb

@@ -1,3 +1,9 @@
+# detailed routing of the nets without wires on a routed database, every other net held
+#
+# Reads ROUTE_FROM, whose changed nets have lost their wires and have global route guides, and writes the
+# routed database to RUN_DIR/ROUTE_STAGE_routed.odb, the names of the nets that it routed or rewired to
+# RUN_DIR/ROUTE_STAGE.nets, and the router's reports under RUN_DIR/ROUTE_STAGE_*; flow/route_changed.sh runs
+# it with flow/route_check.py until the route is clean. Used by the post-route repair and the ECO revision.
 import os
 import sys
 
@@ -7,15 +13,17 @@ sys.path.insert(0, "flow")
 from session import Session
 
 run_dir = os.environ["RUN_DIR"]
+stage = os.environ["ROUTE_STAGE"]
 session = Session()
-session.read_database(f"{run_dir}/buffer.odb")
+session.tcl("source flow/route_settings.tcl")
+session.read_database(os.environ["ROUTE_FROM"])
 block = session.design.getBlock()
 tech = block.getDataBase().getTech()
 layers = {layer.getId(): layer for layer in tech.getLayers()}
 
 # pins that the router found without an access point in an earlier attempt (DRT-1231) lose the wires of every
 # net on their cell, and those nets are routed with the changed ones
-retry_file = f"{run_dir}/route_retry.pins"
+retry_file = f"{run_dir}/{stage}_retry.pins"
 if os.path.isfile(retry_file):
     pins = open(retry_file).read().split()
     cleared = 0
@@ -31,7 +39,7 @@ if os.path.isfile(retry_file):
     print(f"route: {len(pins)} pins without access point before, wires of {cleared} nets removed")
 
 # nets that the check after an earlier attempt found too close to a routed net are routed again as well
-retry_file = f"{run_dir}/route_retry.nets"
+retry_file = f"{run_dir}/{stage}_retry.nets"
 if os.path.isfile(retry_file):
     names = open(retry_file).read().split()
     for name in names:
@@ -44,6 +52,13 @@ if os.path.isfile(retry_file):
 
 routed = [net for net in block.getNets() if not net.isSpecial() and net.getSigType() in ("SIGNAL", "CLOCK")
           and net.getWire() is None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1]
+
+# a database without such nets is written as it is
+if not routed:
+    print("route: no net without wires, nothing to route")
+    open(f"{run_dir}/{stage}.nets", "w").close()
+    session.design.writeDb(f"{run_dir}/{stage}_routed.odb")
+    sys.exit(0)
 
 
 # the shapes of a wire: segments and vias as the path iterator gives them
@@ -98,15 +113,25 @@ def signature(shapes):
     return sorted((shape[0].getName(), *extent(shape)) for shape in shapes)
 
 
-# the changed nets' guides, widened by the clearance, mark where the router must see the other nets' wires as
-# ordinary wires: it checks no corner spacing against a special wire, so a rerouted net kept 30 such
-# violations against held wires that sign-off found
-clearance = int(round(session.number("eco_route_clearance") * block.getDbUnitsPerMicron()))
+# where the router must see the other nets' wires as ordinary wires, widened by the clearance: it checks no
+# corner spacing against a special wire, so a rerouted net kept 30 such violations against held wires that
+# sign-off found. ROUTE_KEEP=guides (the default) takes the changed nets' guides; ROUTE_KEEP=none holds every
+# other net, for changes spread over the die. On top-route-7's post-route repair the guides of its long
+# repaired nets kept 13,656 nets ordinary (and the cells on the changed nets 7,239), and the router's first
+# pass over them left 2,931 violations, found as it swept the die: the router's own check finds single-net
+# end-of-line markers on the routed database before any repair too (58 in a 60 um square of it, on M2 at
+# y = 139.66 um), which the router then works on wherever such a net is ordinary. With every other net held,
+# the check after the route finds any held net that a routed one comes too close to, and the next attempt
+# routes that net again
+keep = os.environ.get("ROUTE_KEEP", "guides")
+if keep not in ("guides", "none"):
+    sys.exit(f"route: ROUTE_KEEP is {keep}, neither guides nor none")
+clearance = int(round(session.number("route_clearance") * block.getDbUnitsPerMicron()))
 bin_size = 10 * clearance
 bins = {}
 for net in routed:
-    for guide in net.getGuides():
-        box = guide.getBox()
+    boxes = [guide.getBox() for guide in net.getGuides()] if keep == "guides" else []
+    for box in boxes:
         area = (box.xMin() - clearance, box.yMin() - clearance, box.xMax() + clearance, box.yMax() + clearance)
         for bin_x in range(area[0] // bin_size, area[2] // bin_size + 1):
             for bin_y in range(area[1] // bin_size, area[3] // bin_size + 1):
@@ -150,8 +175,9 @@ for net in block.getNets():
     wire.detach()
     net.setSpecial()
     held.append((net, swire, wire, guides))
-print(f"route: {len(held)} nets held, {len(kept)} kept as ordinary nets within {session.setting('eco_route_clearance')} um"
-      f" of the changed nets' guides, {len(routed)} to route")
+where = f"{len(kept)} kept as ordinary nets within {session.setting('route_clearance')} um of the changed nets' guides" \
+    if keep == "guides" else "none kept as ordinary nets"
+print(f"route: {len(held)} nets held, {where}, {len(routed)} to route")
 
 # with the other nets held, the router ended in a segmentation fault while it wrote its access points back
 # over those of the base revision's route (updateDbAccessPoints); they are cleared first, as in a database
@@ -166,7 +192,10 @@ for master, index in pin_access:
         master.clearPinAccess(index)
 
 session.tcl("set_routing_layers -signal $min_routing_layer-$max_routing_layer")
-session.tcl(f"detailed_route -output_drc {run_dir}/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1")
+session.tcl(f"detailed_route -output_drc {run_dir}/{stage}_drc.rpt -drc_report_iter_step 5 -verbose 1")
+violations = int(session.tcl("drt::detailed_route_num_drvs"))
+if violations:
+    sys.exit(f"route: the router ended with {violations} violations, see {run_dir}/{stage}_drc.rpt")
 
 # the held nets get their own wires and guides back
 for net, swire, wire, guides in held:
@@ -185,8 +214,8 @@ print(f"route: {len(routed)} nets routed, {len(held)} held nets restored")
 # the nets whose wires the router wrote, for the check that follows
 rewired = [net for net, before in kept if signature(wire_shapes(net.getWire()) + patches(net.getWire())) != before]
 print(f"route: {len(rewired)} of the {len(kept)} ordinary nets with other wires than before")
-with open(f"{run_dir}/route.nets", "w") as names:
+with open(f"{run_dir}/{stage}.nets", "w") as names:
     names.write("".join(f"{net.getName()}\n" for net in routed + rewired))
 
-session.tcl(f"check_antennas -report_file {run_dir}/detail_route_antennas.rpt")
-session.design.writeDb(f"{run_dir}/route.odb")
+session.tcl(f"check_antennas -report_file {run_dir}/{stage}_antennas.rpt")
+session.design.writeDb(f"{run_dir}/{stage}_routed.odb")

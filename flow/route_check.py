@@ -1,3 +1,5 @@
+# the router's own check around the nets that flow/route_changed.py routed or rewired, window by window; a
+# violation between such a net and a held one names the held net for the next attempt (RUN_DIR/ROUTE_STAGE_retry.nets)
 import os
 import re
 import sys
@@ -8,22 +10,24 @@ sys.path.insert(0, "flow")
 from session import Session
 
 run_dir = os.environ["RUN_DIR"]
-database = sys.argv[1] if len(sys.argv) > 1 else f"{run_dir}/route.odb"
+stage = os.environ["ROUTE_STAGE"]
+database = sys.argv[1] if len(sys.argv) > 1 else f"{run_dir}/{stage}_routed.odb"
 session = Session()
+session.tcl("source flow/route_settings.tcl")
 session.read_database(database)
 block = session.design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 # the nets that the route wrote, and every net by its name without the escapes of the report
-changed = {name for name in open(f"{run_dir}/route.nets").read().split()}
+changed = {name for name in open(f"{run_dir}/{stage}.nets").read().split()}
 nets = {}
 for net in block.getNets():
     nets.setdefault(net.getName().replace("\\", ""), []).append(net.getName())
 
 # the router's own check over windows that hold wires of those nets; the whole area at once took 15 GB. Each
 # window is checked with a margin, and a violation belongs to the window that holds its centre
-window = int(round(session.number("eco_check_window") * dbu))
-margin = int(round(session.number("eco_check_margin") * dbu))
+window = int(round(session.number("route_check_window") * dbu))
+margin = int(round(session.number("route_check_margin") * dbu))
 die = block.getDieArea()
 windows = set()
 for name in changed:
@@ -44,7 +48,7 @@ print(f"route_check: {len(changed)} nets routed or rewired, {len(windows)} windo
 
 marker = re.compile(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)")
 found = []
-report = f"{run_dir}/route_check_window.rpt"
+report = f"{run_dir}/{stage}_check_window.rpt"
 for column, row in sorted(windows):
     x0 = die.xMin() + column * window
     y0 = die.yMin() + row * window
@@ -90,6 +94,6 @@ print(f"route_check: {len(found) - base - single} violations between routed or r
       f" those others, {own} among routed nets alone; {single} on one routed net alone and {base} among nets that"
       f" kept their wires, not judged")
 if retry:
-    with open(f"{run_dir}/route_retry.nets", "a") as names:
+    with open(f"{run_dir}/{stage}_retry.nets", "a") as names:
         names.write("".join(f"{name}\n" for name in sorted(retry)))
 sys.exit(1 if retry or own else 0)
