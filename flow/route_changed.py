@@ -38,17 +38,18 @@ if os.path.isfile(retry_file):
                 cleared += 1
     print(f"route: {len(pins)} pins without access point before, wires of {cleared} nets removed")
 
-# nets that the check after an earlier attempt found too close to a routed net are routed again as well
+# nets that the check after an earlier attempt found too close to a routed net become ordinary nets with their
+# wires, so that the router sees every rule against them and moves either net. Routed again from scratch as
+# held nets' neighbours, they met other held nets instead: on top-route-7's repair the check found 37, 21 and
+# 24 such violations in three attempts
 retry_file = f"{run_dir}/{stage}_retry.nets"
+retried = set()
 if os.path.isfile(retry_file):
-    names = open(retry_file).read().split()
-    for name in names:
-        net = block.findNet(name)
-        if net is None:
+    retried = set(open(retry_file).read().split())
+    for name in retried:
+        if block.findNet(name) is None:
             sys.exit(f"route: no net {name}")
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-    print(f"route: {len(names)} nets too close to a routed net before, their wires removed")
+    print(f"route: {len(retried)} nets too close to a routed net before, kept as ordinary nets")
 
 routed = [net for net in block.getNets() if not net.isSpecial() and net.getSigType() in ("SIGNAL", "CLOCK")
           and net.getWire() is None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1]
@@ -160,7 +161,7 @@ for net in block.getNets():
     if net.isSpecial() or wire is None:
         continue
     shapes = wire_shapes(wire)
-    if any(near(*extent(shape)) for shape in shapes + patches(wire)):
+    if net.getName() in retried or any(near(*extent(shape)) for shape in shapes + patches(wire)):
         kept.append((net, signature(shapes + patches(wire))))
         continue
     swire = odb.dbSWire_create(net, "ROUTED")

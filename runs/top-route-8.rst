@@ -1,0 +1,128 @@
+Top post-route repair on top-route-7's routed database
+=====================================================
+
+top-route-8 is not a new build from synthesis: it takes top-route-7's routed database
+(commit 6387a17 up to detailed route) and runs the extraction and the post-route repair
+again with the scripts of commit 6854f02 and later. The tile and every top stage up to
+detailed route are unchanged; the tile's extraction, views and GDS were rebuilt by make
+because the extraction script changed, and came out byte for byte as before (md5 of the
+views and sha256 of the GDS and database compared by hand), so the tile's recorded
+sign-off run still holds.
+
+The flow's own timing read the constraints before the parasitics
+-----------------------------------------------------------------
+
+The port budgets are written against the register nearest the mean clock arrival
+(at_mean_arrival), and that register is picked when the constraints are read. The
+extraction stage and the post-route repair read the constraints before the SPEF, so the
+register was picked on no parasitics at all. Read in sign-off's order (parasitics
+first, in a session outside the flow), the same extracted database gave sign-off's own
+figures, where the flow's report had shown other paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - setup SS (ps)
+     - hold FF (ps)
+     - worst setup path
+   * - flow, constraints first
+     - -59.7
+     - -13.8
+     - res1_ready to u_reorder.stage_valid[1]_reg
+   * - parasitics first
+     - -25.0
+     - -13.8
+     - slot1_entry[2]_reg to stash1_result[20]_reg
+   * - sign-off probe of top-route-7
+     - -25.0
+     - -13.8
+     - slot1_entry[2]_reg to stash1_result[20]_reg
+
+The ready inputs read -13.5 ps with the parasitics first, and the 35 result outputs
+that missed hold in the flow's report pass. top-route-7's record explains the port
+misses by clock arrivals taken from this wrong reference; that part of its diagnosis
+does not hold. Both scripts now read the parasitics first (commit 6854f02); the
+extraction stage then reads setup -25.0 ps (TNS -87.7) at SS and hold -13.8 ps
+(TNS -66.1) at FF, as sign-off did.
+
+What sign-off's probe of top-route-7 found, by cause
+-----------------------------------------------------
+
+Each item was read on the extracted database in a session outside the flow
+(report_checks, and the clock arrival of every register on a port path):
+
+- Port skew 65.3 ps at SS: the registers of two reorder stages (u_reorder.g_stage[3]
+  and [2]) sit behind their own clock gates. The global-route stage's balancing
+  (flow/clock_balance.tcl) evens out each clock gate's registers as a group and gives
+  only free-running port registers their own delay buffers; these port registers are
+  gated, so it never looked at them one by one. They stood 57 to 65 ps before the mean
+  of all registers at SS, 40 ps at FF.
+- Clock slew 102.5 ps at TT at port_valid[0]_reg/CLK: its own leaf buffer from the
+  clock tree stage (far_clock_buffer_3, BUFx6f) sits 97 um away. No other clock pin was
+  over 63 ps at SS.
+- Signal slew, 9 pins at SS, worst 0.414 ns: input buffers of the APB data inputs
+  (BUFx2) at the south edge, each driving about 140 um up to its loads.
+- Setup -25.0 ps at SS: the stash compare path from slot1_entry[2]_reg to
+  stash1_result[20]_reg, 14 stages, most in LVT, with the capture clock 97 ps before the
+  launch clock.
+- Hold -13.8 ps at FF: scan inputs of u_merge.u_slot0_late from u_merge.u_mover_late,
+  80 ps of clock skew between the two gated branches, already through an HB4 hold cell.
+
+The repair
+----------
+
+The post-route repair (flow/post_route.tcl) now also:
+
+- splits a clock pin over 80 ps of slew at SS (one pin) with a copy of its leaf buffer
+  halfway along the wire;
+- moves port registers outside 45 ps of the mean register arrival by the flavour of
+  their clock cells, which keeps the layout and the wires: an early register's cells to
+  RVT, nearest the register first. Four rounds, 17 clock buffers to RVT, worst port
+  register 65.3 to 43.2 ps on the extracted wires (before routing the new nets);
+- as before: drivers over their slew limit to SLVT (7), repair_design for the rest (15
+  buffers), setup cells to SLVT (6 swaps), hold by flavour (4 cells) and hold cells (27).
+
+The repair printed "setup -809.9 ps" after its hold cells, and the same figure in
+session 9's trial; find_timing_paths found no path under -100 ps on that database, and
+report_checks showed +8.4 ps. The cause of that figure was not found.
+
+Routing the changed nets
+------------------------
+
+The repair changes 43 cells and 88 nets across the whole die. Three ways of routing
+them were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - way
+     - result
+   * - the router on the whole database, first pass only for nets without wires
+     - 2,178 violations after a first pass of 40 minutes; the second pass reached 20%
+       in 14 minutes; stopped
+   * - every other net held as a special net, the nets near the changed nets' guides
+       (13,656) or cells (7,239) kept as ordinary nets
+     - 2,931 violations after a first pass of 27 minutes (guides); the cells variant
+       swept at the same pace; both stopped
+   * - every other net held (ROUTE_KEEP=none)
+     - 146 nets routed clean in 791 s; the router's own check then found 37 corner
+       spacing violations against held wires, which the router does not check against
+       special wires. Rerouting those held nets from scratch gave 21 and then 24 new
+       ones in attempts 2 and 3, at the east end (x 680 to 695 um); stopped
+
+The router's own check finds single-net end-of-line markers on the routed database of
+top-route-7 before any repair (58 in a 60 um square at x 200 to 260 um, y 100 to 160
+um, on M2 at y = 139.66 um), so every way that makes many nets ordinary again gives the
+router thousands of markers to work on. Sign-off's DRC on the layout passed top-route-7
+with these, so they are the router's view of the tiles' abstracts and its own patches,
+not violations in the GDS.
+
+The stage now keeps the nets that the check names as ordinary nets with their wires in
+the next attempt, so that the router checks every rule against them and moves either
+net (the commit that adds this record).
+
+Results
+-------
+
+With that, the repair route ended clean in attempt 3 (37 nets kept ordinary; the router 32, 1, 0 violations), and the final extraction, GDS and picture followed. The whole sign-off run of the result has not been run; the top stays open in signoff/pending.
