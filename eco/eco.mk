@@ -7,9 +7,11 @@ eco_env = LEVEL_CONFIG=eco/config.tcl RUN_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE)
 eco_sources = $(call sums,eco/config.tcl flow/top/config.tcl) $(flow_sources)
 
 # functional constraints with the revision's port budgets; the shift constraints stay as they are
+# (patch writes to its output and make moves it: patch 2.8 refuses an output path through a symbolic link)
 $(ECO_BUILD)/lkup_top_func.sdc: constraints/lkup_top_func.sdc eco/lkup_top_func.sdc.patch
 	mkdir -p $(@D)
-	patch -s -o $@ constraints/lkup_top_func.sdc eco/lkup_top_func.sdc.patch
+	patch -s -o - constraints/lkup_top_func.sdc eco/lkup_top_func.sdc.patch > $@.partial
+	mv $@.partial $@
 
 # pins onto the north edge and m7 opened over the north row for them
 $(ECO_BUILD)/pins.odb: $(ECO_BASE)/final.odb $(call sums,eco/pins.py) $(eco_sources)

@@ -47,9 +47,53 @@ if {$level eq "top" && $::env(TILE_SPEF) ne ""} {
     }
 }
 
+# the port budgets count from the register nearest the mean clock arrival of the level's own registers, as in
+# the level's sign-off, where the tiles and the SRAMs are macros and their registers are not counted; with the
+# tile netlists in this session, at_mean_arrival would average over the tiles' registers as well and move the
+# reference (by 30 ps at FF and 55 ps at SS on top-route-8), so a session copy of the constraints asks this
+# procedure instead, which ranks like at_mean_arrival over the registers outside the tiles and SRAMs
+proc level_mean_arrival {clock} {
+    set name [sta::get_name [sta::get_clock_error clock $clock]]
+    foreach other [sta::all_clocks] {
+        if {![$other is_virtual] && ![$other is_propagated]} { sta::set_propagated_clock $other }
+    }
+    set pins {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $name] {
+        set label [sta::get_full_name $pin]
+        if {[string match u_tile_*/* $label] || [string match fakeram_* [[[$pin instance] cell] name]]} continue
+        dict set pins $pin $corners
+    }
+    if {![dict size $pins]} {
+        error "flat timing: no register of the level's own on $name"
+    }
+    set times {}
+    dict for {pin corners} $pins { dict for {corner time} $corners { dict lappend times $corner $time } }
+    set means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $name] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts "flat timing: $name reference $label, [dict size $pins] registers of the level, means [dict map {corner time} $means { format %.1f [sta::time_sta_ui $time] }]"
+    return [list -clock $name -reference_pin $pin]
+}
+
 # constraints of the mode, on the built clock tree
 set ::clock_tree_built 1
-read_sdc constraints/lkup_${level}_$mode.sdc
+set channel [open constraints/lkup_${level}_$mode.sdc]
+set text [read $channel]
+close $channel
+if {![regsub -all {\[at_mean_arrival (\w+)\]} $text {[level_mean_arrival \1]} text]} {
+    error "flat timing: no at_mean_arrival in constraints/lkup_${level}_$mode.sdc"
+}
+set channel [open $session_dir/constraints.sdc w]
+puts -nonewline $channel $text
+close $channel
+read_sdc $session_dir/constraints.sdc
 if {$::env(FLAT_EXTRA_SDC) ne ""} {
     read_sdc $::env(FLAT_EXTRA_SDC)
 }
