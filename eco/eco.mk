@@ -24,9 +24,11 @@ $(ECO_BUILD)/buffer.odb: $(ECO_BUILD)/pins.odb $(ECO_BUILD)/lkup_top_func.sdc $(
 	$(eco_env) $(OPENROAD) eco/buffer.tcl > $(@D)/buffer.log 2>&1 || (tail -20 $(@D)/buffer.log; false)
 
 # detailed routing of the changed nets, the others held, with the router's own check around them, in up to
-# ECO_ROUTE_ATTEMPTS attempts (flow/route_changed.sh)
+# ECO_ROUTE_ATTEMPTS attempts (flow/route_changed.sh); every other net is held, as in the base's repair route,
+# since keeping the 4,458 nets near the changed nets' guides ordinary left the router 825 violations after its
+# first pass on top-route-8 (stopped in its second)
 $(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/buffer.odb $(call sums,flow/route_changed.sh flow/route_changed.py flow/route_check.py flow/route_settings.tcl) $(eco_sources)
-	$(eco_env) ROUTE_FROM=$< ROUTE_TO=$@ ROUTE_STAGE=detail_route ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) flow/route_changed.sh
+	$(eco_env) ROUTE_FROM=$< ROUTE_TO=$@ ROUTE_STAGE=detail_route ROUTE_KEEP=none ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) flow/route_changed.sh
 
 # fill, netlist, def, extraction and reports as in the flow's extraction stage; the revision has no
 # post-route repair, so its final files are the extracted ones

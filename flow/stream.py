@@ -35,5 +35,10 @@ if empty:
 orphans = sorted(cell.name for cell in stream.each_cell() if cell.name != design and cell.parent_cells() == 0)
 if orphans:
     raise SystemExit(f"stream: cells outside the design: {orphans}")
-stream.write(gds_file)
+# without the time stamps of the library and its cells the same layout gives the same file, so that a rebuilt
+# level keeps the GDS that its recorded sign-off run judged
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+stream.write(gds_file, save)
 print(f"stream: {gds_file}, {stream.cells()} cells")
