@@ -354,6 +354,30 @@ is an estimate.
      -
      - top-route-7.rst
 
+   * - top-route-8
+     - 3133b8e
+     - lkup_top
+     - top-route-7's routed database: post-route repair on parasitics first (port registers' clock cells by flavour, far clock sink split, hold cells), repair route clean in attempt 3, final extraction, final swap (one driver to SLVT); whole sign-off (see the record for the run before the final swap)
+     - +11.1 (extracted)
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 (router, sign-off drc)
+     -
+     - top-route-8.rst
+
+   * - post-route-5
+     - (not kept)
+     - lkup_top
+     - top-route-8's repair with the flavour swap at 90% of the slew limit, on a copy of the build folder; stopped in its first repair-route check once the final swap had closed the last slew pin
+     -
+     -
+     -
+     -
+     - 42 (router's check, attempt 1)
+     -
+     - top-route-8.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on. From top-route-5 on, every top stage runs at

@@ -125,4 +125,57 @@ net (the commit that adds this record).
 Results
 -------
 
-With that, the repair route ended clean in attempt 3 (37 nets kept ordinary; the router 32, 1, 0 violations), and the final extraction, GDS and picture followed. The whole sign-off run of the result has not been run; the top stays open in signoff/pending.
+With that, the repair route ended clean in attempt 3 (37 nets kept ordinary; the router
+32, 1, 0 violations), and the final extraction, GDS and picture followed. The flow's
+final reports read setup +11.1 ps at SS and hold +4.6 ps at FF, and one pin over its
+slew limit, output16873/A at 330.4 ps against 320.
+
+Whole sign-off run of that database (commit fb13263, SIGNOFF FAIL), the tool's own lines:
+
+.. code-block:: text
+
+   slack     setup/func/SS  0.01112 ns, slot1_entry[1]_reg/QN to g_bank[5].u_bank_port.u_launch_gate.u_icg/ENA
+             hold/func/FF   0.004636 ns, lookup1_result[19]_reg/QN to u_reorder.entry_data[202]_reg/D
+   clocks    port_skew/func/SS/clk  0.043101 ns (at most 0.0625); 0 of 298 port registers over
+             port_skew/func/FF/clk  0.031205 ns; port_skew/func/TT/clk 0.033802 ns
+             slew/func/TT   55.647 ps (at most 60), g_bank[15].u_bank_port.u_capture_gate.enable_reg/CLK; 0 of 10151 pins over
+   electrical slew/func/SS  1 pins over; worst output16873/A 0.3304 ns (at most 0.32)
+   drc, lvs, routing, grid, power, macros, crossings, gatesim, rtl, mutants: PASS
+   levels    fail lkup_tile: no run of its own has judged this GDS
+   record    runs/signoff.csv has no row for lkup_top
+
+Slack, clocks and IR failed only on their pending rows, which no item failed under any
+more. The IR figures of this run (0.163% on VDD, 0.171% on VSS) leave the tiles' power
+out, because the tile's recorded run did not match its GDS (see below), and are not
+counted as the block's figure.
+
+The tile's GDS had been streamed again by make (same database, sha256 of final.odb as
+judged), and KLayout writes the time of writing into a GDS, so the file differed from the
+one the tile's run judged. The stream now writes no time stamps (flow/stream.py): two
+streams of the same database give the same file (sha256 compared), and the tile's
+sign-off runs again on it.
+
+The last slew pin
+-----------------
+
+output16873/A (the output buffer of prdata[21], driven by _34709_, INVx2 in RVT, 133 um
+away) was under its limit when the repair ran. The repair route rerouted net16793 (an
+APB input net, whose buffer went to SLVT and got a repair buffer) beside it: in the final
+parasitics net16856 carries 24.4 fF against 21.5 fF before, 4.4 fF of it coupling to
+net16793. A new stage (flow/final_swap.tcl, run by make after the final extraction)
+takes every pin over its slew or capacitance limit on the final parasitics and moves its
+driver to the fastest flavour where the driver's paths keep the hold margin: a flavour
+keeps the cell's layout and pins, so the wires and the extraction stay as they are. It
+moved _34709_ to SLVT (290.0 ps), left no pin over, and the flow's timing is unchanged
+(setup +11.1 ps at SS, hold +4.6 ps at FF).
+
+A second way was tried and stopped: the post-route repair's flavour swap taken down to
+90% of the slew limit, on a copy of the build folder. Its repair moved 15 drivers (7
+before) and changed 37 cells and 76 nets; it was stopped in its first route check once
+the final swap had closed the pin without routing anything again, and the change was not
+kept.
+
+Flat timing on the final netlists (make flat-timing): 4 of 4 sessions pass, setup
++10.3 ps at SS, hold +4.6 ps at FF, once the port budgets count from the top's own
+registers (commit 058f07b); with the tiles' registers in the mean, the reference moved
+30 ps at FF and 55 ps at SS and hold read -3.0 ps on key0_data[3] to port0_data[3]_reg.

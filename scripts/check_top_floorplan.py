@@ -241,10 +241,12 @@ check("signal layers", flow["max_routing_layer"] == top_layer and not high_signa
 supply_boxes = [box for net in block.getNets() if net.isSpecial() for swire in net.getSWires()
                 for box in swire.getWires() if not box.isVia()]
 supply_layers = {box.getTechLayer().getName() for box in supply_boxes}
-# on the signal top layer the supplies have only via landings, never a strap
-top_straps = [box for box in supply_boxes if box.getTechLayer().getName() == top_layer and max(box.getDX(), box.getDY()) > dbu // 5]
+# on the signal top layer the supplies have only via landings, never a strap; the resized grid's stacks from M8
+# to M6 land on M7 with three cuts in a stripe 0.236 um long (43,929 of them in top-route-8), so a landing is
+# at most 0.25 um and anything longer counts as a strap
+top_straps = [box for box in supply_boxes if box.getTechLayer().getName() == top_layer and max(box.getDX(), box.getDY()) > dbu // 4]
 check("supply layers", not [layer for layer in supply_layers if level.get(layer, 0) > level[top_supply]] and not top_straps,
-      f"{sorted(supply_layers)}, limit {top_supply}, {len(top_straps)} {top_layer} shapes longer than 0.2 um")
+      f"{sorted(supply_layers)}, limit {top_supply}, {len(top_straps)} {top_layer} shapes longer than 0.25 um")
 
 
 # port registers within reach of their pin group: distance from the cell centre to the nearest point of the group
