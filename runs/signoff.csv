@@ -14,3 +14,19 @@ lkup_tile,setup_slack_ns,0.082035
 lkup_tile,synth_cells,12976
 lkup_tile,timed_endpoints,14812
 lkup_tile,wire_length_um,144337
+lkup_top,bench_idle_latency_cycles,11
+lkup_top,bench_keys_per_cycle,1.958
+lkup_top,bench_repeat_keys_per_cycle,2
+lkup_top,cell_area_um2,8277.93
+lkup_top,core_area_um2,235133
+lkup_top,die_area_um2,247976
+lkup_top,excepted_endpoints,1808
+lkup_top,exceptions,15
+lkup_top,hold_slack_ns,0.004636
+lkup_top,max_delays_ns,11.25
+lkup_top,period_ns,1.25
+lkup_top,power_mw,263.819
+lkup_top,setup_slack_ns,0.01112
+lkup_top,synth_cells,38824
+lkup_top,timed_endpoints,44428
+lkup_top,wire_length_um,949939
