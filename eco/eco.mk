@@ -31,14 +31,17 @@ $(ECO_BUILD)/detail_route.odb: $(ECO_BUILD)/buffer.odb $(call sums,flow/route_ch
 	$(eco_env) ROUTE_FROM=$< ROUTE_TO=$@ ROUTE_STAGE=detail_route ROUTE_KEEP=none ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) flow/route_changed.sh
 
 # fill, netlist, def, extraction and reports as in the flow's extraction stage; the revision has no
-# post-route repair, so its final files are the extracted ones
+# post-route repair, so its final files are the extracted ones, after the final swap of the base revision
+# (flow/final_swap.tcl: drivers of pins over their electrical limits to the fastest flavour)
 $(ECO_BUILD)/extract.odb: $(ECO_BUILD)/detail_route.odb $(call sums,flow/extract.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl) $(eco_sources)
 	$(eco_env) $(OPENROAD) flow/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 
 $(ECO_BUILD)/extract.v $(ECO_BUILD)/extract.def $(ECO_BUILD)/extract.spef: $(ECO_BUILD)/extract.odb
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/extract.odb
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/extract.odb $(call sums,flow/final_swap.tcl)
 	for suffix in def v spef odb; do cp $(@D)/extract.$$suffix $(@D)/final.$$suffix; done
+	$(eco_env) /usr/bin/time -f "%e s %M kB" -o $(@D)/final_swap.time openroad -no_init -threads $(FLOW_THREADS) -exit \
+	    flow/final_swap.tcl > $(@D)/final_swap.log 2>&1 || { tail -20 $(@D)/final_swap.log; rm -f $@; exit 1; }
 
 $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb
 

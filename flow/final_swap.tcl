@@ -1,4 +1,4 @@
-# last electrical repair of a level with the post-route repair, on its final routed and extracted database
+# last electrical and setup repair of a routed level by flavour, on its final routed and extracted database
 #
 # Routing the post-route repair's changed nets moves the wires beside them: on top-route-8 a rerouted piece of
 # an APB input net ran beside net16856 and added 4.4 fF of coupling, so output16873/A read 330.4 ps of slew at
@@ -6,8 +6,9 @@
 # pin over its slew or capacitance limit on the final parasitics moves to the fastest flavour where its paths
 # keep the hold margin. A flavour keeps the cell's layout and pins, so no wire changes and the extracted
 # parasitics stay those of the layout; the database, netlist and DEF are written again, the parasitics file
-# gets the new driver names, and the reports are made again. A pin that a flavour does not bring under its
-# limit fails the stage.
+# gets the new driver names, and the reports are made again. Setup paths under zero at SS get the same
+# treatment, cell by cell (below). A pin that a flavour does not bring under its limit, or a setup path left
+# under zero, fails the stage.
 
 source flow/platform.tcl
 source $::env(LEVEL_CONFIG)
@@ -70,10 +71,67 @@ foreach name [violators $run_dir/final_swap_before.rpt] {
     puts [format "final_swap: %s over its electrical limit; %s from %s to %s, slew %.1f ps" $name \
         [get_full_name $cell] $master $fast_master [get_property $pin slew_max]]
 }
+# setup: a path under zero at the slow corner moves its slowest cell that can take it to the fastest flavour,
+# one at a time, where the cell's own paths keep the hold margin; the launching register keeps its flavour
+# (the ECO revision's res0_ready path to u_reorder.g_stage[3]'s clock gate read -4.3 ps on its extracted
+# database, where its buffering stage had estimated +121.7 ps for the ready inputs)
+set tried {}
+for {set round 0} {$round < 100} {incr round} {
+    set paths [find_timing_paths -corner slow -path_delay max -group_path_count 1 -endpoint_path_count 1 -slack_max 0]
+    if {[llength $paths] == 0} {
+        break
+    }
+    set path [lindex $paths 0]
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set stages {}
+    set previous ""
+    set launch 1
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            if {!$launch} {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                set fast_master [regsub {_[A-Z]+$} $master _$fast_tag]
+                if {$fast_master ne $master && [llength [get_lib_cells -quiet */$fast_master]] > 0
+                    && [get_full_name $cell] ni $tried} {
+                    lappend stages [list [expr {$arrival - $previous}] $cell $master $fast_master $pin]
+                }
+            }
+            set launch 0
+        }
+        set previous $arrival
+    }
+    if {[llength $stages] == 0} {
+        puts [format "final_swap: %s setup %.1f ps, no cell on its path left to swap" [get_full_name $endpoint] $slack]
+        break
+    }
+    lassign [lindex [lsort -real -decreasing -index 0 $stages] 0] delay cell master fast_master driver
+    lappend tried [get_full_name $cell]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    set inputs_before [tcl::mathfunc::min $hold_margin {*}[lmap input $inputs {get_property $input slack_min}]]
+    replace_cell $cell $fast_master
+    set inputs_after [tcl::mathfunc::min $hold_margin {*}[lmap input $inputs {get_property $input slack_min}]]
+    if {[get_property $driver slack_min] < $hold_margin || $inputs_after < $inputs_before} {
+        replace_cell $cell $master
+        puts "final_swap: [get_full_name $endpoint] setup; [get_full_name $cell] to $fast_master would break hold, kept"
+        continue
+    }
+    lappend swaps [get_full_name $cell] $master $fast_master
+    puts [format "final_swap: %s setup %.1f ps; %s from %s to %s, setup %.1f ps" [get_full_name $endpoint] $slack \
+        [get_full_name $cell] $master $fast_master [get_property $endpoint slack_max]]
+}
+set setup_left [worst_slack -corner slow -max]
+
 set left [violators $run_dir/final_swap_after.rpt]
-puts "final_swap: [expr {[llength $swaps] / 3}] drivers to the fastest flavour, [llength $left] pins over their limits left"
+puts [format "final_swap: %d cells to the fastest flavour; %d pins over their electrical limits and setup %.1f ps at the slow corner left" [expr {[llength $swaps] / 3}] [llength $left] $setup_left]
 if {[llength $left] > 0} {
     error "final_swap: pins over their electrical limits left: [join $left {, }]"
+}
+if {$setup_left < 0} {
+    error [format "final_swap: setup %.1f ps left at the slow corner" $setup_left]
 }
 
 if {[llength $swaps] > 0} {
