@@ -105,8 +105,9 @@ fails each of its five variants with the expected error. The fill run
        limit is shared as 0.4% in the tile and 1.6% at the top.
      - Power and IR checks of sign-off at both levels, and the first IR run of the
        placed top grid, which sizes the M8 and M9 straps.
-     - tile passed (runs/, tile-route-4: 32.4 mW on the workload, drop 0.22% of
-       0.4%), top open, not run
+     - passed: tile (tile-route-4: 32.4 mW on the workload, drop 0.22% of 0.4%;
+       tile-route-5: 0.21%), top (sign-off of top-route-8: 263.8 mW, drop 1.08% on
+       VDD and 1.04% on VSS of 1.6%, on the grid resized in top-route-4)
    * - DR-9
      - With thresholds near the mean fill, every bank stays above the start
        threshold, and the mover moves entries back and forth without end and delays

@@ -179,3 +179,34 @@ Flat timing on the final netlists (make flat-timing): 4 of 4 sessions pass, setu
 +10.3 ps at SS, hold +4.6 ps at FF, once the port budgets count from the top's own
 registers (commit 058f07b); with the tiles' registers in the mean, the reference moved
 30 ps at FF and 55 ps at SS and hold read -3.0 ps on key0_data[3] to port0_data[3]_reg.
+
+Sign-off
+--------
+
+The whole sign-off run of the final database with the swap (commit 3133b8e, tile signed
+again on its GDS without time stamps first) gave SIGNOFF PASS, and its figures were
+recorded in runs/signoff.csv (``signoff run signoff/lkup_top.toml --record``):
+
+.. code-block:: text
+
+   slack      setup/func/SS   0.01112 ns, slot1_entry[1]_reg/QN to g_bank[5].u_bank_port.u_launch_gate.u_icg/ENA
+              hold/func/FF    0.004636 ns, lookup1_result[19]_reg/QN to u_reorder.entry_data[202]_reg/D
+   electrical slew/func/SS    0 pins over; worst mover_bank[0]_reg/D 0.2966 ns (at most 0.32)
+   clocks     port_skew/func/SS/clk  0.043101 ns (at most 0.0625); 0 of 298 port registers over
+              slew/func/TT    55.647 ps (at most 60); 0 of 10151 pins over
+   ir         drop/VDD 1.0817 % (at most 1.6), 7.57 mV at u_tile_n2
+              drop/VSS 1.0434 % (at most 1.6), 7.3 mV at u_tile_s3
+   power      total 263.8 mW on the run test=workload, mode func, corner TT
+   drc        ran 258 rules; lvs: 0 of 49932 nets open, 0 shorts
+   SIGNOFF PASS lkup_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+IR drop, power and every slack through an SRAM rest on the abstract fakeram models and
+are estimates. The VDD drop map of this run is runs/lkup_top_ir_vdd_route8.png
+(``python3 scripts/ir_map.py build/signoff/lkup_top/ir/VDD.voltage.csv --supply 0.7
+--output runs/lkup_top_ir_vdd_route8.png``; 0 to 2% from blue to red, each tile drawn
+as the worst of its pins): the worst pin is a tile's at (438.5, 281.8) um, and the spine
+is under 0.6% everywhere. The routed top's own checks on the same database: floorplan and routed
+check (make flow-top-check-routed) all passed, SLVT share 0.9% of 49,073 cells; scan
+shift through all 16 chains (make flow-top-scan) SCAN SHIFT PASS; flat timing 4 of 4
+sessions pass.
+
