@@ -205,7 +205,7 @@ are estimates. The VDD drop map of this run is runs/lkup_top_ir_vdd_route8.png
 (``python3 scripts/ir_map.py build/signoff/lkup_top/ir/VDD.voltage.csv --supply 0.7
 --output runs/lkup_top_ir_vdd_route8.png``; 0 to 2% from blue to red, each tile drawn
 as the worst of its pins): the worst pin is a tile's at (438.5, 281.8) um, and the spine
-is under 0.6% everywhere. The routed top's own checks on the same database: floorplan and routed
+stays under 0.26% (worst delaybuf_162_clk, 1.82 mV). The routed top's own checks on the same database: floorplan and routed
 check (make flow-top-check-routed) all passed, SLVT share 0.9% of 49,073 cells; scan
 shift through all 16 chains (make flow-top-scan) SCAN SHIFT PASS; flat timing 4 of 4
 sessions pass.
