@@ -27,26 +27,23 @@ Status
    * - lkup_tile
      - build/flow/lkup_tile
      - signoff/lkup_tile.toml
-     - tile-route-5, commit 853c7b1
+     - tile-route-5, commit 853c7b1; signed again on its GDS as streamed without time
+       stamps at commit 3133b8e
      - SIGNOFF PASS, recorded
    * - lkup_top, base revision
      - build/flow/lkup_top
      - signoff/lkup_top.toml
-     - top-route-3, commit 8be2772
-     - SIGNOFF FAIL
+     - top-route-8, commit 3133b8e
+     - SIGNOFF PASS, recorded
    * - lkup_top, ECO revision
      - build/flow/lkup_top_eco, from the base revision's routed database
      - signoff/lkup_top_eco.toml
-     - not built yet
+     - top-eco-2, commit 59d9d60
      - not signed off
 
-The block is not signed off. top-route-3 was built before the top's power grid was
-resized. top-route-4 carries the resized grid, and a sign-off probe of four checks on
-its extracted database met IR drop and port skew but not setup, signal slew and one
-clock pin's slew. top-route-5 adds the queue's placement beside the grant registers
-and the post-route repair; it has not been through sign-off. The figures of the
-current build, and every figure of the ECO revision, are measured in sign-off of that
-build. The open items are listed under Known limits.
+The tile and the base revision of the top pass sign-off (SIGNOFF PASS) on the
+layouts that make rebuilds from this repository, and their figures are recorded in
+runs/signoff.csv. The ECO revision (top-eco-2, commit 59d9d60) is built and passes the project's own ECO checks; it is not signed off. The figures below come from those sign-off runs.
 
 .. list-table:: Measured results
    :header-rows: 1
@@ -55,27 +52,35 @@ build. The open items are listed under Known limits.
    * - figure
      - limit
      - lkup_tile, tile-route-5
-     - lkup_top base, top-route-3
+     - lkup_top base, top-route-8
    * - setup slack, func, SS
      - 0
      - +82.0 ps
-     - -3.0 ps at one endpoint
+     - +11.1 ps
    * - hold slack, FF
      - 0
      - +10.0 ps
-     - -8.1 ps at one endpoint
+     - +4.6 ps
+   * - port register skew, clk, SS
+     - 62.5 ps
+     - met
+     - 43.1 ps
+   * - clock pin slew, TT
+     - 60 ps
+     - 49.4 ps
+     - 55.6 ps
    * - static IR drop (estimate)
      - 0.4% tile, 1.6% top
      - 0.21%
-     - 3.03% VDD, 2.82% VSS, grid before the resize
+     - 1.08% VDD, 1.04% VSS
    * - power at 800 MHz (estimate)
      -
      - 32.4 mW
-     - 263.5 mW with the eight tiles
-   * - placed cells
+     - 263.8 mW with the eight tiles
+   * - cells
      -
      - 16,754
-     - 48,548 at the top level
+     - 49,073 at the top level, fill and taps aside
    * - DRC, LVS
      - clean
      - 0 markers judged, LVS traced clean
@@ -238,8 +243,8 @@ track at x = 0.016) over the whole outline, that is the 3,657 tracks at
 x = 0.016 + 0.192 k for k from 0 to 3,656. They run the full height of the block, and
 the block puts no wire, via or power shape on them. The block's floorplan stage
 blocks them for its own router, and the project's floorplan check
-(``make flow-top-check-routed``) finds every shape of the block on one. In
-top-route-3 it found none at placement.
+(``make flow-top-check-routed``) finds every shape of the block on one. On the routed
+database of top-route-8 it found none.
 
 The block's own M7 lies on the other two tracks of every three. The M6 to M8 via
 stacks of the power grid stand on the tracks at x = 0.080 + 1.92 k, wherever an M8
@@ -252,9 +257,11 @@ revision opens that blockage on the 74 tracks of the result pins alone, and the
 result nets use M7 over u_tile_n3 on those tracks. The chip's tracks stay free of the
 block's shapes in both revisions.
 
-The hand-off LEF is written with every occupied layer obstructed over the whole
-outline, so its M7 obstruction also covers the chip's tracks. The chip must open its
-tracks in that obstruction by the rule above before it routes over the block.
+The top's hand-off LEF obstructs every occupied layer over the whole outline except
+the chip's M7 tracks: its M7 obstruction is cut into 3,657 full-height strips between
+them (0.064 to 0.160 um, 0.256 to 0.352 um and so on), each keeping half a wire width
+and a spacing clear of the chip track beside it, so the chip's router sees its tracks
+open over the block.
 
 Power
 -----
@@ -343,6 +350,10 @@ pins. The chip's own drop ahead of the bumps is outside these figures.
      - 1.6%
      - 3.03% VDD, 2.82% VSS
      - top-route-3
+   * - top static IR drop, resized grid, routed, tiles at their recorded power
+     - 1.6%
+     - 1.08% VDD (7.57 mV, at u_tile_n2), 1.04% VSS (7.3 mV, at u_tile_s3)
+     - top-route-8
    * - top grid alone, resized, with the tiles' recorded power and the top's own
        cells left out
      - 1.6%
@@ -354,11 +365,10 @@ pins. The chip's own drop ahead of the bumps is outside these figures.
      - tile-route-5
    * - block power at 800 MHz, eight tiles included
      -
-     - 263.5 mW, about 0.38 A a rail at 0.7 V
-     - top-route-3
+     - 263.8 mW, about 0.38 A a rail at 0.7 V
+     - top-route-8
 
-The drop of the routed top on the resized grid is measured in sign-off of the current
-build. Almost all of a tile's power is the fakeram macros' Liberty power, 31.9 of
+Almost all of a tile's power is the fakeram macros' Liberty power, 31.9 of
 32.4 mW.
 
 Clocks and modes
@@ -396,8 +406,9 @@ there.
 Both clock trees are inside the block. The port budgets are referred to the mean
 arrival of the port's clock at the block's registers, not to the clock pin, so the
 chip's timing must include the block's insertion delay, which the Liberty views carry.
-On the global routes of top-route-3 the free-running clk registers were clocked about
-690 ps after the clk pin at SS. Inside the top, each tile's clock pin is balanced
+In sign-off of top-route-8 the mean clk arrival at the top's registers is 668.8 ps at
+SS, 502.5 ps at TT and 408.5 ps at FF after the clk pin, and the mean pclk arrival
+268.0, 199.6 and 162.2 ps. Inside the top, each tile's clock pin is balanced
 early by the tile's own insertion delay.
 
 .. list-table::
@@ -536,9 +547,9 @@ reset synchronisers to 1.25 ns with no hold check. The key ready and result vali
 outputs and pready are registers gated by the reset, as stated above. prdata, pready
 and pslverr come from pclk flops, so no path runs from an APB input to an APB output.
 res0_ready and res1_ready drive only the enables and input selects of the result port
-registers and the two skid registers behind them. In top-route-3 every port path met
-its base budget, since its one failing setup endpoint lies inside the spine. The ECO
-revision's budgets are measured in sign-off of its first build.
+registers and the two skid registers behind them. In sign-off of top-route-8 every port path
+meets its base budget. The ECO revision's budgets are measured in sign-off of its
+build.
 
 .. list-table:: Tile budgets, inside the top
    :header-rows: 1
@@ -640,46 +651,23 @@ area of at most 248,000 um2.
 Known limits
 ------------
 
-The base revision's open sign-off items, each with its best figure, are listed in
-signoff/pending. Every one comes from top-route-3, before the grid resize and the
-post-route repair stage that top-route-4 carries.
+Open sign-off items stand in signoff/pending with their best figures. The base
+revision has none: its sign-off run on top-route-8 passed every check. The ECO revision is not signed off: its whole sign-off run had not finished when this was written.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 54 20
+Weaknesses found by the project's own runs and probes, none of which a sign-off check
+fails:
 
-   * - item
-     - figure in top-route-3
-     - sign-off key
-   * - setup, func, SS
-     - -3.0 ps at 1 of 22,094 endpoints, from a grant slot register to the launch
-       clock gate of bank 7 over 573 um of wire
-     - slack
-   * - hold, FF
-     - -8.1 ps at 1 of 21,666 endpoints, between two registers of the mover
-     - slack
-   * - signal slew, SS
-     - 2 pins over, worst 0.352 ns against 0.32 ns, after extraction
-     - electrical
-   * - clock slew, TT
-     - 116.2 ps against 60 ps at 14 of 10,151 clock pins, on leaf wires of the pclk
-       tree and of clock gate inputs
-     - clocks
-   * - port register skew, clk
-     - 75.5 ps from the mean register arrival against 62.5 ps, at 4 of 299 port
-       registers
-     - clocks
-   * - static IR drop (estimate)
-     - 3.03% on VDD and 2.82% on VSS against 1.6%, at the south tiles, with each tile
-       counted at its recorded 32.4 mW
-     - ir
-   * - sign-off record of the top
-     - no recorded row until the top passes
-     - record
-   * - flat timing over both levels, the project's own check
-     - setup -3.9 ps at SS, hold -0.3 ps at SS and -8.1 ps at FF, and paddr[1:0]
-       counted as drivers without parasitics
-     - flat_timing
+* A second presetn pulse in the one or two clk cycles before a long command ends, with
+  a second command written after the first pulse, makes the core execute the APB
+  command registers' reset values, an INSERT of the all-zero key (a probe of a
+  surviving mutant). The chip must not pulse presetn again while a command runs.
+* Six buffers in the top's netlist drive no load (place13978, place14113, place14240,
+  place14272, wire17546 and wire17548, left by the clock tree and repair stages), and
+  paddr[1:0] reach no logic; flat timing lists them as drivers without load.
+* The top's port budgets count from the register nearest the mean clock arrival of the
+  top's own registers, as sign-off measures them with the tiles as macros. A flat
+  timing run that averages over the tiles' registers as well moves that reference by
+  30 ps at FF and 55 ps at SS, and then reads hold -3.0 ps on the key data inputs.
 
 These limits hold for every revision:
 
@@ -687,16 +675,16 @@ These limits hold for every revision:
   layouts, and their timing and power are typical-only estimates. Production SRAMs
   must match the fakeram_256x128 and fakeram_256x64 abstracts and timing, or the tile
   must be closed again.
-* The hand-off LEF obstructs every layer up to M9 over the whole outline, the chip's
-  M7 tracks included (see Layers and M7 tracks).
+* The top's hand-off LEF obstructs every layer up to M9 over the whole outline, except
+  the chip's M7 tracks (see Layers and M7 tracks).
 * The parasitics are one extraction with the kit's single rule set, which every corner
   uses.
 * The DRC check of the tile ran its deck on 45 of the die's 221 windows, and 20,391
   markers of rules that stock blocks also break were not judged (tile-route-5). LVS
   traces metal and vias to the cells' pins, because the kit has no LVS deck.
-* The ECO revision has not been built. Its share of changed cells, its port budgets,
-  its result pins and its chip tracks are measured in sign-off of its first build and
-  by the project's own ECO check (scripts/check_eco_top.py).
+* The ECO revision's share of changed cells (0.17%), its result pins and its chip
+  tracks are measured by the project's own ECO check (scripts/check_eco_top.py) on
+  top-eco-2; its port budgets, in sign-off.
 
 Hand-off views
 --------------
@@ -717,7 +705,8 @@ views are built from the repository and are not kept in it.
        SRAM cells are empty
    * - NAME.lef
      - abstract with the outline, the signal pins, the supply straps as pins and
-       every occupied layer obstructed
+       every occupied layer obstructed, in the top's views with the chip's M7 tracks
+       left open
    * - NAME_ss.lib, NAME_tt.lib, NAME_ff.lib
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
        each written in its own session from the routed database with its extracted

@@ -378,6 +378,18 @@ is an estimate.
      -
      - top-route-8.rst
 
+   * - top-eco-2
+     - 59d9d60
+     - lkup_top_eco
+     - ECO revision on top-route-8's final database: pins, buffering, route of the changed nets (clean in attempt 4), extraction, final swap (one cell to SLVT); the project's ECO checks pass (0.17% of cells changed); whole sign-off: not finished when this row was written
+     - +5.2 (extracted)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (router and its own check)
+     -
+     - top-eco-2.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on. From top-route-5 on, every top stage runs at

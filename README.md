@@ -11,7 +11,7 @@ lkup_tile.
 
 ![routed top level](runs/lkup_top_route.png)
 
-The routed top (run top-route-3): tiles blue, spine logic and fill green, keys
+The routed top (run top-route-8): tiles blue, spine logic and fill green, keys
 enter west, results leave east. The routed tile (run tile-route-5) is in
 runs/lkup_tile_route.png.
 
@@ -20,46 +20,27 @@ runs/lkup_tile_route.png.
 The RTL is frozen at commit b4c56a9: later RTL changes need a reason from a report,
 a review finding or a failing test, and CI checks coverage from that commit on. One
 change since then: the bank's read-write assertion waits for the first reset (commit
-7780761). The tile passes sign-off in full (SIGNOFF PASS, run tile-route-5, signed
-again with the outline goal at commit 6a22343, and run again with the same figures
-on its rebuild from an empty build folder at commit aecf81f). The top's last whole
-sign-off run (top-route-3) failed on one setup endpoint (-3.0 ps), one hold endpoint
-(-8.1 ps), two slew pins, clock slew and port skew on a few clock pins, and IR drop.
-top-route-4 carries a grid sized for the tiles' current: a sign-off probe of four
-checks on its extracted database read IR drop 1.08% on VDD and 1.04% on VSS and port
-skew 52.7 ps (both met), one clock pin at 60.015 ps against 60 at TT, setup -28.5 ps
-on five request-key paths (the queue stayed beside the key pins) and six slew pins
-over. top-route-5 moves the queue's storage beside the grant registers at the
-spine's centre, shortens the clock tree's far leaves to 40 um and turns the
-post-route repair on, which now tries flavour swaps for setup, hold and slew first,
-since they need no new routing. It repeats its first attempt's (top-route-5a) figures to
-global route (setup +9.8 ps, hold +15.0 ps at FF, no overflow), but its global route
-took 77 minutes and its detailed router left 29,649 violations after the first pass
-and was stopped by hand in the second, whose pace would have outlasted top-route-4's
-whole detailed route: the queue's fixed block carries three to five times the
-spine's mean routing demand on M2 to M4, and two other places in the spine more
-(runs/top-route-5.rst). top-route-6 lowers the placement density from 0.60 to 0.45:
-global route took 54 minutes (setup +6.0 ps, hold +11.8 ps at FF, no overflow), and
-the detailed router went 25,242, 4,949, 3,607, 88 and 34 violations over more than
-four hours; it has no extracted or signed-off figure yet (runs/top-route-6.rst).
-top-route-7 (commit 6387a17) places the queue's storage freely again, on a machine
-whose build folder started empty: the tile was rebuilt and passed its sign-off again
-with the recorded figures, and the top's detailed route ended clean in 2 h 19 min
-(seven passes). The flow's extraction stage reads setup -59.7 ps at SS on the result
-ready inputs and hold -13.8 ps at FF, with 35 result data outputs missing hold by up to 11.6 ps:
-with the extracted wires the clock reaches the east port registers 56 to 92 ps
-earlier than the global route's estimate, on which they were balanced. The
-post-route repair could not close the outputs' hold and was stopped in its first
-routing pass, so top-route-7 has no final database. A whole sign-off run on its
-extracted database (a probe, without fill; not a sign-off) passed drc, lvs, ir
-(1.08% VDD, 1.04% VSS), power, grid and the function checks, and failed slack
-(setup -25.0 ps on 5 stash compare endpoints, hold -13.8 ps at FF on 13 merge scan
-inputs), electrical (9 slew pins at SS) and clocks (port skew 65.3 ps on 35 result
-side port registers, one clock pin at 102.5 ps at TT) and record (no top row);
-routing and levels passed (runs/top-route-7.rst).
-The ECO revision's route (eco/) was changed against
-top-eco-1's 30 spacing violations and has not run since. Each open item stands in
-signoff/pending with its figure. The design is **not signed off**.
+7780761).
+
+- **lkup_tile**: SIGNOFF PASS (run tile-route-5), signed again on its GDS as now
+  streamed without time stamps (commit 3133b8e), with the recorded figures.
+- **lkup_top, base revision**: run top-route-8 (commit 3133b8e) takes top-route-7's
+  routed database through the post-route repair, the repair route of its changed
+  nets, the final extraction and the final swap. **SIGNOFF PASS**, recorded in
+  runs/signoff.csv: setup +11.1 ps at SS, hold +4.6 ps at FF, IR drop 1.08% on VDD
+  and 1.04% on VSS, port skew 43.1 ps, clock slew 55.6 ps at TT, no signal slew pin
+  over, DRC and LVS clean (runs/top-route-8.rst). Flat timing over both levels
+  passes, as do the routed floorplan check and the scan shift through all 16 chains.
+- **lkup_top, ECO revision**: run top-eco-2 (commit 59d9d60) builds the revision on top-route-8's routed database (runs/top-eco-2.rst). The flow reads setup +5.2 ps at SS and hold +4.8 ps at FF after its final swap, and the project's ECO checks pass: 81 of 49,081 top cells (0.17%) removed, resized or moved against 3%, the 74 result pins on M7 at the east half of the north edge, and no shape of the block on a chip M7 track. Its whole sign-off run had not finished when this was written; it is **not signed off**.
+- **Release 1.0**: not made and not tagged. `make signoff` from a clean checkout,
+  which the release needs, rebuilds both levels from synthesis, builds the ECO
+  revision and signs off all three; from the stage times of top-route-7, top-route-8
+  and top-eco-2 that is about eight hours on this machine, and it has not been run on
+  this commit. The figures below come from the runs named in the table, not from one
+  clean run.
+
+Open items stand in signoff/pending with their figures, and the design is signed off
+only where the table below says SIGNOFF PASS.
 
 Known weakness, found by a probe of a surviving mutant and not fixed: a second
 presetn pulse in the one or two clk cycles before a long command ends, with a second
@@ -70,34 +51,40 @@ port can send then) and 13, 27 and 99 of the top's draw (13 is visible only in t
 reset race, 27 and 99 change no port in any reachable state, as the record of run
 top-route-4 argues).
 
-| target | specification | measured | run, commit | state |
-|---|---|---|---|---|
-| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | signoff bench, tile-route-5 | met |
-| one repeated key on both lanes | 2 keys a cycle | 2.000 | signoff bench, 9e007c1 | met |
-| latency, uncontended | at most 13 cycles | 11 | signoff bench, 9e007c1 | met |
-| random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20) | `python3 model/fill.py`, 13abad5 | met |
-| RTL coverage, top bench | 90% lines and branches | tile 98.9% lines, 96.8% branches; top passed | tile-route-5, top-route-3 | met |
-| mutants caught, top draw | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff --only, 155ff87 | met (survivors 13, 27, 99) |
-| mutants caught, tile's own draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff --only, 155ff87 | met (survivors 13, 20) |
-| tile setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +82.0 ps (func, SS), hold +10.0 ps (FF) | tile-route-5 | met (estimate over the SRAM views) |
-| tile clock and signal slew | 60 ps clock, Liberty limits | clock 49.4 ps, no pin over | tile-route-5 | met |
-| tile static IR drop | 0.4% | 0.21% (estimate) | tile-route-5 | met |
-| tile DRC and LVS | clean | 0 markers judged, LVS traced clean | tile-route-5 | met |
-| top setup and hold | slack at least 0 | sign-off: setup -3.0 ps (func, SS, 1 endpoint), hold -8.1 ps (FF, 1 endpoint); top-route-4 extracted: setup -28.5 ps (5 endpoints), hold +0.4 ps (FF); top-route-5 at global route: setup +9.8 ps, hold +15.0 ps (FF), detailed route stopped; top-route-6 at global route: setup +6.0 ps, hold +11.8 ps (FF); top-route-7 extracted: setup -59.7 ps (SS), hold -13.8 ps (FF) | top-route-3; top-route-4 (4946f48); top-route-5 (63d5366); top-route-6 (2846607); top-route-7 (6387a17) | open |
-| key and result ready budget | 563 ps | met in sign-off's func timing | top-route-3 | met |
-| key input, result output budget | 500 ps (ECO 688 and 625 ps) | base met in sign-off; ECO trial A: results +34.1 ps, keys -46.8 ps (trial B +99.9 ps, not signed off) | top-route-3, top-eco-1 | open |
-| SLVT share, each level | at most 35% | 0.3% tile, 0.7% top, on the routed databases | tile-route-5, top-route-3 (262e296) | met |
-| tile starting utilisation | 52% | 52.1% at global placement, 54.8% routed | tile-place-1, tile-route-4 | met |
-| channels between tiles | at most 12 um | 10.008 um | top-route-3 | met |
-| chip M7 tracks | free of this block's shapes | 0 shapes on the 3,657 chip tracks, routed; the top's abstract leaves them open | top-route-3 (262e296, 9c7986a) | met |
-| top static IR drop | 1.6% (2% with the tile's) | sign-off 3.03% VDD, 2.82% VSS (top-route-3); resized grid, sign-off probe of ir: 1.08% VDD, 1.04% VSS (estimates) | top-route-3; top-route-4 (aecf81f records the probe) ; top-route-7 probe (whole run on the extracted database): 1.08% VDD, 1.04% VSS | open: met in two probes, no sign-off |
-| top slew and clock | Liberty limits, 60 ps clock slew, 62.5 ps port skew | sign-off: 2 pins over (worst 0.352 ns), clock slew 116.2 ps at TT (14 pins over), port skew 75.5 ps (4 registers); probe: 6 slew pins over (worst 0.346 ns), clock slew 60.015 ps at TT (1 pin over), port skew 52.7 ps; top-route-7 probe: 9 slew pins over at SS (worst 0.414 ns), clock slew 102.5 ps at TT (1 pin), port skew 65.3 ps (35 registers) | top-route-3; top-route-4 probe; top-route-7 probe (6387a17) | open |
-| top DRC and LVS | clean | 0 markers judged, LVS traced clean | top-route-3 | met |
-| gate-level simulation, top | every run passes | 24 of 24 | top-route-3 | met |
-| cells, placed | about 20,000 a tile, 18,000 top, 178,000 in all | 16,754 a tile, 48,548 top, 182,580 in all | tile-route-5, top-route-3 | size corrected, see runs/ |
-| scan shift through every chain | every bit through | tile 4 chains, top 16 chains through the tiles, 0 errors | tile-route-5, top-route-3 | met |
-| flat timing over both levels | slack at least 0 | setup -3.9 ps (SS), hold -0.3 ps (SS) and -8.1 ps (FF); no driver without parasitics, unread inputs listed as without load | `make flat-timing`, top-route-3 (4c36ca4) | open |
-| four-state check after reset | no unknown control output | none unknown | `make xcheck`, b3805c8 | met |
+| target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
+| --- | --- | --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | PASS, tile-route-5 (again at 3133b8e) | PASS, top-route-8 (3133b8e), recorded | not signed off: whole sign-off run not finished at this commit | open |
+| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | 1.958 | 1.958 (same RTL and bench) | met |
+| one repeated key on both lanes | 2 keys a cycle | 2.000 | 2.000 | 2.000 | met |
+| latency, uncontended | at most 13 cycles | 11 | 11 | 11 | met |
+| random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20), `python3 model/fill.py`, 13abad5 | same RTL | same RTL | met |
+| RTL coverage | 90% lines and branches | 98.9% lines, 96.8% branches | 99.5% lines, 97.4% branches | same RTL and bench | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors 13, 20) | 28 of 30, 19 of 20 (survivors 13, 27, 99) | same RTL | met |
+| setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +82.0 ps (SS), hold +10.0 ps (FF) | setup +11.1 ps (SS), hold +4.6 ps (FF) | setup +5.2 ps (SS), hold +4.8 ps (FF), flow | open |
+| key and result ready budgets | 563 ps |  | met in sign-off | met in the flow (res0_ready +5.2 ps after the final swap) | open |
+| key input, result output budgets | 500 ps (ECO 688 and 625 ps) |  | met in sign-off | 688 and 625 ps, met in the flow | open |
+| signal slew and capacitance | Liberty limits | no pin over | no pin over (worst 0.2966 ns against 0.32 at SS) | no pin over in the flow | open |
+| clock pin slew at TT | 60 ps | 49.4 ps | 55.6 ps | clock tree frozen from the base | open |
+| port registers from the mean clock arrival | 62.5 ps | met | 43.1 ps (SS) | clock tree frozen from the base | open |
+| static IR drop (estimate) | 0.4% tile, 1.6% top | 0.21% | 1.08% VDD, 1.04% VSS | base grid, unchanged | open |
+| power at 800 MHz (estimate) |  | 32.4 mW | 263.8 mW with the eight tiles |  |  |
+| DRC and LVS | clean | clean (LVS traced) | clean (LVS traced) | router and its own check clean | open |
+| gate-level simulation | every run passes | passed | 24 of 24 |  | open |
+| SLVT share, routed | at most 35% | 0.3% | 0.9% of 49,073 cells | 0.9% | met |
+| scan shift through every chain | every bit through | 4 chains, 0 errors | 16 chains through the tiles, 0 errors | 16 chains, 0 errors | met |
+| flat timing over both levels (`make flat-timing`) | slack at least 0 |  | 4 of 4 sessions pass, setup +10.3 ps (SS), hold +4.6 ps (FF) | not run | met for the base; not run on the ECO revision |
+| chip M7 tracks | free of this block's shapes |  | 0 shapes on the 3,657 chip tracks | 0 shapes on a chip track | met |
+| ECO: top cells added, resized or moved | at most 3% |  |  | 81 of 49,081 cells (0.17%) | met |
+| ECO: result pins | east half of the north edge |  | east edge | 74 pins on M7, 637.968 to 694.032 um, in port order | met |
+| cells | about 20,000 a tile, 18,000 top | 16,754 | 49,073, fill and taps aside | 49,081, fill and taps aside | size corrected, see runs/ |
+| channels between tiles | at most 12 um |  | 10.008 um | same outline | met |
+| tile starting utilisation | 52% | 52.1% at global placement |  |  | met |
+| four-state check after reset | no unknown control output |  | none unknown, `make xcheck`, b3805c8 | same RTL | met |
+
+Runs and commits: lkup_tile from tile-route-5 (commit 853c7b1, signed again at
+3133b8e); lkup_top base from top-route-8 (commit 3133b8e, sign-off recorded at
+f1b4e33); the ECO revision from top-eco-2 (commit 59d9d60). The random-insert figure comes from the
+reference model and holds for both revisions.
 
 Figures that rest on the fakeram SRAM models, which are abstract and have a typical
 view only, are estimates.
@@ -140,7 +127,10 @@ Debian's rumur.
 | `make flow-top-scan` | the scan shift simulation of the routed top, through the tiles' netlists |
 | `make flat-timing` | flat timing of the routed top and tile netlists with their parasitics in OpenSTA, SS and FF, both modes (`LEVEL=tile` for the tile alone) |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and an SDC a mode of the tile, the base top and the ECO revision, in build/handoff |
-| `make signoff` | every level from a clean checkout to GDS, the project's own checks, then `signoff run` at both levels (hours, outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the ECO revision, the project's own checks, then `signoff run` on the tile, the base top and the ECO revision (about eight hours on this machine, outside CI) |
+| `make flow-top-eco` | the ECO revision on the base top's routed database: pins, buffering, route of the changed nets, extraction and final swap, to GDS |
+| `make flow-top-eco-check`, `make flow-top-eco-check-test` | the ECO's own targets (share of changed cells, result pins, chip tracks), and each seen failing on a damaged copy |
+| `make flow-top-eco-scan` | the scan shift simulation of the ECO revision's netlist |
 | `make model` | the Murphi models (outside CI, about 1.5 minutes); stops with a message when rumur is missing |
 
 Build output goes to build/, which may be a link to a cache folder.
