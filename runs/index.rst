@@ -381,7 +381,7 @@ is an estimate.
    * - top-eco-2
      - 59d9d60
      - lkup_top_eco
-     - ECO revision on top-route-8's final database: pins, buffering, route of the changed nets (clean in attempt 4), extraction, final swap (one cell to SLVT); the project's ECO checks pass (0.17% of cells changed); whole sign-off: not finished when this row was written
+     - ECO revision on top-route-8's final database: pins, buffering, route of the changed nets (clean in attempt 4), extraction, final swap (one cell to SLVT); the project's ECO checks pass (0.17% of cells changed); whole sign-off: SIGNOFF PASS, recorded
      - +5.2 (extracted)
      - 0
      - +4.8 (FF)

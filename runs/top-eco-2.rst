@@ -50,4 +50,59 @@ that it damages in memory.
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/lkup_top_eco.toml --record``) had not finished when this record was written.
+The whole sign-off run (``signoff run signoff/lkup_top_eco.toml -j 12 --record``, the tile's recorded run and the base's routed database as the frozen start) gave SIGNOFF PASS, and its figures are recorded in runs/signoff.csv. The tool's lines:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 103 s
+   PASS  design       14 of 14 items passed, 115 s
+   PASS  bench        16 of 16 items passed, 127 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 204 s
+   PASS  frozen       4 of 4 items passed, 451 s
+   PASS  gatesim      24 of 24 items passed, 581 s
+   PASS  rtl          7 of 7 items passed, 662 s
+   PASS  mutants      2 of 2 items passed, 820 s
+   PASS  power        4 of 4 items passed, 1482 s
+   PASS  parasitics   3 of 3 items passed, 1832 s
+   PASS  electrical   13 of 13 items passed, 1832 s
+   PASS  slack        33 of 33 items passed, 1833 s
+   PASS  corners      11 of 11 items passed, 1833 s
+   PASS  grid         7 of 7 items passed, 2056 s
+   PASS  placement    4 of 4 items passed, 2222 s
+   PASS  lvs          7 of 7 items passed, 3168 s
+   PASS  crossings    6 of 6 items passed, 3224 s
+   PASS  macros       7 of 7 items passed, 3388 s
+   PASS  ir           2 of 2 items passed, 3733 s
+   PASS  constrained  19 of 19 items passed, 4026 s
+   PASS  exceptions   3 of 3 items passed, 4026 s
+   PASS  clocks       16 of 16 items passed, 4026 s
+   PASS  sdc          21 of 21 items passed, 4027 s
+   PASS  routing      6 of 6 items passed, 5001 s
+   PASS  drc          3 of 3 items passed, 5190 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_keys_per_cycle=1.958 bench_idle_latency_cycles=11 bench_repeat_keys_per_cycle=2 synth_cells=38824 die_area_um2=2.4798e+05 core_area_um2
+   SIGNOFF PASS lkup_top_eco: 31 passed; not applicable: antenna, faults, record
+
+slack setup/func/SS: 0.004521 ns (at least 0), key1_data[1] to port1_data[1]_reg/D
+slack hold/func/FF: 0.004798 ns (at least 0), lookup1_result[19]_reg/QN to u_reorder.entry_data[202]_reg/D
+
+IR drop, power and every slack through an SRAM rest on the abstract fakeram models and are estimates.
+
+Port budgets: the run's effective func constraints at SS
+(build/signoff/lkup_top_eco/timing/func/SS/effective.sdc) carry -max 0.688 ns on the
+130 key input ports and -max 0.625 ns on the 72 result output ports (the other two
+result pins are the ready inputs, at 563 ps), so the
+revision's own entries bind rather than the catch-all. Sign-off counts
+eco_changed_cells_pct 0.316% (at most 3%), the project's check 0.17% (81 of 49,081
+cells): the two count differently (sign-off's definition is its own), and both are
+far under the limit. Its frozen check found 0 changes to the ports, the logic, the
+clock tree and the outline against top-route-8's database.
+

@@ -31,7 +31,7 @@ change since then: the bank's read-write assertion waits for the first reset (co
   and 1.04% on VSS, port skew 43.1 ps, clock slew 55.6 ps at TT, no signal slew pin
   over, DRC and LVS clean (runs/top-route-8.rst). Flat timing over both levels
   passes, as do the routed floorplan check and the scan shift through all 16 chains.
-- **lkup_top, ECO revision**: run top-eco-2 (commit 59d9d60) builds the revision on top-route-8's routed database (runs/top-eco-2.rst). The flow reads setup +5.2 ps at SS and hold +4.8 ps at FF after its final swap, and the project's ECO checks pass: 81 of 49,081 top cells (0.17%) removed, resized or moved against 3%, the 74 result pins on M7 at the east half of the north edge, and no shape of the block on a chip M7 track. Its whole sign-off run had not finished when this was written; it is **not signed off**.
+- **lkup_top, ECO revision**: run top-eco-2 (commit 59d9d60) builds the revision on top-route-8's routed database (runs/top-eco-2.rst). The flow reads setup +5.2 ps at SS and hold +4.8 ps at FF after its final swap, and the project's ECO checks pass: 81 of 49,081 top cells (0.17%) removed, resized or moved against 3%, the 74 result pins on M7 at the east half of the north edge, and no shape of the block on a chip M7 track. **SIGNOFF PASS**, recorded in runs/signoff.csv with the tiles' recorded run: setup +4.5 ps at SS, hold +4.8 ps at FF, IR drop 1.08% on VDD and 1.04% on VSS, port skew 42.8 ps, clock slew 55.7 ps at TT, no signal slew pin over, DRC and LVS clean. The ECO scan shift passes through all 16 chains.
 - **Release 1.0**: not made and not tagged. `make signoff` from a clean checkout,
   which the release needs, rebuilds both levels from synthesis, builds the ECO
   revision and signs off all three; from the stage times of top-route-7, top-route-8
@@ -53,28 +53,28 @@ top-route-4 argues).
 
 | target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
 | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, tile-route-5 (again at 3133b8e) | PASS, top-route-8 (3133b8e), recorded | not signed off: whole sign-off run not finished at this commit | open |
+| sign-off verdict | SIGNOFF PASS | PASS, tile-route-5 (again at 3133b8e) | PASS, top-route-8 (3133b8e), recorded | PASS, top-eco-2 (59d9d60), recorded | met |
 | throughput, bench workload | at least 1.8 keys a cycle | 1.958 | 1.958 | 1.958 (same RTL and bench) | met |
 | one repeated key on both lanes | 2 keys a cycle | 2.000 | 2.000 | 2.000 | met |
 | latency, uncontended | at most 13 cycles | 11 | 11 | 11 | met |
 | random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20), `python3 model/fill.py`, 13abad5 | same RTL | same RTL | met |
 | RTL coverage | 90% lines and branches | 98.9% lines, 96.8% branches | 99.5% lines, 97.4% branches | same RTL and bench | met |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors 13, 20) | 28 of 30, 19 of 20 (survivors 13, 27, 99) | same RTL | met |
-| setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +82.0 ps (SS), hold +10.0 ps (FF) | setup +11.1 ps (SS), hold +4.6 ps (FF) | setup +5.2 ps (SS), hold +4.8 ps (FF), flow | open |
-| key and result ready budgets | 563 ps |  | met in sign-off | met in the flow (res0_ready +5.2 ps after the final swap) | open |
-| key input, result output budgets | 500 ps (ECO 688 and 625 ps) |  | met in sign-off | 688 and 625 ps, met in the flow | open |
-| signal slew and capacitance | Liberty limits | no pin over | no pin over (worst 0.2966 ns against 0.32 at SS) | no pin over in the flow | open |
-| clock pin slew at TT | 60 ps | 49.4 ps | 55.6 ps | clock tree frozen from the base | open |
-| port registers from the mean clock arrival | 62.5 ps | met | 43.1 ps (SS) | clock tree frozen from the base | open |
-| static IR drop (estimate) | 0.4% tile, 1.6% top | 0.21% | 1.08% VDD, 1.04% VSS | base grid, unchanged | open |
+| setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +82.0 ps (SS), hold +10.0 ps (FF) | setup +11.1 ps (SS), hold +4.6 ps (FF) | setup +4.5 ps (SS), hold +4.8 ps (FF) | met |
+| key and result ready budgets | 563 ps |  | met in sign-off | met in sign-off | met |
+| key input, result output budgets | 500 ps (ECO 688 and 625 ps) |  | met in sign-off | 688 and 625 ps, met in sign-off | met |
+| signal slew and capacitance | Liberty limits | no pin over | no pin over (worst 0.2966 ns against 0.32 at SS) | no pin over (worst 0.2966 ns at SS) | met |
+| clock pin slew at TT | 60 ps | 49.4 ps | 55.6 ps | 55.7 ps | met |
+| port registers from the mean clock arrival | 62.5 ps | met | 43.1 ps (SS) | 42.8 ps (SS) | met |
+| static IR drop (estimate) | 0.4% tile, 1.6% top | 0.21% | 1.08% VDD, 1.04% VSS | 1.08% VDD, 1.04% VSS | met |
 | power at 800 MHz (estimate) |  | 32.4 mW | 263.8 mW with the eight tiles |  |  |
-| DRC and LVS | clean | clean (LVS traced) | clean (LVS traced) | router and its own check clean | open |
-| gate-level simulation | every run passes | passed | 24 of 24 |  | open |
+| DRC and LVS | clean | clean (LVS traced) | clean (LVS traced) | clean (LVS traced) | met |
+| gate-level simulation | every run passes | passed | 24 of 24 | 24 of 24 | met |
 | SLVT share, routed | at most 35% | 0.3% | 0.9% of 49,073 cells | 0.9% | met |
 | scan shift through every chain | every bit through | 4 chains, 0 errors | 16 chains through the tiles, 0 errors | 16 chains, 0 errors | met |
 | flat timing over both levels (`make flat-timing`) | slack at least 0 |  | 4 of 4 sessions pass, setup +10.3 ps (SS), hold +4.6 ps (FF) | not run | met for the base; not run on the ECO revision |
 | chip M7 tracks | free of this block's shapes |  | 0 shapes on the 3,657 chip tracks | 0 shapes on a chip track | met |
-| ECO: top cells added, resized or moved | at most 3% |  |  | 81 of 49,081 cells (0.17%) | met |
+| ECO: top cells added, resized or moved | at most 3% |  |  | 0.32% in sign-off (eco_changed_cells_pct); 81 of 49,081 cells (0.17%) in the project's check | met |
 | ECO: result pins | east half of the north edge |  | east edge | 74 pins on M7, 637.968 to 694.032 um, in port order | met |
 | cells | about 20,000 a tile, 18,000 top | 16,754 | 49,073, fill and taps aside | 49,081, fill and taps aside | size corrected, see runs/ |
 | channels between tiles | at most 12 um |  | 10.008 um | same outline | met |
