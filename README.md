@@ -51,6 +51,16 @@ port can send then) and 13, 27 and 99 of the top's draw (13 is visible only in t
 reset race, 27 and 99 change no port in any reachable state, as the record of run
 top-route-4 argues).
 
+Weaknesses of the flow found in this work and not fixed: the repair route's log says
+"none kept as ordinary nets" when it keeps the nets that the last check named
+(flow/route_changed.py, cosmetic); the post-route repair prints a setup figure of
+-809.9 ps after its hold cells where report_checks reads +8.4 ps, for a reason not
+found; the global-route clock balancing does not balance gated port registers one by
+one, which the post-route flavour trim makes up for; the ECO's buffering stage
+estimated +121.7 ps for the ready inputs where the extracted wires gave -4.3 ps (closed
+by the final swap), for a reason not traced; six buffers in the top's netlist drive no
+load; flat timing has not been run on the ECO revision.
+
 | target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
 | --- | --- | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | PASS, tile-route-5 (again at 3133b8e) | PASS, top-route-8 (3133b8e), recorded | PASS, top-eco-2 (59d9d60), recorded | met |
