@@ -9,7 +9,7 @@ include scripts/xcheck/xcheck.mk
 # hand-off views of the tile, the base top and the ECO revision from their routed databases
 handoff: handoff-tile handoff-top handoff-top-eco
 
-.PHONY: all handoff signoff model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top flat-timing clean
+.PHONY: all handoff signoff flat-timing-eco model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top flat-timing clean
 
 all: flow-tile
 
@@ -60,19 +60,19 @@ LEVEL ?= top
 flat-timing:
 	python3 scripts/flat_timing.py --level $(LEVEL)$(if $(EXTRA_SDC), --extra-sdc $(EXTRA_SDC))
 
+# the same over the ECO revision's routed top, with its functional constraints
+flat-timing-eco:
+	python3 scripts/flat_timing.py --level top --top-netlist $(ECO_BUILD)/final.v --top-spef $(ECO_BUILD)/final.spef \
+	    --func-sdc $(ECO_BUILD)/lkup_top_func.sdc --out build/flat_timing/top_eco
+
 # every level from a clean checkout to GDS with its hand-off views, then the ECO revision on the base top,
-# the project's own scripts and sign-off of all three
-# (hours, outside ci); every step runs even after a failure, and any failure fails the target
-signoff: flow-tile flow-tile-scan flow-top flow-top-scan handoff-tile handoff-top
-	@failed=0; \
-	for step in flow-tile-check flow-top-check flow-tile-check-routed flow-top-check-routed xcheck flat-timing \
-	    flow-top-eco handoff-top-eco flow-top-eco-scan flow-top-eco-check flow-top-eco-check-test; do \
-	  $(MAKE) --no-print-directory $$step || { failed=1; echo "== $$step failed"; }; \
-	done; \
-	signoff run signoff/lkup_tile.toml || failed=1; \
-	signoff run signoff/lkup_top.toml || failed=1; \
-	signoff run signoff/lkup_top_eco.toml || failed=1; \
-	[ $$failed -eq 0 ]
+# the project's own scripts and sign-off of all three (hours, outside ci), in scripts/make_signoff.sh: each
+# level's sign-off runs beside the next build, every step runs even after a failure unless it needs the build
+# that failed, and any failure fails the target; SIGNOFF_JOBS cores for each sign-off
+SIGNOFF_JOBS ?= 6
+
+signoff:
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/make_signoff.sh
 
 clean:
 	rm -rf build/*

@@ -106,3 +106,19 @@ cells): the two count differently (sign-off's definition is its own), and both a
 far under the limit. Its frozen check found 0 changes to the ports, the logic, the
 clock tree and the outline against top-route-8's database.
 
+
+Flat timing of the revision
+---------------------------
+
+``make flat-timing-eco`` (commit after 8df4ca8 that adds it) on top-eco-2's final netlist and
+parasitics with the tile's, the revision's functional constraints (key inputs at 688 ps,
+result outputs at 625 ps) and the unchanged shift constraints, in OpenSTA::
+
+   flat timing top SS func: setup 5.6 ps tns 0.0, hold 16.9 ps tns 0.0, unannotated 0 (3408 open outputs, 8 drivers without load): pass
+   flat timing top SS shift: setup 4026.3 ps tns 0.0, hold 16.9 ps tns 0.0, unannotated 0 (3408 open outputs, 8 drivers without load): pass
+   flat timing top FF func: setup -, hold 4.8 ps tns 0.0, unannotated 0 (3408 open outputs, 8 drivers without load): pass
+   flat timing top FF shift: setup -, hold 4.8 ps tns 0.0, unannotated 0 (3408 open outputs, 8 drivers without load): pass
+   flat timing top: 4 of 4 sessions pass
+
+The drivers without load are the base revision's (paddr[1:0] and the six loadless
+buffers). The figures rest on the abstract SRAM models and are estimates.

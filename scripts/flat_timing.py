@@ -20,6 +20,8 @@ def options():
     parser.add_argument("--tile-spef", default="build/flow/lkup_tile/final.spef")
     parser.add_argument("--top-netlist", default="build/flow/lkup_top/final.v")
     parser.add_argument("--top-spef", default="build/flow/lkup_top/final.spef")
+    parser.add_argument("--func-sdc", default="", help="functional constraints (default constraints/lkup_LEVEL_func.sdc)")
+    parser.add_argument("--shift-sdc", default="", help="shift constraints (default constraints/lkup_LEVEL_shift.sdc)")
     parser.add_argument("--extra-sdc", default="")
     parser.add_argument("--timeout", type=float, default=3 * 3600, help="seconds for all sessions")
     parser.add_argument("--break", dest="broken", action="store_true",
@@ -27,8 +29,11 @@ def options():
     arguments = parser.parse_args()
     if arguments.out is None:
         arguments.out = Path("build/flat_timing") / ("break" if arguments.broken else "") / arguments.level
+    for mode in ("func", "shift"):
+        if not getattr(arguments, f"{mode}_sdc"):
+            setattr(arguments, f"{mode}_sdc", f"constraints/lkup_{arguments.level}_{mode}.sdc")
     # sta runs from the repository root, so the inputs are named in full; an empty name stays empty
-    for name in ("tile_netlist", "tile_spef", "top_netlist", "top_spef", "extra_sdc"):
+    for name in ("tile_netlist", "tile_spef", "top_netlist", "top_spef", "func_sdc", "shift_sdc", "extra_sdc"):
         value = getattr(arguments, name)
         setattr(arguments, name, str(Path(value).absolute()) if value else "")
     return arguments
@@ -71,6 +76,7 @@ def start(arguments, corner, mode):
         stale.unlink()
     environment = dict(os.environ, FLAT_LEVEL=arguments.level, FLAT_CORNER=corner, FLAT_MODE=mode,
                        FLAT_DIR=str(session_dir.absolute()), FLAT_EXTRA_SDC=arguments.extra_sdc,
+                       FLAT_SDC=getattr(arguments, f"{mode}_sdc"),
                        TILE_NETLIST=arguments.tile_netlist, TILE_SPEF=arguments.tile_spef,
                        TOP_NETLIST=arguments.top_netlist, TOP_SPEF=arguments.top_spef)
     log = open(session_dir / "sta.log", "w")

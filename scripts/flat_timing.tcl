@@ -84,11 +84,11 @@ proc level_mean_arrival {clock} {
 
 # constraints of the mode, on the built clock tree
 set ::clock_tree_built 1
-set channel [open constraints/lkup_${level}_$mode.sdc]
+set channel [open $::env(FLAT_SDC)]
 set text [read $channel]
 close $channel
 if {![regsub -all {\[at_mean_arrival (\w+)\]} $text {[level_mean_arrival \1]} text]} {
-    error "flat timing: no at_mean_arrival in constraints/lkup_${level}_$mode.sdc"
+    error "flat timing: no at_mean_arrival in $::env(FLAT_SDC)"
 }
 set channel [open $session_dir/constraints.sdc w]
 puts -nonewline $channel $text

@@ -59,7 +59,8 @@ found; the global-route clock balancing does not balance gated port registers on
 one, which the post-route flavour trim makes up for; the ECO's buffering stage
 estimated +121.7 ps for the ready inputs where the extracted wires gave -4.3 ps (closed
 by the final swap), for a reason not traced; six buffers in the top's netlist drive no
-load; flat timing has not been run on the ECO revision.
+load. Flat timing on the ECO revision (`make flat-timing-eco`, on top-eco-2) passes 4 of 4
+sessions: setup +5.6 ps at SS, hold +4.8 ps at FF (runs/top-eco-2.rst).
 
 | target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
 | --- | --- | --- | --- | --- | --- |
@@ -82,7 +83,7 @@ load; flat timing has not been run on the ECO revision.
 | gate-level simulation | every run passes | passed | 24 of 24 | 24 of 24 | met |
 | SLVT share, routed | at most 35% | 0.3% | 0.9% of 49,073 cells | 0.9% | met |
 | scan shift through every chain | every bit through | 4 chains, 0 errors | 16 chains through the tiles, 0 errors | 16 chains, 0 errors | met |
-| flat timing over both levels (`make flat-timing`) | slack at least 0 |  | 4 of 4 sessions pass, setup +10.3 ps (SS), hold +4.6 ps (FF) | not run | met for the base; not run on the ECO revision |
+| flat timing over both levels (`make flat-timing`) | slack at least 0 |  | 4 of 4 sessions pass, setup +10.3 ps (SS), hold +4.6 ps (FF) | 4 of 4 sessions pass (`make flat-timing-eco`), setup +5.6 ps (SS), hold +4.8 ps (FF), top-eco-2 | met |
 | chip M7 tracks | free of this block's shapes |  | 0 shapes on the 3,657 chip tracks | 0 shapes on a chip track | met |
 | ECO: top cells added, resized or moved | at most 3% |  |  | 0.32% in sign-off (eco_changed_cells_pct); 81 of 49,081 cells (0.17%) in the project's check | met |
 | ECO: result pins | east half of the north edge |  | east edge | 74 pins on M7, 637.968 to 694.032 um, in port order | met |
@@ -137,7 +138,8 @@ Debian's rumur.
 | `make flow-top-scan` | the scan shift simulation of the routed top, through the tiles' netlists |
 | `make flat-timing` | flat timing of the routed top and tile netlists with their parasitics in OpenSTA, SS and FF, both modes (`LEVEL=tile` for the tile alone) |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and an SDC a mode of the tile, the base top and the ECO revision, in build/handoff |
-| `make signoff` | every level from a clean checkout to GDS, the ECO revision, the project's own checks, then `signoff run` on the tile, the base top and the ECO revision (about eight hours on this machine, outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the ECO revision, the project's own checks, and `signoff run` on the tile, the base top and the ECO revision, each level's sign-off beside the next build (scripts/make_signoff.sh; verdict of each step in build/signoff_steps/summary; about eight and a half hours on this machine from the stage times, outside CI) |
+| `make flat-timing-eco` | flat timing as `make flat-timing`, over the ECO revision's routed top with its functional constraints |
 | `make flow-top-eco` | the ECO revision on the base top's routed database: pins, buffering, route of the changed nets, extraction and final swap, to GDS |
 | `make flow-top-eco-check`, `make flow-top-eco-check-test` | the ECO's own targets (share of changed cells, result pins, chip tracks), and each seen failing on a damaged copy |
 | `make flow-top-eco-scan` | the scan shift simulation of the ECO revision's netlist |
