@@ -176,8 +176,10 @@ for net in block.getNets():
     wire.detach()
     net.setSpecial()
     held.append((net, swire, wire, guides))
-where = f"{len(kept)} kept as ordinary nets within {session.setting('route_clearance')} um of the changed nets' guides" \
-    if keep == "guides" else "none kept as ordinary nets"
+if keep == "guides":
+    where = f"{len(kept)} kept as ordinary nets within {session.setting('route_clearance')} um of the changed nets' guides"
+else:
+    where = f"{len(kept)} kept as ordinary nets, those that the last check named"
 print(f"route: {len(held)} nets held, {where}, {len(routed)} to route")
 
 # with the other nets held, the router ended in a segmentation fault while it wrote its access points back

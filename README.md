@@ -51,9 +51,7 @@ port can send then) and 13, 27 and 99 of the top's draw (13 is visible only in t
 reset race, 27 and 99 change no port in any reachable state, as the record of run
 top-route-4 argues).
 
-Weaknesses of the flow found in this work and not fixed: the repair route's log says
-"none kept as ordinary nets" when it keeps the nets that the last check named
-(flow/route_changed.py, cosmetic); the post-route repair prints a setup figure of
+Weaknesses of the flow found in this work and not fixed: the post-route repair prints a setup figure of
 -809.9 ps after its hold cells where report_checks reads +8.4 ps, for a reason not
 found; the global-route clock balancing does not balance gated port registers one by
 one, which the post-route flavour trim makes up for; the ECO's buffering stage
