@@ -663,7 +663,8 @@ fails:
   surviving mutant). The chip must not pulse presetn again while a command runs.
 * Six buffers in the top's netlist drive no load (place13978, place14113, place14240,
   place14272, wire17546 and wire17548, left by the clock tree and repair stages), and
-  paddr[1:0] reach no logic; flat timing lists them as drivers without load.
+  paddr[1:0] reach no logic; flat timing lists them as drivers without load, in both
+  revisions.
 * The top's port budgets count from the register nearest the mean clock arrival of the
   top's own registers, as sign-off measures them with the tiles as macros. A flat
   timing run that averages over the tiles' registers as well moves that reference by
@@ -684,7 +685,9 @@ These limits hold for every revision:
   traces metal and vias to the cells' pins, because the kit has no LVS deck.
 * The ECO revision's share of changed cells (0.17%), its result pins and its chip
   tracks are measured by the project's own ECO check (scripts/check_eco_top.py) on
-  top-eco-2; its port budgets, in sign-off.
+  top-eco-2; its port budgets, in sign-off. Flat timing over the revision's top and
+  the tiles (``make flat-timing-eco``, on top-eco-2) passes in all four corner and mode
+  sessions: setup +5.6 ps at SS, hold +4.8 ps at FF (estimates, on the fakeram models).
 
 Hand-off views
 --------------
