@@ -85,7 +85,24 @@ The post-route repair (flow/post_route.tcl) now also:
 
 The repair printed "setup -809.9 ps" after its hold cells, and the same figure in
 session 9's trial; find_timing_paths found no path under -100 ps on that database, and
-report_checks showed +8.4 ps. The cause of that figure was not found.
+report_checks showed +8.4 ps. The cause of that figure was not found in that session.
+
+A probe after the release commit bb0d0e7 ran flow/post_route.tcl on top-route-8's
+routed database and extraction up to that print, then read the slack three ways (a copy
+of the script with the reads appended, not part of the flow)::
+
+   probe: worst_slack slow max -809.9219105550551
+   probe: min over endpoint pins slack_max 8.387069 at g_bank[5].u_bank_port.u_launch_gate.u_icg/ENA
+   probe: after full timing worst_slack slow max 8.387068850741356
+
+OpenSTA's worst_slack keeps its figure up incrementally, and after the stage's
+insert_buffer and replace_cell edits that figure is stale: the least setup slack over
+every endpoint is +8.4 ps, and worst_slack reads the same once timing is updated in
+full (sta::find_timing_cmd 1). The repair's own choices read each endpoint's slack_max,
+not worst_slack, so only the printed figure was wrong. flow/final_swap.tcl reads
+worst_slack after its flavour swaps for its gate on setup; its figures have matched
+report_checks so far (top-route-8, top-eco-2), but it does not update timing in full
+first. Neither script was changed, since a release build was running on them.
 
 Routing the changed nets
 ------------------------

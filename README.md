@@ -52,8 +52,10 @@ reset race, 27 and 99 change no port in any reachable state, as the record of ru
 top-route-4 argues).
 
 Weaknesses of the flow found in this work and not fixed: the post-route repair prints a setup figure of
--809.9 ps after its hold cells where report_checks reads +8.4 ps, for a reason not
-found; the global-route clock balancing does not balance gated port registers one by
+-809.9 ps after its hold cells where report_checks reads +8.4 ps, because OpenSTA's
+worst_slack is stale after the stage's netlist edits until timing is updated in full
+(a probe, runs/top-route-8.rst; flow/final_swap.tcl gates on the same command after its
+swaps); the global-route clock balancing does not balance gated port registers one by
 one, which the post-route flavour trim makes up for; the ECO's buffering stage
 estimated +121.7 ps for the ready inputs where the extracted wires gave -4.3 ps (closed
 by the final swap), for a reason not traced; six buffers in the top's netlist drive no
