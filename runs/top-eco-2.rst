@@ -29,8 +29,8 @@ Stages
 - Extraction: setup -4.3 ps at SS on res0_ready to u_reorder.g_stage[3]'s clock gate
   enable (the pin is now at the north edge), hold +4.8 ps at FF, no pin over its
   electrical limits. The buffering stage's +121.7 ps estimate for the ready inputs
-  did not hold on the extracted wires; why the estimate was that far off was not
-  traced.
+  did not hold on the extracted wires; why the estimate was that far off was traced
+  later (below, "The buffering stage's estimate").
 - Final swap (flow/final_swap.tcl): _38880_ (AND2x2) to SLVT, setup +5.2 ps at SS;
   hold +4.8 ps at FF.
 
@@ -122,3 +122,39 @@ result outputs at 625 ps) and the unchanged shift constraints, in OpenSTA::
 
 The drivers without load are the base revision's (paddr[1:0] and the six loadless
 buffers). The figures rest on the abstract SRAM models and are estimates.
+
+The buffering stage's estimate
+------------------------------
+
+A probe after commit bb0d0e7 ran eco/buffer.tcl on top-eco-2's pins database up to its
+path figures and reported the worst ready path with its clock
+(report_checks -format full_clock_expanded), and the same path on the extracted
+database with its parasitics (a copy of the script and a scratch session, not part of
+the flow). The launch clock of res1_ready to res1_data[5]_reg, both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - estimate: load (fF), arrival (ps)
+     - extracted: load (fF), arrival (ps)
+   * - clkbuf_0_clk/Y
+     - 2.3, 42.4
+     - 9.7, 105.3
+   * - clkbuf_1_0_0_clk/Y
+     - 1.2, 89.2
+     - 11.6, 165.9
+   * - port budgets' reference register
+     - a u_stash entry register, 514.4
+     - done_result[21]_reg, 707.0 (711.7 at the pin)
+
+The stage opens the routed base database in a session of its own and estimates
+parasitics from the global routes (estimate_parasitics -global_routing). Only the nets
+that it routes again have global routes in that session, so every other net, the whole
+clock tree with it, carries its pins' load and no wire. The clock arrived up to about
+200 ps early, and the port budgets' reference register, the one nearest the mean
+arrival, was another register, so each ready path started 197 ps earlier against its
+capture clock than on the extracted wires: +121.7 ps estimated against -4.3 ps
+extracted. Reading the base revision's parasitics for the nets that the stage does not
+change (read_spef, then estimates for the changed nets only) would remove the error;
+the stage was not changed, since a release build was running on it.

@@ -58,7 +58,8 @@ worst_slack is stale after the stage's netlist edits until timing is updated in 
 swaps); the global-route clock balancing does not balance gated port registers one by
 one, which the post-route flavour trim makes up for; the ECO's buffering stage
 estimated +121.7 ps for the ready inputs where the extracted wires gave -4.3 ps (closed
-by the final swap), for a reason not traced; six buffers in the top's netlist drive no
+by the final swap), because it estimates wires only for the nets that it routes again,
+so its clock tree had no wire delay (a probe, runs/top-eco-2.rst); six buffers in the top's netlist drive no
 load. Flat timing on the ECO revision (`make flat-timing-eco`, on top-eco-2) passes 4 of 4
 sessions: setup +5.6 ps at SS, hold +4.8 ps at FF (runs/top-eco-2.rst).
 
