@@ -123,6 +123,10 @@ result outputs at 625 ps) and the unchanged shift constraints, in OpenSTA::
 The drivers without load are the base revision's (paddr[1:0] and the six loadless
 buffers). The figures rest on the abstract SRAM models and are estimates.
 
+The same run with ``--break`` on the revision's parasitics (the net _00000_ taken out
+of a copy of its SPEF) fails all four sessions, each with "1 drivers without
+parasitics, first _49220_/Y" and "flat timing top: 0 of 4 sessions pass".
+
 The buffering stage's estimate
 ------------------------------
 
