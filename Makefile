@@ -68,11 +68,13 @@ flat-timing-eco:
 # every level from a clean checkout to GDS with its hand-off views, then the ECO revision on the base top,
 # the project's own scripts and sign-off of all three (hours, outside ci), in scripts/make_signoff.sh: each
 # level's sign-off runs beside the next build, every step runs even after a failure unless it needs the build
-# that failed, and any failure fails the target; SIGNOFF_JOBS cores for each sign-off
+# that failed, and any failure fails the target; SIGNOFF_JOBS cores for each sign-off; SIGNOFF_RECORD=1 for a
+# release build, whose sign-off runs write their figures to runs/signoff.csv
 SIGNOFF_JOBS ?= 6
+SIGNOFF_RECORD ?=
 
 signoff:
-	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/make_signoff.sh
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/make_signoff.sh
 
 clean:
 	rm -rf build/*

@@ -7,6 +7,10 @@
 # revision. signoff only reads the build folder, so the two never write the same file. The top's sign-off starts
 # once the tile's has ended, since its levels check reads the tile's report.
 #
+# SIGNOFF_RECORD=1 passes --record to each signoff run, so that a release build writes its own figures to
+# runs/signoff.csv; the ECO revision's sign-off then starts only once the base top's has ended, so that no two
+# runs write that file at once.
+#
 # Every step runs even after a failure, except a step that needs a build that failed; a step that did not run
 # counts as failed, and any failure fails the target. Each step's verdict goes to build/signoff_steps/summary.
 set -u
@@ -14,6 +18,8 @@ cd "$(dirname "$0")/.."
 
 make_command=${MAKE:-make}
 jobs=${SIGNOFF_JOBS:-6}
+record=()
+[ "${SIGNOFF_RECORD:-}" = 1 ] && record=(--record)
 steps_dir=build/signoff_steps
 mkdir -p "$steps_dir"
 rm -f "$steps_dir"/*.log "$steps_dir"/*.rc "$steps_dir"/summary
@@ -52,7 +58,7 @@ signoff_background() {
     order+=("$name")
     background+=("$name")
     echo "== $name started $(stamp) in the background, log $steps_dir/$name.log"
-    ( signoff run "$config" -j "$jobs" > "$steps_dir/$name.log" 2>&1; echo $? > "$steps_dir/$name.rc" ) &
+    ( signoff run "$config" -j "$jobs" "${record[@]}" > "$steps_dir/$name.log" 2>&1; echo $? > "$steps_dir/$name.rc" ) &
     eval "pid_${name//-/_}=$!"
 }
 
@@ -105,9 +111,13 @@ if [ "${verdict[build-top-eco]}" = pass ]; then
     for name in flow-top-eco-check flow-top-eco-check-test flat-timing-eco; do
         step $name run_make $name
     done
+    if [ ${#record[@]} -gt 0 ]; then
+        signoff_wait signoff-top
+        top_waited=1
+    fi
     order+=(signoff-top-eco)
     echo "== signoff-top-eco started $(stamp), log $steps_dir/signoff-top-eco.log"
-    if signoff run signoff/lkup_top_eco.toml -j "$jobs" > "$steps_dir/signoff-top-eco.log" 2>&1; then
+    if signoff run signoff/lkup_top_eco.toml -j "$jobs" "${record[@]}" > "$steps_dir/signoff-top-eco.log" 2>&1; then
         verdict[signoff-top-eco]=pass
     else
         verdict[signoff-top-eco]=FAIL
@@ -118,7 +128,7 @@ else
         not_run $name build-top-eco
     done
 fi
-if [ "${verdict[build-top]}" = pass ]; then
+if [ "${verdict[build-top]}" = pass ] && [ -z "${top_waited:-}" ]; then
     signoff_wait signoff-top
 fi
 

@@ -139,7 +139,7 @@ Debian's rumur.
 | `make flow-top-scan` | the scan shift simulation of the routed top, through the tiles' netlists |
 | `make flat-timing` | flat timing of the routed top and tile netlists with their parasitics in OpenSTA, SS and FF, both modes (`LEVEL=tile` for the tile alone) |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and an SDC a mode of the tile, the base top and the ECO revision, in build/handoff |
-| `make signoff` | every level from a clean checkout to GDS, the ECO revision, the project's own checks, and `signoff run` on the tile, the base top and the ECO revision, each level's sign-off beside the next build (scripts/make_signoff.sh; verdict of each step in build/signoff_steps/summary; about eight and a half hours on this machine from the stage times, outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the ECO revision, the project's own checks, and `signoff run` on the tile, the base top and the ECO revision, each level's sign-off beside the next build (scripts/make_signoff.sh; verdict of each step in build/signoff_steps/summary; `SIGNOFF_RECORD=1` for a release build, whose sign-off runs write runs/signoff.csv; about eight and a half hours on this machine from the stage times, outside CI) |
 | `make flat-timing-eco` | flat timing as `make flat-timing`, over the ECO revision's routed top with its functional constraints |
 | `make flow-top-eco` | the ECO revision on the base top's routed database: pins, buffering, route of the changed nets, extraction and final swap, to GDS |
 | `make flow-top-eco-check`, `make flow-top-eco-check-test` | the ECO's own targets (share of changed cells, result pins, chip tracks), and each seen failing on a damaged copy |
