@@ -390,6 +390,18 @@ is an estimate.
      -
      - top-eco-2.rst
 
+   * - release-1
+     - bb0d0e7
+     - both
+     - make signoff from a clean checkout: tile to GDS byte-identical to tile-route-5's, tile SIGNOFF PASS with the recorded figures; the top's clock-tree stage mirrored one cell more than top-route-8's (a new layout from there); repair route ended with 2 M2 shorts and stopped (FAIL)
+     - -10.1 (extracted, before the repair)
+     -
+     - -8.1 (FF, extracted); +5.0 after the repair, unrouted
+     - 0
+     - 2 (router, repair route)
+     -
+     - release-1.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on. From top-route-5 on, every top stage runs at

@@ -32,12 +32,15 @@ change since then: the bank's read-write assertion waits for the first reset (co
   over, DRC and LVS clean (runs/top-route-8.rst). Flat timing over both levels
   passes, as do the routed floorplan check and the scan shift through all 16 chains.
 - **lkup_top, ECO revision**: run top-eco-2 (commit 59d9d60) builds the revision on top-route-8's routed database (runs/top-eco-2.rst). The flow reads setup +5.2 ps at SS and hold +4.8 ps at FF after its final swap, and the project's ECO checks pass: 81 of 49,081 top cells (0.17%) removed, resized or moved against 3%, the 74 result pins on M7 at the east half of the north edge, and no shape of the block on a chip M7 track. **SIGNOFF PASS**, recorded in runs/signoff.csv with the tiles' recorded run: setup +4.5 ps at SS, hold +4.8 ps at FF, IR drop 1.08% on VDD and 1.04% on VSS, port skew 42.8 ps, clock slew 55.7 ps at TT, no signal slew pin over, DRC and LVS clean. The ECO scan shift passes through all 16 chains.
-- **Release 1.0**: not made and not tagged. `make signoff` from a clean checkout,
-  which the release needs, rebuilds both levels from synthesis, builds the ECO
-  revision and signs off all three; from the stage times of top-route-7, top-route-8
-  and top-eco-2 that is about eight hours on this machine, and it has not been run on
-  this commit. The figures below come from the runs named in the table, not from one
-  clean run.
+- **Release 1.0**: not made and not tagged. Run release-1 (runs/release-1.rst) ran
+  `make signoff` from a clean checkout of commit bb0d0e7 with an empty build folder. The
+  tile rebuilt to a GDS, netlist and views byte-identical to those signed off, and its
+  sign-off passed again with the recorded figures. The top did not repeat top-route-8:
+  its clock-tree stage mirrored one cell more (OpenROAD's optimize_mirroring is not
+  deterministic in the build here), and on that new layout the repair route ended
+  with two M2 shorts, which flow/route_changed.sh does not retry, so the run failed
+  after 5 h 6 min without reaching the top's or the ECO revision's sign-off. The
+  figures below come from the runs named in the table, not from one clean run.
 
 Open items stand in signoff/pending with their figures, and the design is signed off
 only where the table below says SIGNOFF PASS.
@@ -51,7 +54,11 @@ port can send then) and 13, 27 and 99 of the top's draw (13 is visible only in t
 reset race, 27 and 99 change no port in any reachable state, as the record of run
 top-route-4 argues).
 
-Weaknesses of the flow found in this work and not fixed: the post-route repair prints a setup figure of
+Weaknesses of the flow found in this work and not fixed: the top does not rebuild
+exactly, since optimize_mirroring in its clock-tree stage is not deterministic
+(release-1), so a release build is a new layout whose figures must be recorded
+(`make signoff SIGNOFF_RECORD=1`); the repair route stops when the router itself ends
+with violations instead of routing those nets again in its next attempt (release-1); the post-route repair prints a setup figure of
 -809.9 ps after its hold cells where report_checks reads +8.4 ps, because OpenSTA's
 worst_slack is stale after the stage's netlist edits until timing is updated in full
 (a probe, runs/top-route-8.rst; flow/final_swap.tcl gates on the same command after its
