@@ -69,12 +69,16 @@ flat-timing-eco:
 # the project's own scripts and sign-off of all three (hours, outside ci), in scripts/make_signoff.sh: each
 # level's sign-off runs beside the next build, every step runs even after a failure unless it needs the build
 # that failed, and any failure fails the target; SIGNOFF_JOBS cores for each sign-off; SIGNOFF_RECORD=1 for a
-# release build, whose sign-off runs write their figures to runs/signoff.csv
+# release build, whose sign-off runs write their figures to runs/signoff.csv and whose ECO sign-off then runs
+# alone after the base top's, on SIGNOFF_JOBS_ALONE cores; SIGNOFF_RELEASE=1 applies signoff's release bars
 SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS_ALONE ?= 12
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
 signoff:
-	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/make_signoff.sh
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_RELEASE=$(SIGNOFF_RELEASE) \
+	    SIGNOFF_JOBS_ALONE=$(SIGNOFF_JOBS_ALONE) scripts/make_signoff.sh
 
 clean:
 	rm -rf build/*

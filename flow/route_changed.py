@@ -5,6 +5,7 @@
 # RUN_DIR/ROUTE_STAGE.nets, and the router's reports under RUN_DIR/ROUTE_STAGE_*; flow/route_changed.sh runs
 # it with flow/route_check.py until the route is clean. Used by the post-route repair and the ECO revision.
 import os
+import re
 import sys
 
 import odb
@@ -198,7 +199,35 @@ session.tcl("set_routing_layers -signal $min_routing_layer-$max_routing_layer")
 session.tcl(f"detailed_route -output_drc {run_dir}/{stage}_drc.rpt -drc_report_iter_step 5 -verbose 1")
 violations = int(session.tcl("drt::detailed_route_num_drvs"))
 if violations:
-    sys.exit(f"route: the router ended with {violations} violations, see {run_dir}/{stage}_drc.rpt")
+    # the nets that the router's remaining violations name and that it held (neither routed here nor kept
+    # ordinary) are kept ordinary in the next attempt, so that the router may move them as well: on the
+    # release-1 build's repair route the router ended with two M2 shorts between a routed net and a held one
+    # (_14711_ and net22179, _09837_ and net22181). A violation that names no such net fails the stage
+    marker = re.compile(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)")
+    report = f"{run_dir}/{stage}_drc.rpt"
+    if not os.path.isfile(report):
+        sys.exit(f"route: the router ended with {violations} violations and wrote no {report}")
+    text = open(report).read()
+    markers = marker.findall(text)
+    if len(markers) != text.count("violation type:") or not markers:
+        sys.exit(f"route: the router ended with {violations} violations; {len(markers)} of the "
+                 f"{text.count('violation type:')} markers in {report} read")
+    by_name = {}
+    for net in block.getNets():
+        by_name.setdefault(net.getName().replace("\\", ""), []).append(net.getName())
+    held_names = {net.getName() for net, *_ in held}
+    named = set()
+    for kind, sources, *corners, layer in markers:
+        names = [name for source in sources.split() if source.startswith("net:")
+                 for name in by_name.get(source[4:].replace("\\", ""), [])]
+        print(f"route: {kind} on {layer} at {corners[0]} {corners[1]} um: {' '.join(names) or sources}")
+        named.update(name for name in names if name in held_names)
+    if not named:
+        sys.exit(f"route: the router ended with {violations} violations, see {report}; they name no held net")
+    with open(f"{run_dir}/{stage}_retry.nets", "a") as names:
+        names.write("".join(f"{name}\n" for name in sorted(named)))
+    sys.exit(f"route: the router ended with {violations} violations, see {report}; "
+             f"{len(named)} held nets that they name added for the next attempt")
 
 # the held nets get their own wires and guides back
 for net, swire, wire, guides in held:

@@ -4,7 +4,8 @@
 # - an attempt that stops on DRT-1231 (a pin without access point) adds the pins that it names, and the next
 #   attempt routes every net of their cells as well;
 # - a check that finds a routed net breaking a rule against a held wire adds that held net, and the next
-#   attempt routes it again.
+#   attempt routes it again;
+# - an attempt whose router ends with violations that name held nets adds those nets in the same way.
 # Needs LEVEL_CONFIG, RUN_DIR, FLOW_THREADS, ROUTE_FROM (the database with the changed nets unrouted),
 # ROUTE_TO (the routed database), ROUTE_STAGE (the prefix of its logs and reports) and ROUTE_ATTEMPTS.
 set -u
@@ -29,6 +30,10 @@ for attempt in $(seq "$ROUTE_ATTEMPTS"); do
         continue
     fi
     cp "$run_dir/$stage.log" "$run_dir/${stage}_$attempt.log"
+    if grep -q 'route: the router ended with .* held nets that they name added for the next attempt' "$run_dir/$stage.log"; then
+        cp "$run_dir/${stage}_drc.rpt" "$run_dir/${stage}_drc_$attempt.rpt"
+        continue
+    fi
     if ! grep -q 'ERROR DRT-1231' "$run_dir/$stage.log"; then
         tail -20 "$run_dir/$stage.log"
         exit 1

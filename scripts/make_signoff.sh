@@ -9,7 +9,7 @@
 #
 # SIGNOFF_RECORD=1 passes --record to each signoff run, so that a release build writes its own figures to
 # runs/signoff.csv; the ECO revision's sign-off then starts only once the base top's has ended, so that no two
-# runs write that file at once.
+# runs write that file at once. SIGNOFF_RELEASE=1 passes --release, signoff's release bars.
 #
 # Every step runs even after a failure, except a step that needs a build that failed; a step that did not run
 # counts as failed, and any failure fails the target. Each step's verdict goes to build/signoff_steps/summary.
@@ -20,6 +20,8 @@ make_command=${MAKE:-make}
 jobs=${SIGNOFF_JOBS:-6}
 record=()
 [ "${SIGNOFF_RECORD:-}" = 1 ] && record=(--record)
+# SIGNOFF_RELEASE=1 applies signoff's release bars as well, under which an open item fails
+[ "${SIGNOFF_RELEASE:-}" = 1 ] && record+=(--release)
 steps_dir=build/signoff_steps
 mkdir -p "$steps_dir"
 rm -f "$steps_dir"/*.log "$steps_dir"/*.rc "$steps_dir"/summary
@@ -111,13 +113,16 @@ if [ "${verdict[build-top-eco]}" = pass ]; then
     for name in flow-top-eco-check flow-top-eco-check-test flat-timing-eco; do
         step $name run_make $name
     done
-    if [ ${#record[@]} -gt 0 ]; then
+    # after the base top's sign-off it runs alone, on SIGNOFF_JOBS_ALONE cores
+    eco_jobs=$jobs
+    if [ "${SIGNOFF_RECORD:-}" = 1 ]; then
         signoff_wait signoff-top
         top_waited=1
+        eco_jobs=${SIGNOFF_JOBS_ALONE:-12}
     fi
     order+=(signoff-top-eco)
-    echo "== signoff-top-eco started $(stamp), log $steps_dir/signoff-top-eco.log"
-    if signoff run signoff/lkup_top_eco.toml -j "$jobs" "${record[@]}" > "$steps_dir/signoff-top-eco.log" 2>&1; then
+    echo "== signoff-top-eco started $(stamp) on $eco_jobs cores, log $steps_dir/signoff-top-eco.log"
+    if signoff run signoff/lkup_top_eco.toml -j "$eco_jobs" "${record[@]}" > "$steps_dir/signoff-top-eco.log" 2>&1; then
         verdict[signoff-top-eco]=pass
     else
         verdict[signoff-top-eco]=FAIL
