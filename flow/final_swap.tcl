@@ -123,6 +123,8 @@ for {set round 0} {$round < 100} {incr round} {
     puts [format "final_swap: %s setup %.1f ps; %s from %s to %s, setup %.1f ps" [get_full_name $endpoint] $slack \
         [get_full_name $cell] $master $fast_master [get_property $endpoint slack_max]]
 }
+# in full, since the incrementally kept worst slack can be stale after replace_cell (flow/report_corners.tcl)
+sta::find_timing_cmd 1
 set setup_left [worst_slack -corner slow -max]
 
 set left [violators $run_dir/final_swap_after.rpt]

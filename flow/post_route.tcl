@@ -504,6 +504,8 @@ for {set round 0} {$round < 3 && [dict size $misses] > 0} {incr round} {
         expr {![get_property [lindex $values 2] is_port] && [lindex $values 1] >= $post_route_setup_guard}
     }]
 }
+# in full: the incrementally kept worst slack can be stale after the edits above (flow/report_corners.tcl)
+sta::find_timing_cmd 1
 set worst_setup [worst_slack -corner slow -max]
 set worst_hold [tcl::mathfunc::min [worst_slack -corner fast -min] [worst_slack -corner slow -min]]
 puts [format "post_route: after repair, setup %.1f ps, hold %.1f ps, %d hold cells" $worst_setup $worst_hold $index]
