@@ -5,7 +5,7 @@
 # The builds and the project's scripts run one after another in this shell. The sign-off of a level runs in the
 # background beside the build of the next one: the tile's beside the top's flow, the base top's beside the ECO
 # revision. signoff only reads the build folder, so the two never write the same file. The top's sign-off starts
-# once the tile's has ended, since its levels check reads the tile's report.
+# once the tile's has ended, since its levels check reads the tile's report; the builds do not wait for it.
 #
 # SIGNOFF_RECORD=1 passes --record to each signoff run, so that a release build writes its own figures to
 # runs/signoff.csv; the ECO revision's sign-off then starts only once the base top's has ended, so that no two
@@ -54,13 +54,20 @@ not_run() {
     echo "== $1 not run: $2 failed"
 }
 
-# signoff run of a level in the background: name, configuration
+# signoff run of a level in the background: name, configuration, and the background step whose end it waits
+# for first, if any
 signoff_background() {
-    local name=$1 config=$2
+    local name=$1 config=$2 after=${3:-}
     order+=("$name")
     background+=("$name")
-    echo "== $name started $(stamp) in the background, log $steps_dir/$name.log"
-    ( signoff run "$config" -j "$jobs" "${record[@]}" > "$steps_dir/$name.log" 2>&1; echo $? > "$steps_dir/$name.rc" ) &
+    echo "== $name started $(stamp) in the background${after:+, once $after has ended}, log $steps_dir/$name.log"
+    (
+        if [ -n "$after" ]; then
+            while [ ! -f "$steps_dir/$after.rc" ]; do sleep 20; done
+        fi
+        signoff run "$config" -j "$jobs" "${record[@]}" > "$steps_dir/$name.log" 2>&1
+        echo $? > "$steps_dir/$name.rc"
+    ) &
     eval "pid_${name//-/_}=$!"
 }
 
@@ -91,13 +98,11 @@ if [ "${verdict[build-tile]}" = pass ]; then
 else
     not_run build-top build-tile
 fi
-if [ "${verdict[build-tile]}" = pass ]; then
-    signoff_wait signoff-tile
-fi
 
-# the base top's sign-off beside the ECO revision's build
+# the base top's sign-off beside the ECO revision's build, once the tile's has ended; the ECO build does not
+# wait for the tile's sign-off, which matters where a run resumes on built stages
 if [ "${verdict[build-top]}" = pass ]; then
-    signoff_background signoff-top signoff/lkup_top.toml
+    signoff_background signoff-top signoff/lkup_top.toml signoff-tile
     for name in flow-top-check flow-top-check-routed xcheck flat-timing; do
         step $name run_make $name
     done
@@ -132,6 +137,9 @@ else
     for name in flow-top-eco-check flow-top-eco-check-test flat-timing-eco signoff-top-eco; do
         not_run $name build-top-eco
     done
+fi
+if [ "${verdict[build-tile]}" = pass ]; then
+    signoff_wait signoff-tile
 fi
 if [ "${verdict[build-top]}" = pass ] && [ -z "${top_waited:-}" ]; then
     signoff_wait signoff-top
