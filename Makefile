@@ -70,7 +70,8 @@ flat-timing-eco:
 # level's sign-off runs beside the next build, every step runs even after a failure unless it needs the build
 # that failed, and any failure fails the target; SIGNOFF_JOBS cores for each sign-off; SIGNOFF_RECORD=1 for a
 # release build, whose sign-off runs write their figures to runs/signoff.csv and whose ECO sign-off then runs
-# alone after the base top's, on SIGNOFF_JOBS_ALONE cores; SIGNOFF_RELEASE=1 applies signoff's release bars
+# alone after the base top's, on SIGNOFF_JOBS_ALONE cores; SIGNOFF_RELEASE=1 for a release, under signoff's
+# release bars, whose runs compare their figures with runs/signoff.csv (not with SIGNOFF_RECORD=1)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_JOBS_ALONE ?= 12
 SIGNOFF_RECORD ?=

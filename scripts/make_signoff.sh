@@ -9,7 +9,8 @@
 #
 # SIGNOFF_RECORD=1 passes --record to each signoff run, so that a release build writes its own figures to
 # runs/signoff.csv; the ECO revision's sign-off then starts only once the base top's has ended, so that no two
-# runs write that file at once. SIGNOFF_RELEASE=1 passes --release, signoff's release bars.
+# runs write that file at once. SIGNOFF_RELEASE=1 passes --release, signoff's release bars, which compare
+# each run's figures with runs/signoff.csv instead.
 #
 # Every step runs even after a failure, except a step that needs a build that failed; a step that did not run
 # counts as failed, and any failure fails the target. Each step's verdict goes to build/signoff_steps/summary.
@@ -20,8 +21,16 @@ make_command=${MAKE:-make}
 jobs=${SIGNOFF_JOBS:-6}
 record=()
 [ "${SIGNOFF_RECORD:-}" = 1 ] && record=(--record)
-# SIGNOFF_RELEASE=1 applies signoff's release bars as well, under which an open item fails
-[ "${SIGNOFF_RELEASE:-}" = 1 ] && record+=(--release)
+# SIGNOFF_RELEASE=1 applies signoff's release bars, under which an open item fails and the figures are
+# compared with runs/signoff.csv; signoff refuses --record with --release ("CI and releases compare figures
+# with the record; write it in a run of your own"), so the two options are not taken together
+if [ "${SIGNOFF_RELEASE:-}" = 1 ]; then
+    if [ ${#record[@]} -gt 0 ]; then
+        echo "make signoff: SIGNOFF_RECORD=1 and SIGNOFF_RELEASE=1 together; a release compares with the record" >&2
+        exit 2
+    fi
+    record=(--release)
+fi
 steps_dir=build/signoff_steps
 mkdir -p "$steps_dir"
 rm -f "$steps_dir"/*.log "$steps_dir"/*.rc "$steps_dir"/summary

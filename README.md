@@ -55,20 +55,23 @@ reset race, 27 and 99 change no port in any reachable state, as the record of ru
 top-route-4 argues).
 
 Weaknesses of the flow found in this work and not fixed: the top does not rebuild
-exactly, since optimize_mirroring in its clock-tree stage is not deterministic
-(release-1), so a release build is a new layout whose figures must be recorded
-(`make signoff SIGNOFF_RECORD=1`); the repair route stops when the router itself ends
-with violations instead of routing those nets again in its next attempt (release-1); the post-route repair prints a setup figure of
--809.9 ps after its hold cells where report_checks reads +8.4 ps, because OpenSTA's
-worst_slack is stale after the stage's netlist edits until timing is updated in full
-(a probe, runs/top-route-8.rst; flow/final_swap.tcl gates on the same command after its
-swaps); the global-route clock balancing does not balance gated port registers one by
+exactly, since optimize_mirroring in its clock-tree stage gives some clock delay buffers
+other orientations from one run to the next (two runs of that stage on the same
+database differed in two of 198 delay buffers, runs/release-2.rst), so a release build
+is a new layout whose figures must be recorded (`make signoff SIGNOFF_RECORD=1`); the global-route clock balancing does not balance gated port registers one by
 one, which the post-route flavour trim makes up for; the ECO's buffering stage
 estimated +121.7 ps for the ready inputs where the extracted wires gave -4.3 ps (closed
 by the final swap), because it estimates wires only for the nets that it routes again,
 so its clock tree had no wire delay (a probe, runs/top-eco-2.rst); six buffers in the top's netlist drive no
 load. Flat timing on the ECO revision (`make flat-timing-eco`, on top-eco-2) passes 4 of 4
 sessions: setup +5.6 ps at SS, hold +4.8 ps at FF (runs/top-eco-2.rst).
+
+Fixed after release-1 (commits 4266204, ae84a9a): the repair route now routes again, as
+ordinary nets, the held nets that the router's remaining violations name, where before
+it stopped on them; the stage reports, the post-route repair's closing figures and the
+final swap's setup gate update timing in full first, since OpenSTA's incrementally kept
+worst slack went stale after the repair's edits (-809.9 ps printed where report_checks
+read +8.4 ps, runs/top-route-8.rst).
 
 | target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
 | --- | --- | --- | --- | --- | --- |
@@ -146,7 +149,7 @@ Debian's rumur.
 | `make flow-top-scan` | the scan shift simulation of the routed top, through the tiles' netlists |
 | `make flat-timing` | flat timing of the routed top and tile netlists with their parasitics in OpenSTA, SS and FF, both modes (`LEVEL=tile` for the tile alone) |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and an SDC a mode of the tile, the base top and the ECO revision, in build/handoff |
-| `make signoff` | every level from a clean checkout to GDS, the ECO revision, the project's own checks, and `signoff run` on the tile, the base top and the ECO revision, each level's sign-off beside the next build (scripts/make_signoff.sh; verdict of each step in build/signoff_steps/summary; `SIGNOFF_RECORD=1` for a release build, whose sign-off runs write runs/signoff.csv; about eight and a half hours on this machine from the stage times, outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the ECO revision, the project's own checks, and `signoff run` on the tile, the base top and the ECO revision, each level's sign-off beside the next build (scripts/make_signoff.sh; verdict of each step in build/signoff_steps/summary; `SIGNOFF_RECORD=1` for a build whose sign-off runs write their figures to runs/signoff.csv, `SIGNOFF_RELEASE=1` for a release, judged under signoff's release bars and against the recorded figures; about eight and a half hours on this machine from the stage times, outside CI) |
 | `make flat-timing-eco` | flat timing as `make flat-timing`, over the ECO revision's routed top with its functional constraints |
 | `make flow-top-eco` | the ECO revision on the base top's routed database: pins, buffering, route of the changed nets, extraction and final swap, to GDS |
 | `make flow-top-eco-check`, `make flow-top-eco-check-test` | the ECO's own targets (share of changed cells, result pins, chip tracks), and each seen failing on a damaged copy |
