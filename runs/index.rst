@@ -402,6 +402,18 @@ is an estimate.
      -
      - release-1.rst
 
+   * - release-2
+     - ad13306
+     - both
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout: tile byte-identical, SIGNOFF PASS under the release bars; the top repeated release-1's layout; the repair route cleared release-1's two shorts and was clean in attempt 4; the final stage failed on wire17051/A, slew 365.9 ps at SS against 320 (350.8 after its flavour swap), behind a BUFx2 wire buffer from the post-route repair (FAIL)
+     - +14.2 (final, before the stage failed)
+     -
+     - +5.0 (after the repair)
+     - 0
+     - 0 (router and its own check)
+     -
+     - release-2.rst
+
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on. From top-route-5 on, every top stage runs at

@@ -39,8 +39,15 @@ change since then: the bank's read-write assertion waits for the first reset (co
   its clock-tree stage mirrored one cell more (OpenROAD's optimize_mirroring is not
   deterministic in the build here), and on that new layout the repair route ended
   with two M2 shorts, which flow/route_changed.sh does not retry, so the run failed
-  after 5 h 6 min without reaching the top's or the ECO revision's sign-off. The
-  figures below come from the runs named in the table, not from one clean run.
+  after 5 h 6 min without reaching the top's or the ECO revision's sign-off. Run
+  release-2 (runs/release-2.rst, commit ad13306, `make signoff SIGNOFF_RELEASE=1`)
+  rebuilt the tile byte-identically again (SIGNOFF PASS under the release bars) and
+  repeated release-1's top layout; the repair route now cleared the two shorts and was
+  clean in its fourth attempt, but the final stage failed: wire17051/A reads 365.9 ps of
+  slew at SS against 320, behind a BUFx2 wire buffer that the post-route repair added
+  for about 190 um of wire, and a flavour swap brings it only to 350.8 ps. No top or ECO
+  sign-off ran. The figures below come from the runs named in the table, not from one
+  clean run.
 
 Open items stand in signoff/pending with their figures, and the design is signed off
 only where the table below says SIGNOFF PASS.
