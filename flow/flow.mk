@@ -2,6 +2,9 @@ FLOW_THREADS ?= 8
 # the top's stages run at twelve threads, which keeps its detailed route at about 23 GB; a run repeats
 # exactly only at the thread count that made it
 TOP_FLOW_THREADS ?= 12
+# attempts of the post-route repair's detailed route of its changed nets (flow/route_changed.sh); release-2's
+# needed four
+REPAIR_ROUTE_ATTEMPTS ?= 6
 FLOW_BUILD := build/flow
 export FLOW_THREADS
 
@@ -89,7 +92,7 @@ $(FLOW_BUILD)/$(1)/post_route.odb: $(FLOW_BUILD)/$(1)/extract.odb $(call sums,fl
 	$$($(1)_env) $$(OPENROAD) flow/post_route.tcl > $$(@D)/post_route.log 2>&1 || (tail -20 $$(@D)/post_route.log; false)
 
 $(FLOW_BUILD)/$(1)/repair_route.odb: $(FLOW_BUILD)/$(1)/post_route.odb $(call sums,flow/route_changed.sh flow/route_changed.py flow/route_check.py flow/route_settings.tcl) $(flow_sources)
-	$$($(1)_env) ROUTE_FROM=$$< ROUTE_TO=$$@ ROUTE_STAGE=repair_route ROUTE_KEEP=none ROUTE_ATTEMPTS=4 flow/route_changed.sh
+	$$($(1)_env) ROUTE_FROM=$$< ROUTE_TO=$$@ ROUTE_STAGE=repair_route ROUTE_KEEP=none ROUTE_ATTEMPTS=$(REPAIR_ROUTE_ATTEMPTS) flow/route_changed.sh
 
 $(FLOW_BUILD)/$(1)/final.odb: $$(if $$(filter 1,$$($(1)_post_route)),$(FLOW_BUILD)/$(1)/repair_route.odb $$(call sums,flow/extract.tcl flow/final_swap.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)),$(FLOW_BUILD)/$(1)/extract.odb) $(flow_sources) $$(call sums,flow/$$($(1)_folder)/config.tcl)
 	if grep -q '^set post_route_repair 1' flow/$$($(1)_folder)/config.tcl; then \

@@ -34,6 +34,13 @@ source $platform_dir/setRC.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $run_dir/extract.spef
 }
+# read_spef leaves the resizer without a parasitics source, so the nets that insert_buffer and repair_design
+# make were timed on the library's wire load model (EST-0027 in release-2's log): repair_design gave a BUFx2
+# 202 um of wire to wire17051/A, which read 366 ps of slew at SS once routed. With the placement estimate as
+# the source, the new and changed nets are estimated from their pins' places and the layers' mean RC, and
+# every other net keeps its extracted parasitics (tried on release-2's routed database: slack unchanged,
+# wire17051/A's net still 25.9 fF; repair_design then buffered it with a BUFx12f, 62 ps)
+est::set_parasitics_src placement
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -357,7 +364,10 @@ set electrical_left [llength [electrical_violators $run_dir/post_route_electrica
 puts "post_route: $flavour_swaps drivers to the fastest flavour, $electrical_left pins over their limits left"
 if {$electrical_left > 0} {
     set_dont_use $dont_use_cells
-    repair_design -slew_margin 10 -cap_margin 10
+    # a margin of 20%: the estimate reads the layers' mean RC, and the repair route may run a new net on M2,
+    # the most resistive layer (170 of the 202 um above, where the estimate read 345 ps against 366 routed),
+    # and legalisation may move a new cell (up to 48 um in release-2)
+    repair_design -slew_margin 20 -cap_margin 20
 }
 
 # setup: the cells of each path under the margin move to the fastest flavour, the slowest stage first,
