@@ -107,38 +107,47 @@ report_check_types -max_slew -max_capacitance -violators > $run_dir/post_route_e
 global_route -start_incremental
 
 # clock pins of registers and clock gates whose slew at the slow corner exceeds this many ps, against the
-# specification's 60 ps at the typical corner: in top-route-7 only port_valid[0]_reg/CLK, 96 um from its
-# leaf buffer, was over 63 (109 ps at SS, 102.5 at TT), and no other pin
-set post_route_clock_slew 80
+# specification's 60 ps at the typical corner; on the leaf wires the typical corner's slew is 0.875 (release-2:
+# slot1_entry[0]_reg/CLK, 74 um from its far-leaf buffer, 69.6 ps at SS and 60.9 ps at TT in sign-off) to 0.94
+# (top-route-7: port_valid[0]_reg/CLK, 109 and 102.5 ps) of the slow one's, so 60 ps here keeps the typical
+# corner under 56.4 ps; at 80 ps, the bound before, release-2's pin passed here and failed sign-off
+set post_route_clock_slew 60
 # port registers whose clock arrives further than this many ps from the mean register arrival at either
 # corner are trimmed, inside the specification's 62.5 ps (5% of the period)
 set post_route_port_band 45
 
-# a clock pin over the slew bound gets a copy of its leaf buffer halfway along the leaf wire, one level deeper
+# a clock pin over the slew bound gets a copy of its leaf buffer halfway along the leaf wire, one level deeper;
+# before the port registers' trim below and again after it, since the trim's slower flavours slow the edges
 set split 0
-foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $post_route_clock_slew} {
-        continue
+proc split_clock_leaves {} {
+    global post_route_clock_slew split
+    set count 0
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $post_route_clock_slew} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "post_route: clock pin [get_full_name $pin] over the slew bound has no single cell driver"
+        }
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+        set slew [get_property $pin slew_max]
+        set cell [insert_buffer -buffer_cell $master -load_pins $pin \
+            -location [list [ord::dbu_to_microns [expr {($x + $dx) / 2}]] [ord::dbu_to_microns [expr {($y + $dy) / 2}]]] \
+            -buffer_name post_route_clock_$split -net_name post_route_clock_net_$split]
+        [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]] setSigType CLOCK
+        puts [format "post_route: clock pin %s at %.1f ps, %.1f um from %s; %s added halfway, %.1f ps" [get_full_name $pin] \
+            $slew [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] [get_full_name $driver] $master \
+            [get_property $pin slew_max]]
+        incr split
+        incr count
     }
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-        error "post_route: clock pin [get_full_name $pin] over the slew bound has no single cell driver"
-    }
-    set master [get_property [get_cells -of_objects $driver] ref_name]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
-    set slew [get_property $pin slew_max]
-    set cell [insert_buffer -buffer_cell $master -load_pins $pin \
-        -location [list [ord::dbu_to_microns [expr {($x + $dx) / 2}]] [ord::dbu_to_microns [expr {($y + $dy) / 2}]]] \
-        -buffer_name post_route_clock_$split -net_name post_route_clock_net_$split]
-    [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]] setSigType CLOCK
-    puts [format "post_route: clock pin %s at %.1f ps, %.1f um from %s; %s added halfway, %.1f ps" [get_full_name $pin] \
-        $slew [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] [get_full_name $driver] $master \
-        [get_property $pin slew_max]]
-    incr split
+    puts "post_route: $count clock pins over the slew bound on leaf buffers of their own"
 }
-puts "post_route: $split clock pins over the slew bound on leaf buffers of their own"
+split_clock_leaves
 
 # registers on port paths: those that an input port reaches through logic alone, and those that reach an
 # output port so, the clock, reset, scan enable and test ports aside; registers and clock gates have a CLK pin
@@ -301,6 +310,7 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 puts "post_route: $trimmed clock cells to another flavour for the port registers"
+split_clock_leaves
 
 # a cell's flavour: another flavour keeps the layout and the extracted wires, so that nothing is routed again
 proc flavour_master {cell tag} {
@@ -364,10 +374,11 @@ set electrical_left [llength [electrical_violators $run_dir/post_route_electrica
 puts "post_route: $flavour_swaps drivers to the fastest flavour, $electrical_left pins over their limits left"
 if {$electrical_left > 0} {
     set_dont_use $dont_use_cells
-    # a margin of 20%: the estimate reads the layers' mean RC, and the repair route may run a new net on M2,
-    # the most resistive layer (170 of the 202 um above, where the estimate read 345 ps against 366 routed),
-    # and legalisation may move a new cell (up to 48 um in release-2)
-    repair_design -slew_margin 20 -cap_margin 20
+    # a margin of 10%: the estimate reads the layers' mean RC, 6% under a routed net with 170 of its 202 um
+    # on M2 (345 ps estimated against 366 routed at wire17051/A); on release-2's extracted database this
+    # margin gave 16 buffers, the one for that net a BUFx16f (248 ps estimated), where 20% gave 67 buffers and
+    # 220 nets to route again, which took the repair route 2 h 30 min in four attempts
+    repair_design -slew_margin 10 -cap_margin 10
 }
 
 # setup: the cells of each path under the margin move to the fastest flavour, the slowest stage first,
