@@ -2,7 +2,7 @@ import pya
 
 # klayout -zz -r flow/picture.py -rd def_file=X.def -rd lef_files="A.lef B.lef" -rd image=X.png
 if not lef_files.split():
-    raise SystemExit("picture: no LEF files given")
+    raise RuntimeError("picture: no LEF files given")
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = lef_files.split()
@@ -12,8 +12,16 @@ lefdef.macro_resolution_mode = 1
 layout = pya.Layout()
 layout.read(def_file, options)
 
-# macros and standard cells by their outlines
+# the level's own pins, from the DEF's pin layers of the top cell alone (cells' pins lie in their own cells)
 top = layout.top_cell()
+pin_centres = []
+for index in layout.layer_indexes():
+    if layout.get_info(index).name.endswith(".PIN"):
+        pin_centres += [shape.bbox().center() for shape in top.shapes(index).each()]
+if not pin_centres:
+    raise RuntimeError(f"picture: no pin shapes in {def_file}")
+
+# macros and standard cells by their outlines
 macros = layout.layer(201, 0)
 cells = layout.layer(202, 0)
 outline = layout.layer(pya.LayerInfo(200, 0, "OUTLINE"))
@@ -40,6 +48,11 @@ for index in list(layout.layer_indexes()):
         if max(box.width(), box.height()) > 2000:
             top.shapes(target).insert(box)
 
+# each pin as a square of 3 um, so that the pins along an edge show as a bar
+pins = layout.layer(205, 0)
+for centre in pin_centres:
+    top.shapes(pins).insert(pya.Box(centre.x - 1500, centre.y - 1500, centre.x + 1500, centre.y + 1500))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -50,6 +63,7 @@ view.clear_layers()
 
 # the list is painted from its end, so the straps go last to lie under the cells
 styles = [
+    ((205, 0), 0xc00000, 0xe02020, 0),
     ((201, 0), 0x303060, 0x8090c0, 0),
     ((202, 0), 0x206020, 0x60b060, 0),
     ((203, 0), 0xe0b0b0, 0xe0b0b0, 1),

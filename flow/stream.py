@@ -4,7 +4,7 @@ import pya
 #   -rd gds_files="A.gds B.gds" -rd design=NAME -rd empty_cells="fakeram_256x128 ..." -rd gds_file=X.gds
 for name, value in (("def_file", def_file), ("lef_files", lef_files), ("gds_files", gds_files)):
     if not value.split():
-        raise SystemExit(f"stream: no {name} given")
+        raise RuntimeError(f"stream: no {name} given")
 
 # the platform's layer map from its technology file, the lefs by their full paths
 technology = pya.Technology()
@@ -31,10 +31,10 @@ top.copy_tree(layout.cell(design))
 allowed = set(empty_cells.split())
 empty = sorted(cell.name for cell in stream.each_cell() if cell.is_empty() and cell.name not in allowed)
 if empty:
-    raise SystemExit(f"stream: cells without layout: {empty}")
+    raise RuntimeError(f"stream: cells without layout: {empty}")
 orphans = sorted(cell.name for cell in stream.each_cell() if cell.name != design and cell.parent_cells() == 0)
 if orphans:
-    raise SystemExit(f"stream: cells outside the design: {orphans}")
+    raise RuntimeError(f"stream: cells outside the design: {orphans}")
 # without the time stamps of the library and its cells the same layout gives the same file, so that a rebuilt
 # level keeps the GDS that its recorded sign-off run judged
 save = pya.SaveLayoutOptions()
