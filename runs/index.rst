@@ -403,16 +403,27 @@ is an estimate.
      - release-1.rst
 
    * - release-2
-     - ad13306
+     - ad13306, resumed at 899d385
      - both
-     - make signoff SIGNOFF_RELEASE=1 from a clean checkout: tile byte-identical, SIGNOFF PASS under the release bars; the top repeated release-1's layout; the repair route cleared release-1's two shorts and was clean in attempt 4; the final stage failed on wire17051/A, slew 365.9 ps at SS against 320 (350.8 after its flavour swap), behind a BUFx2 wire buffer from the post-route repair (FAIL)
-     - +14.2 (final, before the stage failed)
+     - make signoff SIGNOFF_RELEASE=1 from a clean checkout, three invocations on one build folder: tile byte-identical, SIGNOFF PASS under the release bars; the top repeated release-1's layout; second invocation: final stage failed on wire17051/A (365.9 ps at SS, a BUFx2 that repair_design had sized on the wire load model); third, after that fix: repair route clean in attempt 4 of 6, final swap 0 cells, every project script passed, ECO built and its checks passed; base top sign-off FAIL on clock slew, slot1_entry[0]_reg/CLK 60.917 ps at TT against 60 (FAIL)
+     - +15.7 (final); sign-off passed its slack items
      -
-     - +5.0 (after the repair)
+     - +1.5 (FF, final)
      - 0
      - 0 (router and its own check)
      -
      - release-2.rst
+   * - release-3
+     - 35e3f44
+     - both
+     - make signoff SIGNOFF_RELEASE=1 on a clean clone of 35e3f44 with a copy of release-2's flow build: tile re-streamed byte-identically; post-route repair split both far clock pins (slot1_entry[0]_reg/CLK 69.0 to 23.7 ps estimated), 16 repair buffers, 36 cells changed, 125 nets to route; stopped at the end of the session in the repair route (resumed by the same command)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-2.rst (last section)
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight

@@ -8,7 +8,7 @@ runs/signoff.csv, within 2%, a slack within 2% of the period). The tile at eight
 the top at twelve (TOP_FLOW_THREADS), sign-off at six cores a run, the base top's and
 the ECO revision's side by side.
 
-Two invocations on the same checkout and build folder:
+Three invocations on the same checkout and build folder:
 
 1. 03:26 UTC on 2026-12-25, ``make signoff SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1``. The tile
    was built in 25.8 minutes, but its sign-off ended at once with::
@@ -21,7 +21,19 @@ Two invocations on the same checkout and build folder:
    the checkout of this run keeps ad13306).
 2. 04:29 UTC, ``make signoff SIGNOFF_RELEASE=1``. The stages already built (the tile, and
    the top up to its clock tree) were valid by content and were not run again; every
-   step of make signoff, the tile's sign-off included, ran again.
+   step of make signoff, the tile's sign-off included, ran again. It failed at 08:43 in
+   the top's final stage (below).
+3. 09:10 UTC, after ``git pull`` in the same checkout to commit 899d385 (the post-route
+   repair's parasitics source and margins, six route attempts; below), ``make signoff
+   SIGNOFF_RELEASE=1``. make rebuilt by content: the post-route repair and everything
+   after it at the top, and every step of make signoff, the tile's sign-off included.
+   The stages before the post-route repair were not run again; their inputs are the same
+   in content at 899d385 as at ad13306.
+
+So this is not one uninterrupted run: the top's stages up to extraction come from the
+second invocation at ad13306, the rest from the third at 899d385. No stage's inputs
+differ between what was built and what 899d385 would build from an empty folder; a run
+from an empty folder takes about nine hours here, longer than the time that was left.
 
 Changes since release-1
 -----------------------
@@ -154,8 +166,8 @@ Release-1 stopped on the two shorts of attempt 1, which are the same here (the l
 repeats release-1's). Routing the two held nets as ordinary nets removed them in
 attempt 2.
 
-Where the run stopped
----------------------
+Where the second invocation stopped
+-----------------------------------
 
 The final stage (extraction of the repaired route, then flow/final_swap.tcl) failed at
 08:43 UTC::
@@ -191,9 +203,169 @@ make signoff ended::
    ...                      (every later step not run)
    make signoff: FAIL (08:43:09)
 
-Open: the post-route repair must size the drivers of the wires that it adds for the
-routed wire (or the final stage must be able to resize and route again), and the run
-must be repeated. The release folder keeps every stage up to repair_route.odb; a fix in
-flow/post_route.tcl reruns the post-route repair and the repair route (about 1.5 h at
-four attempts), a fix in flow/final_swap.tcl only the final stage. No figure of this run
-replaces the recorded ones.
+Why the post-route repair chose a BUFx2
+---------------------------------------
+
+The second invocation's post-route log prints, just before repair_design::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The stage reads the extracted parasitics with read_spef, which feeds the timer but gives
+the resizer no parasitics source of its own. The nets that insert_buffer and
+repair_design made were then timed on the library's wire load model, without the wire's
+length: repair_design saw no slew problem in a BUFx2 driving about 190 um. Two probes on
+the second invocation's repair-route database with the final SPEF (scratch sessions, not
+part of the flow):
+
+- with the placement estimate on every net (estimate_parasitics -placement), net22182
+  reads 32.6 fF of wire and 345 ps of slew at wire17051/A, over the limit; the routed
+  net has 170 of its 202 um on M2, the most resistive layer, and reads 366 ps;
+- with ``est::set_parasitics_src placement`` after read_spef, worst setup (+14.2 ps) and
+  net22182's extracted 25.9 fF stay as read, so the extracted nets keep their
+  parasitics; repair_design then found three slew violations and buffered that net with a
+  BUFx12f_ASAP7_75t_R, 62 ps estimated at wire17051/A.
+
+Commit 899d385 sets that source in flow/post_route.tcl after read_spef, raises
+repair_design's slew and capacitance margins from 10% to 20% (the estimate takes the
+layers' mean RC, 6% under the routed M2 run above, and legalisation moved a new cell up
+to 48 um in the second invocation), and lets the repair route take up to six attempts
+(REPAIR_ROUTE_ATTEMPTS; the ECO's route, ECO_ROUTE_ATTEMPTS, likewise).
+
+The third invocation
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+     - figures
+   * - post-route repair
+     - 206 s
+     - before: setup -10.1 ps, hold -8.1 ps; 8 drivers to the fastest flavour; repair_design
+       found 62 slew violations at the 20% margin and inserted 67 buffers in 62 nets;
+       after: setup +16.3 ps, hold +5.0 ps, 18 hold cells; 86 cells new or resized,
+       170 nets routed again (220 with those whose wires cross a box edge on a pin)
+   * - repair route
+     - 09:14 to 11:44 UTC
+     - clean in attempt 4 of 6 (below)
+   * - final (extraction and final swap)
+     - 213 s and 141 s
+     - 0 pins over their electrical limits, no cell swapped; setup +15.7 ps at SS,
+       hold +1.5 ps at FF, +19.2 ps at SS
+
+.. code-block:: text
+
+   attempt 1  route: Short on M2 at 304.6630 176.7960 um: _31130_ net13071
+              route: the router ended with 1 violations, see build/flow/lkup_top/repair_route_drc.rpt;
+                     1 held nets that they name added for the next attempt
+   attempt 2  router clean; route_check: 74 violations between routed or rewired nets and others,
+              58 of those others
+   attempt 3  router clean; route_check: 12 violations between routed or rewired nets and others,
+              9 of those others (8 corner spacing on M3, 4 end-of-line on M4)
+   attempt 4  68 nets ordinary; router clean; route_check: 0 violations between routed or rewired
+              nets and others; the stage passed
+
+The four attempts took 2 h 30 min in all, each with its check (220 nets to route, where
+the second invocation's four took 66 minutes with 73).
+
+After the final stage, make signoff ran in the third invocation:
+
+.. code-block:: text
+
+   build-tile               pass   (nothing to rebuild)
+   signoff-tile             pass   SIGNOFF PASS lkup_tile: 28 passed; not applicable: lock, frozen, antenna,
+                                   rebuilt, levels, faults (record 17 of 17)
+   flow-tile-check(-routed) pass
+   build-top                pass   (final, GDS, picture, scan shift: SCAN SHIFT PASS, 16 chains, 0 errors; hand-off)
+   flow-top-check(-routed)  pass   (SLVT share 0.9% of 49,107 cells)
+   xcheck                   pass
+   flat-timing              pass   4 of 4 sessions; setup +14.4 ps (SS func), hold +1.5 ps (FF)
+   build-top-eco            pass   (ECO route clean in attempt 5 of 6; final swap: 0 cells, setup +5.1 ps at SS)
+   flow-top-eco-check       pass   79 of 49,115 cells (0.16%) changed; 74 result pins on the north edge in port order;
+                                   0 shapes on a chip track
+   flow-top-eco-check-test  pass   (each check fails on its bad input)
+   flat-timing-eco          pass   4 of 4 sessions; setup +4.9 ps (SS func), hold +1.5 ps (FF)
+   signoff-top              FAIL   (below)
+   signoff-top-eco          still running when this record was written
+
+The ECO route would have failed with the four attempts of commit ad13306: its checks read
+27, 18, 1, 1 and then 0 violations between routed and other nets.
+
+The base top's sign-off
+-----------------------
+
+``signoff run signoff/lkup_top.toml -j 6 --release`` on the third invocation's GDS:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 60.917 ps (at most 60), slot1_entry[0]_reg/CLK; 1 of 10151 pins over
+           fail slew/shift/TT: 60.917 ps (at most 60), slot1_entry[0]_reg/CLK; 1 of 10151 pins over
+   PASS  drc          3 of 3 items passed, 6716 s
+   PASS  record       18 of 18 items passed
+   figures: ... cell_area_um2=8293.2 wire_length_um=9.496e+05 power_mw=263.82 period_ns=1.25
+            setup_slack_ns=0.014132 hold_slack_ns=0.001488 timed_endpoints=44428 exceptions=15 ...
+   SIGNOFF FAIL lkup_top (not signed off): 29 passed; failed: clocks; not applicable: lock, frozen, antenna, faults
+
+   slack      setup/func/SS   0.014132 ns, res0_ready to u_reorder.g_stage[3].data[28]_reg/D
+   electrical slew/func/SS    0 pins over; worst _56268_/B 0.2798 ns (at most 0.32)
+   clocks     port_skew/func/SS/clk  0.04463 ns (at most 0.0625); 0 of 298 port registers over
+   ir         drop/VDD 1.0817 % (at most 1.6), 7.57 mV at u_tile_n2
+              drop/VSS 1.0434 % (at most 1.6), 7.3 mV at u_tile_s3
+
+Every other check passed, the record check among them: under the release bars this
+layout's figures lie within 2% of top-route-8's recorded ones. IR drop, power and the
+slack through an SRAM rest on the abstract fakeram models and are estimates. A probe of the final database with the final SPEF (a scratch
+session, not part of the flow): slot1_entry[0]_reg/CLK is the only load of
+far_leaf_net_31, driven by far_leaf_buffer_31 (BUFx8_ASAP7_75t_L) 74 um away at (426, 176)
+um, with 16 fF of wire; its slew is 69.6 ps at SS and 56.7 ps at FF, and no other
+register clock pin is over 58 ps at SS. The post-route repair gives a clock pin its own
+leaf buffer only above 80 ps at SS, a bound taken from top-route-7, where the one pin over
+it read 109 ps at SS and 102.5 at TT; here the typical corner's slew is 0.875 of the slow
+one's, and 69.6 ps at SS is 60.9 at TT. top-route-8's tree, with other orientations of
+five delay buffers, was at 55.6 ps.
+
+Commit 28b3c71 sets the bound to 60 ps at SS, which at either ratio keeps the typical
+corner under 56.4 ps, and runs the split again after the port registers' flavour trim,
+whose slower flavours slow the clock edges. A scratch run of the changed stage on this
+run's extracted database split two pins: port_valid[0]_reg/CLK (108.8 ps, as before) and
+slot1_entry[0]_reg/CLK (69.0 ps, a BUFx8_ASAP7_75t_L halfway, 23.7 ps estimated); the
+second split after the trim found no pin over 60 ps.
+
+The same commit sets repair_design's margins back to 10%. Two scratch runs of the stage on
+this run's extracted database, with the placement estimate as the parasitics source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - buffers
+     - cells new or resized
+     - nets routed again
+     - wire17051/A's driver, slew at SS on the placement estimate
+   * - 10%
+     - 16 in 16 nets
+     - 36
+     - 75
+     - BUFx16f_ASAP7_75t_R, 248 ps
+   * - 20%
+     - 67 in 62 nets
+     - 87
+     - 172
+     - BUFx16f_ASAP7_75t_R, 245 ps
+
+At 10% the long wire gets the same driver, and the repair route has a third of the nets;
+the third invocation's repair route, at 20%, took 2 h 30 min.
+
+What is left
+------------
+
+The base top's sign-off fails on one clock pin, so release-2 is a FAIL and does not give
+release 1.0. The ECO revision's sign-off ran on a base whose clock tree it keeps frozen,
+so it carries the same clock pin. Run release-3 (a copy of this run's build folder with a
+clean clone of the commit with the fix) is next; see the run table.

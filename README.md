@@ -11,9 +11,12 @@ lkup_tile.
 
 ![routed top level](runs/lkup_top_route.png)
 
-The routed top (run top-route-8): tiles blue, spine logic and fill green, keys
-enter west, results leave east. The routed tile (run tile-route-5) is in
-runs/lkup_tile_route.png.
+The routed top (run top-route-8): tiles blue, spine logic and fill green, pins red;
+keys enter west, results leave east, APB and test pins at the south channel's mouth.
+The ECO revision (run top-eco-2) is in runs/lkup_top_eco_route.png, with the result pins
+on the north edge over u_tile_n3; the routed tile (run tile-route-5, its pins along the
+north edge) in runs/lkup_tile_route.png. The pictures were drawn again from those runs'
+DEFs by flow/picture.py at commit 35e3f44, which added the pins.
 
 ## Status
 
@@ -32,22 +35,22 @@ change since then: the bank's read-write assertion waits for the first reset (co
   over, DRC and LVS clean (runs/top-route-8.rst). Flat timing over both levels
   passes, as do the routed floorplan check and the scan shift through all 16 chains.
 - **lkup_top, ECO revision**: run top-eco-2 (commit 59d9d60) builds the revision on top-route-8's routed database (runs/top-eco-2.rst). The flow reads setup +5.2 ps at SS and hold +4.8 ps at FF after its final swap, and the project's ECO checks pass: 81 of 49,081 top cells (0.17%) removed, resized or moved against 3%, the 74 result pins on M7 at the east half of the north edge, and no shape of the block on a chip M7 track. **SIGNOFF PASS**, recorded in runs/signoff.csv with the tiles' recorded run: setup +4.5 ps at SS, hold +4.8 ps at FF, IR drop 1.08% on VDD and 1.04% on VSS, port skew 42.8 ps, clock slew 55.7 ps at TT, no signal slew pin over, DRC and LVS clean. The ECO scan shift passes through all 16 chains.
-- **Release 1.0**: not made and not tagged. Run release-1 (runs/release-1.rst) ran
-  `make signoff` from a clean checkout of commit bb0d0e7 with an empty build folder. The
-  tile rebuilt to a GDS, netlist and views byte-identical to those signed off, and its
-  sign-off passed again with the recorded figures. The top did not repeat top-route-8:
-  its clock-tree stage mirrored one cell more (OpenROAD's optimize_mirroring is not
-  deterministic in the build here), and on that new layout the repair route ended
-  with two M2 shorts, which flow/route_changed.sh does not retry, so the run failed
-  after 5 h 6 min without reaching the top's or the ECO revision's sign-off. Run
-  release-2 (runs/release-2.rst, commit ad13306, `make signoff SIGNOFF_RELEASE=1`)
-  rebuilt the tile byte-identically again (SIGNOFF PASS under the release bars) and
-  repeated release-1's top layout; the repair route now cleared the two shorts and was
-  clean in its fourth attempt, but the final stage failed: wire17051/A reads 365.9 ps of
-  slew at SS against 320, behind a BUFx2 wire buffer that the post-route repair added
-  for about 190 um of wire, and a flavour swap brings it only to 350.8 ps. No top or ECO
-  sign-off ran. The figures below come from the runs named in the table, not from one
-  clean run.
+- **Release 1.0**: not made and not tagged. Run release-1 (runs/release-1.rst, commit
+  bb0d0e7) rebuilt the tile byte-identically, but its top's clock-tree stage mirrored one
+  cell more than top-route-8's (optimize_mirroring is not deterministic here), and on that
+  new layout the repair route stopped on two M2 shorts. Run release-2
+  (runs/release-2.rst, `make signoff SIGNOFF_RELEASE=1` from a clean clone of ad13306,
+  resumed twice on the same build folder, the last time at 899d385) repeated release-1's
+  layout. Its second invocation failed in the final stage on a post-route wire buffer that
+  repair_design had sized on the wire load model; with that fixed, the third invocation
+  built both levels and the ECO revision, and every project script passed. The tile was
+  signed off again under the release bars. The base top's sign-off FAILED on one clock
+  pin: slot1_entry[0]_reg/CLK, with 60.9 ps of slew at TT against 60 (1 of 10,151 pins), 74 um
+  from its leaf buffer; slack, electrical, IR, LVS and the rest passed. The post-route
+  repair now gives such a pin its own leaf buffer from 60 ps at SS (commit 28b3c71). Run
+  release-3 resumes from a copy of release-2's build with that fix; it did not reach
+  sign-off in this session (run table). The figures below come from the runs named in
+  the table, not from one clean run.
 
 Open items stand in signoff/pending with their figures, and the design is signed off
 only where the table below says SIGNOFF PASS.
@@ -79,6 +82,15 @@ it stopped on them; the stage reports, the post-route repair's closing figures a
 final swap's setup gate update timing in full first, since OpenSTA's incrementally kept
 worst slack went stale after the repair's edits (-809.9 ps printed where report_checks
 read +8.4 ps, runs/top-route-8.rst).
+
+Fixed after release-2 (commits 899d385, 28b3c71, 35e3f44): the post-route repair gives
+the resizer the placement estimate as its parasitics source, since read_spef left it
+none and repair_design sized its new buffers on the wire load model (a BUFx2 for about
+190 um of wire, 366 ps of slew at SS once routed); it splits clock leaves from 60 ps at
+SS, before and after the port registers' trim; the repair route and the ECO route take
+up to six attempts (release-2's ECO route was clean in its fifth); flow/stream.py and
+flow/picture.py end with an error status on a failure, where klayout had ended them with
+status 0 and no message.
 
 | target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
 | --- | --- | --- | --- | --- | --- |
