@@ -287,7 +287,10 @@ After the final stage, make signoff ran in the third invocation:
    flow-top-eco-check-test  pass   (each check fails on its bad input)
    flat-timing-eco          pass   4 of 4 sessions; setup +4.9 ps (SS func), hold +1.5 ps (FF)
    signoff-top              FAIL   (below)
-   signoff-top-eco          still running when this record was written
+   signoff-top-eco          FAIL on clocks, as the base: slot1_entry[0]_reg/CLK 60.917 ps at TT, 1 of 10151
+                            pins; frozen, slack, electrical, IR, LVS, power, gatesim and the rest passed up to
+                            3,772 s; routing, DRC and the record check were still running when the session
+                            ended, and the run ended with it
 
 The ECO route would have failed with the four attempts of commit ad13306: its checks read
 27, 18, 1, 1 and then 0 violations between routed and other nets.
@@ -366,6 +369,6 @@ What is left
 ------------
 
 The base top's sign-off fails on one clock pin, so release-2 is a FAIL and does not give
-release 1.0. The ECO revision's sign-off ran on a base whose clock tree it keeps frozen,
-so it carries the same clock pin. Run release-3 (a copy of this run's build folder with a
+release 1.0. The ECO revision keeps the base's clock tree frozen, and its sign-off fails
+on the same pin with the same figure. Run release-3 (a copy of this run's build folder with a
 clean clone of the commit with the fix) is next; see the run table.
