@@ -50,8 +50,9 @@ change since then: the bank's read-write assertion waits for the first reset (co
   ECO revision, whose clock tree is the base's, frozen, failed its sign-off on the same
   pin (its routing, DRC and record checks had not ended when the session did). The post-route
   repair now gives such a pin its own leaf buffer from 60 ps at SS (commit 28b3c71). Run
-  release-3 resumes from a copy of release-2's build with that fix; it did not reach
-  sign-off in this session (run table). The figures below come from the runs named in
+  release-3 resumes from a copy of release-2's build with that fix; its final stage passed
+  (setup +12.1 ps at SS, hold +3.3 ps at FF, no pin over its limits), and the session ended
+  before its top sign-off (run table). The figures below come from the runs named in
   the table, not from one clean run.
 
 Open items stand in signoff/pending with their figures, and the design is signed off
