@@ -416,7 +416,7 @@ is an estimate.
    * - release-3
      - 35e3f44
      - both
-     - make signoff SIGNOFF_RELEASE=1 on a clean clone of 35e3f44 with a copy of release-2's flow build: tile re-streamed byte-identically; post-route repair split both far clock pins (slot1_entry[0]_reg/CLK 69.0 to 23.7 ps estimated), 16 repair buffers, 36 cells changed, 125 nets to route; repair route: attempt 1 one M2 short (_09837_, its held net added), attempt 2 check 36 violations, attempt 3 check 4, attempt 4 clean; final stage passed (final swap: 2 drivers to SLVT, 0 pins over their limits; setup +12.1 ps at SS, hold +3.3 ps at FF); the session ended in build-top's scan shift, before any top sign-off, and stopped the run (resumed by the same command)
+     - make signoff SIGNOFF_RELEASE=1 on a clean clone of 35e3f44 with a copy of release-2's flow build: tile re-streamed byte-identically; post-route repair split both far clock pins (slot1_entry[0]_reg/CLK 69.0 to 23.7 ps estimated), 16 repair buffers, 36 cells changed, 125 nets to route; repair route: attempt 1 one M2 short (_09837_, its held net added), attempt 2 check 36 violations, attempt 3 check 4, attempt 4 clean; final stage passed (final swap: 2 drivers to SLVT, 0 pins over their limits; setup +12.1 ps at SS, hold +3.3 ps at FF); the run was stopped in build-top's scan shift, before any top sign-off (to be resumed by the same command)
      -
      -
      -

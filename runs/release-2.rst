@@ -188,7 +188,7 @@ um), one load, wire17051/A (BUFx6f_ASAP7_75t_L, at 353, 33 um), 25.9 fF of wire 
 layout, and its nets (net2217x to net2218x) are those that the repair route routed, the
 two shorts of attempt 1 among them. A BUFx2 driving about 190 um of wire is over the
 slew limit at SS in any flavour; the post-route repair chose that size on its own
-estimate of the wire. Why its estimate passed the size was not traced in this session.
+estimate of the wire. Why its estimate passed the size was not traced then (see below).
 final_swap.tcl changes flavours only, which keep the layout, so it cannot fix a driver
 that is too small, and it failed the stage as written.
 
@@ -289,8 +289,8 @@ After the final stage, make signoff ran in the third invocation:
    signoff-top              FAIL   (below)
    signoff-top-eco          FAIL on clocks, as the base: slot1_entry[0]_reg/CLK 60.917 ps at TT, 1 of 10151
                             pins; frozen, slack, electrical, IR, LVS, power, gatesim and the rest passed up to
-                            3,772 s; routing, DRC and the record check were still running when the session
-                            ended, and the run ended with it
+                            3,772 s; routing, DRC and the record check were still running when the run was
+                            stopped
 
 The ECO route would have failed with the four attempts of commit ad13306: its checks read
 27, 18, 1, 1 and then 0 violations between routed and other nets.

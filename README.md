@@ -48,10 +48,10 @@ change since then: the bank's read-write assertion waits for the first reset (co
   pin: slot1_entry[0]_reg/CLK, with 60.9 ps of slew at TT against 60 (1 of 10,151 pins), 74 um
   from its leaf buffer; slack, electrical, IR, LVS, DRC and the record check passed. The
   ECO revision, whose clock tree is the base's, frozen, failed its sign-off on the same
-  pin (its routing, DRC and record checks had not ended when the session did). The post-route
+  pin (its routing, DRC and record checks had not ended when the run was stopped). The post-route
   repair now gives such a pin its own leaf buffer from 60 ps at SS (commit 28b3c71). Run
   release-3 resumes from a copy of release-2's build with that fix; its final stage passed
-  (setup +12.1 ps at SS, hold +3.3 ps at FF, no pin over its limits), and the session ended
+  (setup +12.1 ps at SS, hold +3.3 ps at FF, no pin over its limits), and the run was stopped
   before its top sign-off (run table). The figures below come from the runs named in
   the table, not from one clean run.
 
