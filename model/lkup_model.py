@@ -244,7 +244,7 @@ class RelocationScan:
     stage: int = 1
     bucket: int = 0
     slot: int = 0
-    moved: bool = False
+    clean: bool = True
 
 
 @dataclass
@@ -273,6 +273,7 @@ class LookupEngine:
         self.start_north = True
         self.stash_retry = False
         self.relocation_armed = True
+        self.relocation_tried = set()
         self.scan = RelocationScan()
         self.scrub = None
         self.correctable_count = 0
@@ -422,6 +423,8 @@ class LookupEngine:
         if op != READ_SLOT:
             response.key = key
         self.relocation_armed = True
+        self.relocation_tried.clear()
+        self.scan.clean = False
         return response
 
     def insert(self, key, result, inject=0):
@@ -589,6 +592,12 @@ class LookupEngine:
                 return bank
         return None
 
+    def _bank_to_scan(self):
+        for bank in range(BANKS):
+            if self.fill[bank] > self.threshold_start and bank not in self.relocation_tried:
+                return bank
+        return None
+
     def background_step(self):
         """Run one mover operation between commands. Return False when there is nothing to do."""
         if self.scrub is not None:
@@ -599,10 +608,18 @@ class LookupEngine:
         if self.stash_retry:
             self._stash_return()
             return True
-        if self.relocation_armed and (self.scan.bank >= 0 or self._bank_over_start() is not None):
-            self._relocation_step()
-            return True
-        return False
+        if not self.relocation_armed:
+            return False
+        if self.scan.bank < 0:
+            if self._bank_over_start() is None:
+                return False
+            bank = self._bank_to_scan()
+            if bank is None:
+                self.relocation_armed = False
+                return False
+            self.scan = RelocationScan(bank)
+        self._relocation_step()
+        return True
 
     def run_background(self, limit=1_000_000):
         steps = 0
@@ -637,12 +654,6 @@ class LookupEngine:
 
     def _relocation_step(self):
         scan = self.scan
-        if scan.bank < 0:
-            scan.bank = self._bank_over_start()
-            scan.stage = 1
-            scan.bucket = 0
-            scan.slot = 0
-            scan.moved = False
         bank = scan.bank
         bucket = scan.bucket
         slot = scan.slot
@@ -660,7 +671,8 @@ class LookupEngine:
                     self.access(bank, bucket, OP_CLEAR, key, slot)
                     self.fill[alternate[0]] += 1
                     self.fill[bank] -= 1
-                    scan.moved = True
+                    self.relocation_tried.clear()
+                    scan.clean = False
                     done = self.fill[bank] <= self.threshold_stop
         if done:
             scan.bank = -1
@@ -675,8 +687,8 @@ class LookupEngine:
             if scan.stage == 1:
                 scan.stage = 2
             else:
-                if not scan.moved:
-                    self.relocation_armed = False
+                if scan.clean:
+                    self.relocation_tried.add(bank)
                 scan.bank = -1
 
     # checks

@@ -245,6 +245,65 @@ def test_relocation_disarms_without_room():
     assert not engine.relocation_armed and not engine.mover_active()
 
 
+def test_relocation_passes_a_bank_that_cannot_move():
+    engine = model.LookupEngine()
+    generator = random.Random(14)
+    taken = set()
+
+    def insert_at(north, south):
+        key = cases.key_at(generator, north, south, taken)
+        taken.add(key)
+        response = engine.insert(key, key & 0xFFFF)
+        assert response.status == model.INSERTED
+        return response
+
+    # bank 10 at 10 entries behind a full north bucket
+    for _ in range(8):
+        insert_at((3, 0), (10, 0))
+    for bucket in range(1, 7):
+        assert insert_at((3, 0), (10, bucket)).bank == 10
+
+    # bank 2 can move nothing into bank 10, bank 5 can move into the empty bank 15
+    for bucket in range(20):
+        assert insert_at((2, bucket), (10, 100 + bucket)).bank == 2
+        assert insert_at((5, bucket), (15, bucket)).bank == 5
+    assert (engine.fill[2], engine.fill[5], engine.fill[10], engine.fill[15]) == (20, 20, 10, 0)
+
+    engine.status(threshold=(10, 5))
+    engine.run_background(limit=100_000)
+    assert (engine.fill[2], engine.fill[5], engine.fill[10], engine.fill[15]) == (20, 10, 10, 10)
+    assert not engine.relocation_armed
+    engine.status()
+    assert engine.snapshot().mover_active
+    engine.check_placement()
+
+
+def test_relocation_scan_across_a_command():
+    engine = model.LookupEngine()
+    generator = random.Random(15)
+    taken = set()
+    south_keys = []
+    for _ in range(8):
+        key = cases.key_at(generator, (1, 0), (8, 10), taken)
+        taken.add(key)
+        if engine.insert(key, 0).bank == 8:
+            south_keys.append(key)
+    for bucket in range(5):
+        key = cases.key_at(generator, (0, bucket), (8, bucket), taken)
+        taken.add(key)
+        assert engine.insert(key, 0).bank == 0
+    assert (engine.fill[0], engine.fill[1], engine.fill[8]) == (5, 4, 4)
+
+    # the delete makes room behind the scan, so the bank is scanned again
+    engine.status(threshold=(4, 0))
+    while not (engine.scan.stage == 2 and engine.scan.bucket == 100):
+        assert engine.background_step()
+    assert engine.delete(south_keys[0]).status == model.FOUND
+    engine.run_background(limit=100_000)
+    assert (engine.fill[0], engine.fill[8]) == (4, 4)
+    assert not engine.mover_active()
+
+
 def test_workload_relocation_outlasts_traffic():
     engine = cases.preload_case(1).engine
     assert max(engine.fill[:8]) > 15 and max(engine.fill[8:]) < 15

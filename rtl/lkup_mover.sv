@@ -254,7 +254,10 @@ module lkup_mover #(
   logic [BANKS-1:0] over_q;
   logic below_start_q;
   logic at_stop_q;
-  logic [3:0] over_lowest;
+  logic [BANKS-1:0] tried_q;
+  logic [BANKS-1:0] tried_d;
+  logic [BANKS-1:0] candidates;
+  logic [3:0] candidate_lowest;
 
   logic reloc_load;
   logic reloc_clk;
@@ -268,8 +271,8 @@ module lkup_mover #(
   logic reloc_second_d;
   logic reloc_selected_q;
   logic reloc_selected_d;
-  logic reloc_moved_q;
-  logic reloc_moved_d;
+  logic reloc_clean_q;
+  logic reloc_clean_d;
   logic armed_q;
   logic armed_d;
 
@@ -313,12 +316,14 @@ module lkup_mover #(
     end
   end
 
-  // lowest bank over the start threshold
+  // lowest bank over the start threshold and not tried
+  assign candidates = over_q & ~tried_q;
+
   always_comb begin
-    over_lowest = 4'd0;
+    candidate_lowest = 4'd0;
     for (int bank = BANKS - 1; bank >= 0; bank--) begin
-      if (over_q[bank]) begin
-        over_lowest = 4'(bank);
+      if (candidates[bank]) begin
+        candidate_lowest = 4'(bank);
       end
     end
   end
@@ -364,7 +369,8 @@ module lkup_mover #(
     reloc_slot_d = reloc_slot_q;
     reloc_second_d = reloc_second_q;
     reloc_selected_d = reloc_selected_q;
-    reloc_moved_d = reloc_moved_q;
+    reloc_clean_d = reloc_clean_q;
+    tried_d = tried_q;
     armed_d = armed_q;
 
     case (state_q)
@@ -684,6 +690,11 @@ module lkup_mover #(
 
       ST_FINISH: begin
         armed_d = 1'b1;
+
+        // the command can have made room, so the scan under way must not mark its bank tried
+        tried_d = '0;
+        reloc_clean_d = 1'b0;
+
         if (cmd_op == CMD_DELETE && done_status_q == ST_FOUND && stash_count != 5'd0) begin
           stash_retry_d = 1'b1;
         end
@@ -772,12 +783,16 @@ module lkup_mover #(
 
       // relocation, one slot an operation
       ST_RELOC_SELECT: begin
-        reloc_bank_d = over_lowest;
-        reloc_bucket_d = 8'd0;
-        reloc_slot_d = 2'd0;
-        reloc_second_d = 1'b0;
-        reloc_selected_d = 1'b1;
-        reloc_moved_d = 1'b0;
+        if (|candidates) begin
+          reloc_bank_d = candidate_lowest;
+          reloc_bucket_d = 8'd0;
+          reloc_slot_d = 2'd0;
+          reloc_second_d = 1'b0;
+          reloc_selected_d = 1'b1;
+          reloc_clean_d = 1'b1;
+        end else begin
+          armed_d = 1'b0;
+        end
         state_d = ST_IDLE;
       end
 
@@ -850,7 +865,8 @@ module lkup_mover #(
 
       ST_RELOC_CLEARED: begin
         fill_down = 1'b1;
-        reloc_moved_d = 1'b1;
+        reloc_clean_d = 1'b0;
+        tried_d = '0;
         state_d = ST_RELOC_STOP_WAIT;
       end
 
@@ -879,8 +895,8 @@ module lkup_mover #(
               reloc_second_d = 1'b1;
             end else begin
               reloc_selected_d = 1'b0;
-              if (!reloc_moved_q) begin
-                armed_d = 1'b0;
+              if (reloc_clean_q) begin
+                tried_d[reloc_bank_q] = 1'b1;
               end
             end
           end
@@ -906,6 +922,7 @@ module lkup_mover #(
       side_q <= 1'b0;
       reloc_selected_q <= 1'b0;
       armed_q <= 1'b1;
+      tried_q <= '0;
     end else begin
       state_q <= state_d;
       cmd_pending_q <= cmd_start | (cmd_pending_q & (state_q != ST_CMD_LOAD));
@@ -915,6 +932,7 @@ module lkup_mover #(
       end
       reloc_selected_q <= reloc_selected_d;
       armed_q <= armed_d;
+      tried_q <= tried_d;
     end
   end
 
@@ -925,7 +943,7 @@ module lkup_mover #(
     stash_valid_q <= stash_valid_d;
     path_count_q <= path_count_d;
     revisit_q <= |path_match;
-    reloc_moved_q <= reloc_moved_d;
+    reloc_clean_q <= reloc_clean_d;
   end
 
   // bank request handshake
