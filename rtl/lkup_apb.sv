@@ -99,6 +99,15 @@ module lkup_apb (
   logic [319:0] core_status;
   logic [319:0] status_q;
 
+  logic [31:0] key_lo_register_q;
+  logic [23:0] key_hi_register_q;
+  logic [25:0] result_register_q;
+  logic [3:0] bank_register_q;
+  logic [7:0] bucket_register_q;
+  logic [1:0] slot_register_q;
+  logic [10:0] thr_start_register_q;
+  logic [10:0] thr_stop_register_q;
+
   logic [2:0] op_q;
   logic [3:0] inject_q;
   logic [31:0] key_lo_q;
@@ -110,6 +119,7 @@ module lkup_apb (
   logic [10:0] thr_start_q;
   logic [10:0] thr_stop_q;
 
+  logic command_clk;
   logic key_lo_clk;
   logic key_hi_clk;
   logic result_clk;
@@ -160,11 +170,11 @@ module lkup_apb (
         register_data = {31'd0, ready_sync};
         status_data = {30'd0, status_active, 1'b0};
       end
-      ADDR_KEY_LO: register_data = key_lo_q;
-      ADDR_KEY_HI: register_data = {8'd0, key_hi_q};
-      ADDR_RESULT: register_data = {6'd0, result_q};
-      ADDR_LOCATION: register_data = {14'd0, slot_q, bucket_q, 4'd0, bank_q};
-      ADDR_THRESHOLD: register_data = {5'd0, thr_stop_q, 5'd0, thr_start_q};
+      ADDR_KEY_LO: register_data = key_lo_register_q;
+      ADDR_KEY_HI: register_data = {8'd0, key_hi_register_q};
+      ADDR_RESULT: register_data = {6'd0, result_register_q};
+      ADDR_LOCATION: register_data = {14'd0, slot_register_q, bucket_register_q, 4'd0, bank_register_q};
+      ADDR_THRESHOLD: register_data = {5'd0, thr_stop_register_q, 5'd0, thr_start_register_q};
       ADDR_CMD_STATUS: status_data = {7'd0, status_slot_valid, status_stash_index, 2'd0, status_slot, status_bucket, status_bank, status_stash, status_code};
       ADDR_RD_KEY_LO: status_data = status_key[31:0];
       ADDR_RD_KEY_HI: status_data = {8'd0, status_key[55:32]};
@@ -296,17 +306,6 @@ module lkup_apb (
     end
   end
 
-  // command op and error injection
-  always_ff @(posedge pclk) begin
-    if (!apb_rst_n_q) begin
-      op_q <= 3'd0;
-      inject_q <= 4'd0;
-    end else if (start && command_write) begin
-      op_q <= pwdata[2:0];
-      inject_q <= pwdata[7:4];
-    end
-  end
-
   // command data registers
   lkup_clock_gate u_key_lo_gate (
     .clk(pclk),
@@ -317,9 +316,9 @@ module lkup_apb (
 
   always_ff @(posedge key_lo_clk) begin
     if (!apb_rst_n_q) begin
-      key_lo_q <= 32'd0;
+      key_lo_register_q <= 32'd0;
     end else begin
-      key_lo_q <= pwdata;
+      key_lo_register_q <= pwdata;
     end
   end
 
@@ -332,9 +331,9 @@ module lkup_apb (
 
   always_ff @(posedge key_hi_clk) begin
     if (!apb_rst_n_q) begin
-      key_hi_q <= 24'd0;
+      key_hi_register_q <= 24'd0;
     end else begin
-      key_hi_q <= pwdata[23:0];
+      key_hi_register_q <= pwdata[23:0];
     end
   end
 
@@ -347,9 +346,9 @@ module lkup_apb (
 
   always_ff @(posedge result_clk) begin
     if (!apb_rst_n_q) begin
-      result_q <= 26'd0;
+      result_register_q <= 26'd0;
     end else begin
-      result_q <= pwdata[25:0];
+      result_register_q <= pwdata[25:0];
     end
   end
 
@@ -362,13 +361,13 @@ module lkup_apb (
 
   always_ff @(posedge location_clk) begin
     if (!apb_rst_n_q) begin
-      bank_q <= 4'd0;
-      bucket_q <= 8'd0;
-      slot_q <= 2'd0;
+      bank_register_q <= 4'd0;
+      bucket_register_q <= 8'd0;
+      slot_register_q <= 2'd0;
     end else begin
-      bank_q <= pwdata[3:0];
-      bucket_q <= pwdata[15:8];
-      slot_q <= pwdata[17:16];
+      bank_register_q <= pwdata[3:0];
+      bucket_register_q <= pwdata[15:8];
+      slot_register_q <= pwdata[17:16];
     end
   end
 
@@ -381,12 +380,35 @@ module lkup_apb (
 
   always_ff @(posedge threshold_clk) begin
     if (!apb_rst_n_q) begin
-      thr_start_q <= THRESHOLD_OFF;
-      thr_stop_q <= THRESHOLD_OFF;
+      thr_start_register_q <= THRESHOLD_OFF;
+      thr_stop_register_q <= THRESHOLD_OFF;
     end else begin
-      thr_start_q <= pwdata[10:0];
-      thr_stop_q <= pwdata[26:16];
+      thr_start_register_q <= pwdata[10:0];
+      thr_stop_register_q <= pwdata[26:16];
     end
+  end
+
+  // crossing copy of the command, loaded by the CMD write
+  // no reset, because the core can still take a request up to three clk cycles after
+  // presetn has dropped it, and it must then copy that command's fields
+  lkup_clock_gate u_command_gate (
+    .clk(pclk),
+    .enable(start && command_write),
+    .test_enable(scan_en),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    op_q <= pwdata[2:0];
+    inject_q <= pwdata[7:4];
+    key_lo_q <= key_lo_register_q;
+    key_hi_q <= key_hi_register_q;
+    result_q <= result_register_q;
+    bank_q <= bank_register_q;
+    bucket_q <= bucket_register_q;
+    slot_q <= slot_register_q;
+    thr_start_q <= thr_start_register_q;
+    thr_stop_q <= thr_stop_register_q;
   end
 
   // core side

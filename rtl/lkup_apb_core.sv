@@ -61,7 +61,10 @@ module lkup_apb_core (
   logic start_q;
   logic acknowledge_q;
   logic acknowledge_error_q;
+  logic [4:0] settle_count_q;
+  logic settled;
   logic accept;
+  logic refuse;
   logic command_clk;
   logic threshold_clk;
   logic status_clk;
@@ -87,7 +90,19 @@ module lkup_apb_core (
     end
   end
 
+  // refuse a request only 31 cycles after a core reset, so that an acknowledge cut off
+  // by the reset keeps its error flag while the APB side can still take it
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      settle_count_q <= 5'd0;
+    end else if (!settled) begin
+      settle_count_q <= settle_count_q + 5'd1;
+    end
+  end
+
+  assign settled = &settle_count_q;
   assign accept = (state_q == CORE_IDLE) && request_sync && ready_q;
+  assign refuse = (state_q == CORE_IDLE) && request_sync && !ready_q && settled;
 
   // handshake
   always_ff @(posedge clk) begin
@@ -103,7 +118,7 @@ module lkup_apb_core (
           request_fell_q <= 1'b0;
           if (accept) begin
             state_q <= CORE_BUSY;
-          end else if (request_sync) begin
+          end else if (refuse) begin
             acknowledge_q <= 1'b1;
             state_q <= CORE_ACK;
           end
@@ -131,10 +146,10 @@ module lkup_apb_core (
     end
   end
 
-  // error flag, set when a request is refused before the core is ready
+  // error flag, kept through a core reset
   always_ff @(posedge clk) begin
-    if (state_q == CORE_IDLE) begin
-      acknowledge_error_q <= !ready_q;
+    if (accept || refuse) begin
+      acknowledge_error_q <= refuse;
     end
   end
 
