@@ -40,7 +40,7 @@ set_output_delay {*}$outside -min 0 $response_outputs
 set_output_delay {*}$outside -max 900 [get_ports {busy[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {busy[*]}]
 
-# scan ports, idle in this mode
+# scan ports, idle in this mode; scan_en is held at 0 above, so its delay here binds nothing
 set_input_delay {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]

@@ -12,9 +12,6 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
-# shift mode: every flop loads its scan input
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 # the timing views are written without drivers, because write_timing_model counts them into every arc
 if {![info exists ::writing_timing_views]} {
@@ -23,6 +20,7 @@ if {![info exists ::writing_timing_views]} {
 set_load 5 [all_outputs]
 
 # ports against the mean clock arrival at the registers, half the shift period each side
+# scan_en is left free, so that its paths to the scan flops and clock gates are timed against this budget
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [get_ports {rst_n scan_en scan_in[*] bank*_req_*}]

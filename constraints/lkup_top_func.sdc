@@ -60,7 +60,8 @@ set_input_delay {*}$apb_outside 0 [get_ports presetn]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# scan ports, idle in this mode; chain 15 holds the pclk flops
+# scan ports, idle in this mode, and chain 15 holds the pclk flops; scan_en and test_mode are held at 0 above,
+# so their delays here bind nothing
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}$core_outside -max 500 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs

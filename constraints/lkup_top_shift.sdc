@@ -17,8 +17,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# shift mode: every flop loads its scan input, and the resets come straight from their pins
-set_case_analysis 1 [get_ports scan_en]
+# shift mode: the resets come straight from their pins
 set_case_analysis 1 [get_ports test_mode]
 
 # the tester holds both resets inactive while the chains shift, since test_mode passes them straight
@@ -49,3 +48,8 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[15]}]
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan_en is left free, so that its paths to the scan flops and clock gates are timed against this budget;
+# it reaches the pclk flops too, so it carries the same budget against pclk
+set_input_delay {*}$apb_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]

@@ -236,10 +236,8 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
-# setup and hold at both corners, shift paths included: the scan enable is left free for the repair,
-# and its own paths are timed in shift mode alone
-unset_case_analysis [get_ports $scan_enable_port]
-set_false_path -from [get_ports $scan_enable_port]
+# setup and hold at both corners, shift paths and the scan enable's own paths included
+free_scan_enable
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 set_case_analysis 0 [get_ports $scan_enable_port]
 

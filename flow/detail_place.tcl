@@ -9,7 +9,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
 # port buffers, then slew, capacitance and fanout repair
-# the scan enable is left free here, or its tree, constant in every mode, would get no buffers
+# the scan enable is left free here, or its tree, which the functional constraints hold at 0, would get no buffers
 buffer_ports -inputs -outputs -buffer_cell $buffer_master
 unset_case_analysis [get_ports $scan_enable_port]
 # a wire length bound as well: a hardened block's input pins carry no maximum transition in its

@@ -20,7 +20,7 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $run_dir/global_route_congestion.rpt -verbose
 
 # repair on routed parasitics: slew and capacitance, then setup and hold, with the scan enable free so that
-# its own tree gets buffers and the shift paths get hold repair; its paths are timed in shift mode alone
+# its own tree gets buffers and the shift paths and its own paths get hold repair
 # the repair runs outside the router's incremental mode, whose reroutes stop at their first overflow
 # before the extra iterations that would clear it; the level is routed afresh once the cells are legal
 # slew and capacitance get a margin: extraction after detailed routing put 32 of the top's pins over the
@@ -28,9 +28,8 @@ global_route -congestion_iterations 50 -congestion_report_file $run_dir/global_r
 proc repair_round {} {
     global scan_enable_port max_wire_length setup_margin hold_margin
     estimate_parasitics -global_routing
-    unset_case_analysis [get_ports $scan_enable_port]
+    free_scan_enable
     repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
-    set_false_path -from [get_ports $scan_enable_port]
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
     set_case_analysis 0 [get_ports $scan_enable_port]
     detailed_placement

@@ -69,9 +69,8 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
-# the scan enable is free here as in the earlier stages, and its own paths are timed in shift mode alone
-unset_case_analysis [get_ports $scan_enable_port]
-set_false_path -from [get_ports $scan_enable_port]
+# the scan enable is free here as in the earlier stages
+free_scan_enable
 
 # hold endpoints under the margin at the fast and slow corners, worst first, with their setup slack
 proc hold_misses {} {

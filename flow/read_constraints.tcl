@@ -5,3 +5,14 @@ foreach sdc $sdc_files {
         error "constraints: $sdc: $warning"
     }
 }
+
+# the repair stages free the scan enable, which the functional constraints hold at 0, so that its tree gets
+# buffers; its paths to the clk flops are then timed as in shift mode, over one shift period of eight core
+# periods with the hold check at the launching edge (the pclk flops keep the crossing bound)
+proc free_scan_enable {} {
+    global scan_enable_port
+    set port [get_ports $scan_enable_port]
+    unset_case_analysis $port
+    set_multicycle_path -setup 8 -from $port -to [get_clocks clk]
+    set_multicycle_path -hold 7 -from $port -to [get_clocks clk]
+}

@@ -61,6 +61,9 @@ if {!$placed} {
 source flow/read_constraints.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# the scan enable is free in the views, so that the level above can time its paths in shift mode
+unset_case_analysis [get_ports $scan_enable_port]
+
 # before the tree the clock is ideal at every register, so the clock wires and clock gates get no delay;
 # otherwise the unbuffered gated branches, timed as propagated, put 2.6 ns of insertion into the views
 # once routed, the views carry the extracted tree, its insertion delay included

@@ -6,9 +6,9 @@ set session_dir $::env(FLAT_DIR)
 file mkdir $session_dir
 
 # libraries of the corner, the SRAMs by their typical view
-# in shift mode scan_en holds every clock gate open, so the condition of the gate's falling-only clock arc is true,
-# and OpenSTA then disables the unconditioned rising arc beside it; a copy of each flop library without that
-# condition keeps the gated clocks, and it gives the same delays in the functional mode
+# where the condition of a clock gate's falling-only clock arc is held true (scan_en at 1), OpenSTA disables the
+# unconditioned rising arc beside it and the gated clocks are lost; a copy of each flop library without that
+# condition keeps them whatever scan_en holds, with the same delays
 suppress_msg 1212
 foreach file [liberty_files $corner] {
     if {[string match *_SEQ_* $file]} {
