@@ -64,6 +64,9 @@ module lkup_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int RELOCATE_LIMIT_US = 150;
   localparam int SCAN_WAIT_US = 40;
+  localparam int SCAN_READS = 1280;
+  localparam int MOVE_ACCESSES = 3;
+  localparam int ACCESS_CYCLES = 15;
   localparam int COMMAND_BOUND_CYCLES = 1000;
   localparam int IDLE_UPDATE_WAITS = 13;
   localparam int IDLE_SEARCH_WAITS = 12;
@@ -185,12 +188,13 @@ module lkup_tb;
   localparam string TEST_NAMES [12] = '{"workload", "apb_basic", "displace", "stash", "relocate", "ecc",
                                         "backpressure", "core_reset", "apb_reset", "repeat_key", "rmw_pass_through",
                                         "murphi"};
-  localparam int TEST_WATCHDOG_US [12] = '{150, 120, 150, 60, 300, 300, 60, 60, 80, 40, 120, 120};
+  localparam int TEST_WATCHDOG_US [12] = '{150, 120, 150, 60, 300, 300, 60, 60, 400, 40, 120, 120};
   string   test_name = "";
   int      test_number = -1;
   bit      test_start = 1'b0;
   bit      test_done = 1'b0;
   real     clk_period = 1.25;
+  real     pclk_period = 10.0;
   longint  cycle = 0;
   int      error_count = 0;
   logic [63:0] random_state = 64'h0;
@@ -344,7 +348,7 @@ module lkup_tb;
   initial begin
     #3.3;
     forever begin
-      #5.0;
+      #(pclk_period / 2.0);
       pclk = ~pclk;
     end
   end
@@ -2555,6 +2559,71 @@ module lkup_tb;
       end
     end
     verify_fills(1'b1);
+
+    reset_engine();
+    relocation_past_stuck_bank();
+  endtask
+
+  // bank 2 can move nothing, since its south banks are at the start threshold, and must not keep
+  // bank 5 above it from draining into the empty bank 15
+  task automatic relocation_past_stuck_bank();
+    logic [55:0] key;
+    logic [10:0] north;
+    logic [10:0] south;
+    int fill [16];
+    int expected [16];
+    int stash_count;
+    real bound_ns;
+    response_t response;
+
+    // bank 10 at 10: a bucket pair of banks 3 and 10 filled in turn, then six keys of the full
+    // north bucket that go to other buckets of bank 10
+    north = free_north_location(3'd3);
+    south = free_south_location(3'd2);
+    for (int index = 0; index < 14; index++) begin
+      if (index >= 8) begin
+        south = free_south_location(3'd2);
+      end
+      key = key_at({south, north}, 22'h3fffff);
+      mark_used(key);
+      command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+      if (response.bank != (index < 8 && index % 2 == 0 ? 4'd3 : 4'd10)) begin
+        fail($sformatf("key %0d of the bank 3 and 10 pair went to bank %0d", index, response.bank));
+      end
+    end
+
+    // 20 keys each in banks 2 and 5, whose south buckets are in banks 10 and 15
+    for (int index = 0; index < 40; index++) begin
+      north = free_north_location(index < 20 ? 3'd2 : 3'd5);
+      south = free_south_location(index < 20 ? 3'd2 : 3'd7);
+      key = key_at({south, north}, 22'h3fffff);
+      mark_used(key);
+      command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+      if ({response.bank, response.bucket} != {1'b0, north}) begin
+        fail($sformatf("key %h went to bank %0d bucket %0d, not to its north bucket", key, response.bank,
+                       response.bucket));
+      end
+    end
+    for (int bank = 0; bank < bank_count; bank++) begin
+      expected[bank] = bank == 2 || bank == 5 ? 20 : bank == 10 ? 10 : bank == 3 ? 4 : 0;
+    end
+
+    // a scan of bank 2 that moves nothing, then one of bank 5 with ten moves, at most
+    // ACCESS_CYCLES an access without lookups; a command would restart the scans, so none is sent
+    bound_ns = real'((2 * SCAN_READS + 10 * MOVE_ACCESSES) * ACCESS_CYCLES) * clk_period;
+    set_thresholds(10, 5);
+    #(bound_ns);
+    status_command(response);
+    read_fills(fill, stash_count);
+    expected[5] = 10;
+    expected[15] = 10;
+    for (int bank = 0; bank < bank_count; bank++) begin
+      if (fill[bank] != expected[bank]) begin
+        fail($sformatf("FILL[%0d] is %0d %0.1f us after thresholds 10 and 5, expected %0d", bank, fill[bank],
+                       bound_ns / 1000.0, expected[bank]));
+      end
+    end
+    verify_fills(1'b1);
   endtask
 
   // keys in fresh buckets of north bank g
@@ -3286,6 +3355,7 @@ module lkup_tb;
                      correctable));
     end
     apb_reset_sweep();
+    apb_reset_twice();
   endtask
 
   // presetn at each clk phase of the first cycles of an INSERT, which takes effect or not, while no
@@ -3330,6 +3400,161 @@ module lkup_tb;
     end
     note($sformatf("%0d of %0d INSERTs cut off by presetn took effect", done, rounds));
     verify_fills(1'b0);
+  endtask
+
+  // a second presetn across the end of a STATUS that the first one cut off, while a SEARCH written
+  // after the first waits for it; only these two may run, so the all-zero key must never appear
+  task automatic apb_reset_twice();
+    logic [55:0] key;
+    logic [55:0] deleted;
+    logic [55:0] searched;
+    logic [25:0] deleted_result;
+    logic [10:0] north;
+    logic [10:0] south;
+    real clk_periods [3];
+    real pclk_periods [3];
+    real search_ns;
+    real first_ns;
+    real spread;
+    int fill_before [16];
+    int fill [16];
+    int stash_before;
+    int stash_count;
+    int appeared;
+    response_t response;
+    clk_periods = '{1.17, 1.23, 1.30};
+    pclk_periods = '{10.2, 10.0, 9.8};
+
+    // a full bucket pair, then 16 keys of the same pair, which go to the stash and find no room
+    // in a stash return pass; the all-zero key's buckets keep room, so that an INSERT of it shows
+    mark_used(56'h0);
+    north = free_north_location(3'(random_below(8)));
+    south = free_south_location(3'(random_below(8)));
+    for (int index = 0; index < 24; index++) begin
+      key = key_at({south, north}, 22'h3fffff);
+      mark_used(key);
+      if (index == 0) begin
+        searched = key;
+      end
+      command_plain(OP_INSERT, key, random_result(), 4'h0, {1'b0, index < 8 ? ST_INSERTED : ST_STASHED});
+    end
+    deleted = fresh_key();
+    mark_used(deleted);
+    deleted_result = random_result();
+    command_plain(OP_INSERT, deleted, deleted_result, 4'h0, {1'b0, ST_INSERTED});
+
+    command_bound = CUT_OFF_BOUND_CYCLES;
+    foreach (clk_periods[phase]) begin
+      clk_period = clk_periods[phase];
+      pclk_period = pclk_periods[phase];
+      repeat (2) @(posedge pclk);
+      status_command(response);
+      read_fills(fill_before, stash_before);
+      if (stash_before != 16) begin
+        fail($sformatf("STASH_COUNT is %0d, expected 16 stashed keys", stash_before));
+      end
+
+      // the first round runs without the second pulse, and its SEARCH ends about 80 ns after the
+      // STATUS has ended in the core, so the placements run from 70 ns before that end to 50 ns
+      // after it. The APB reset acts at pclk edges, so 2 ns steps alone keep one phase against clk.
+      // Up to 30 ps more clk period, spread by the golden ratio, moves the end of the stash return
+      // pass by up to 12 ns against pclk.
+      first_ns = 0.0;
+      appeared = 0;
+      rounds = 60;
+      for (int round = -1; round < rounds; round++) begin
+        spread = 0.618034 * round;
+        clk_period = clk_periods[phase] + (round < 0 ? 0.0 : 0.03 * (spread - $floor(spread)));
+        cut_off_status(deleted, searched, round < 0 ? 0.0 : first_ns + 2.0 * round, search_ns);
+        if (round < 0) begin
+          first_ns = search_ns - 150.0;
+        end else begin
+          bulk = 1'b1;
+          command(OP_SEARCH, 56'h0, 26'h0, 4'h0, EXPECT_NONE, response);
+          bulk = 1'b0;
+          if (response.status != ST_NOT_FOUND) begin
+            appeared++;
+            fail($sformatf("clk %0.3f ns, pclk %0.1f ns, second presetn %0.1f ns after the DELETE: %s", clk_period,
+                           pclk_period, first_ns + 2.0 * round, $sformatf("the all-zero key has status %0d, result %h",
+                                                                          response.status, response.read_result)));
+            load_registers(OP_DELETE, 56'h0, 26'h0, 4'h0, 8'h0, 2'h0);
+            command_core(OP_DELETE, 4'h0, response);
+          end
+        end
+        bulk = 1'b1;
+        command_plain(OP_INSERT, deleted, deleted_result, 4'h0, {1'b0, ST_INSERTED});
+        bulk = 1'b0;
+      end
+      status_command(response);
+      read_fills(fill, stash_count);
+      for (int bank = 0; bank < bank_count; bank++) begin
+        if (fill[bank] != fill_before[bank]) begin
+          fail($sformatf("FILL[%0d] went from %0d to %0d over the presetn placements", bank, fill_before[bank],
+                         fill[bank]));
+        end
+      end
+      if (stash_count != stash_before) begin
+        fail($sformatf("STASH_COUNT went from %0d to %0d over the presetn placements", stash_before, stash_count));
+      end
+      note($sformatf("clk %0.2f to %0.2f ns, pclk %0.1f ns: second presetn %0.1f to %0.1f ns after the DELETE, %s",
+                     clk_periods[phase], clk_periods[phase] + 0.03, pclk_period, first_ns, first_ns + 2.0 * (rounds - 1),
+                     $sformatf("all-zero key found %0d times", appeared)));
+    end
+    command_bound = COMMAND_BOUND_CYCLES;
+    clk_period = 1.25;
+    pclk_period = 10.0;
+    repeat (2) @(posedge pclk);
+    verify_fills(1'b1);
+  endtask
+
+  // DELETE of a table key, which starts a stash return pass, at once a STATUS, which waits behind
+  // it and is cut off by presetn, and at once after release a SEARCH; with pulse_ns above 0 a second
+  // presetn falls that long after the DELETE ended, else the SEARCH runs to its end
+  task automatic cut_off_status(input logic [55:0] deleted, input logic [55:0] searched, input real pulse_ns,
+                                output real search_ns);
+    realtime deleted_at;
+    response_t response;
+    bulk = 1'b1;
+    command(OP_DELETE, deleted, 26'h0, 4'h0, {1'b0, ST_FOUND}, response);
+    bulk = 1'b0;
+    deleted_at = response.completed;
+    command_core_start(OP_STATUS, 4'h0);
+    wait (psel && !penable && paddr == REG_CMD);
+    repeat (4) @(posedge pclk);
+    #2.0;
+    apb_reset_pulse();
+    command_core_finish(response);
+    load_registers(OP_SEARCH, searched, 26'h0, 4'h0, 8'h0, 2'h0);
+    command_core_start(OP_SEARCH, 4'h0);
+    search_ns = 0.0;
+    if (pulse_ns > 0.0) begin
+      if ($realtime > deleted_at + pulse_ns) begin
+        fail($sformatf("the SEARCH was written %0.1f ns after the DELETE, after the second presetn was due",
+                       $realtime - deleted_at));
+      end else begin
+        #(deleted_at + pulse_ns - $realtime);
+      end
+      presetn = 1'b0;
+      forget_registers();
+      #(4.0 * pclk_period);
+      presetn = 1'b1;
+      apb_release_grace = 1'b1;
+      command_core_finish(response);
+      if (!response.aborted) begin
+        fail($sformatf("the SEARCH ended before the second presetn, %0.1f ns after the DELETE", pulse_ns));
+      end
+    end else begin
+      command_core_finish(response);
+      if (response.aborted || response.error || response.status != ST_FOUND) begin
+        fail($sformatf("the SEARCH after the cut-off STATUS: pslverr %b, status %0d", response.error,
+                       response.status));
+      end
+      search_ns = response.completed - deleted_at;
+      if (search_ns < 256.0 * clk_period) begin
+        fail($sformatf("the SEARCH ended %0.1f ns after the DELETE, before a stash return pass of 32 accesses",
+                       search_ns));
+      end
+    end
   endtask
 
   // the keys of sequence_keys in turn on both lanes, results always taken; the latency of each key
