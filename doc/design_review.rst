@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design by working concrete cases through it, and the
 faults found were fixed in the plan. Rows A and B come from a second review of the
-APB handshake and the mover's error handling. The bench runs named below are those of
+APB handshake and the mover's error handling. Rows C and D are faults of the RTL,
+each found with a failing case at the ports after the RTL was written, and fixed in
+the specification and the RTL. The bench runs named below are those of
 tb/lkup_tb.sv (+test=NAME). A row is open until the runs that cover it have passed.
 
 All twelve bench runs pass on the RTL in
@@ -114,8 +116,9 @@ fails each of its five variants with the expected error. The fill run
        every command.
      - minor
      - An entry moves only into a bank below the start threshold, full buckets are
-       scanned first, and a scan with no move disarms relocation until the next
-       command.
+       scanned first, a bank whose scan moves nothing is tried and passed over until
+       the next move or command end, and relocation disarms when every bank above
+       the start threshold is tried.
      - +test=relocate (thresholds near the mean fill, the scans end, commands end
        within the stated bound).
      - passed
@@ -159,6 +162,31 @@ fails each of its five variants with the expected error. The fill run
        that key rewrites it (UPDATED).
      - +test=ecc (relocation over damaged slots, tests/cases/ecc.hex for the
        displacement).
+     - passed
+   * - C
+     - South bank 10 holds exactly the start threshold of 10, north bank 2 holds 20
+       entries whose south locations are in bank 10, and north bank 5 holds 20 whose
+       south locations are in empty bank 15. Relocation always takes the lowest bank
+       above the start threshold, bank 2, which can move nothing, and disarms, so
+       bank 5 stays at 20.
+     - major
+     - A bank whose scan moves nothing is tried and passed over until the next move
+       or command end; relocation disarms only when every bank above the start
+       threshold is tried (the specification, section Relocation).
+     - +test=relocate (bank 5 drains into bank 15 until both hold 10).
+     - passed
+   * - D
+     - presetn cuts off a command that waits behind a stash return pass, a SEARCH
+       written after release waits for it, and a second presetn pulse falls just
+       before the first command ends in the core. The core takes the request that
+       is still high in its synchroniser with the command fields already reset,
+       and executes an INSERT of the all-zero key.
+     - major
+     - The CMD write loads a crossing copy of the command fields that presetn does
+       not reset, and the acknowledge's error flag loads only when the core takes or
+       refuses a request (the specification, section Clock domain crossing).
+     - +test=apb_reset (the second pulse swept across the end of the first command;
+       the all-zero key is never found).
      - passed
 
 The Murphi models also give bench cases M1 to M4 (the specification, section Model

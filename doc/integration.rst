@@ -528,7 +528,7 @@ loaded with 5 fF. Every minimum external delay is 0.
      - 5 ns
      - 5 ns
      - 4.96 ns
-   * - scan_en, test_mode, scan_in, scan_out, idle in func mode
+   * - scan_in, scan_out, idle in func mode
      - clk, pclk
      - input, output
      - 500 ps
@@ -542,6 +542,10 @@ loaded with 5 fF. Every minimum external delay is 0.
      -
 
 Chain 15 and its scan ports are timed on pclk, and every other scan port on clk.
+scan_en and test_mode are held at 0 in func mode, so no path from them is timed
+there. In shift mode test_mode is held at 1, and scan_en is timed against its 5 ns
+budget on both clocks, to the SE pin of every scan flop and the test enable of every
+clock gate.
 rst_n and presetn are asynchronous inputs, and the block bounds their paths to the
 reset synchronisers to 1.25 ns with no hold check. The key ready and result valid
 outputs and pready are registers gated by the reset, as stated above. prdata, pready
@@ -559,9 +563,13 @@ build.
      - delay
      - func mode
      - shift mode
-   * - bank0_req, bank1_req, rst_n, scan_en, scan_in
+   * - bank0_req, bank1_req, rst_n, scan_in
      - input
      - 400 ps
+     - 5 ns
+   * - scan_en
+     - input
+     - held at 0
      - 5 ns
    * - bank0_rsp, bank1_rsp, scan_out
      - output
@@ -657,10 +665,6 @@ revision has none: its sign-off run on top-route-8 passed every check. The ECO r
 Weaknesses found by the project's own runs and probes, none of which a sign-off check
 fails:
 
-* A second presetn pulse in the one or two clk cycles before a long command ends, with
-  a second command written after the first pulse, makes the core execute the APB
-  command registers' reset values, an INSERT of the all-zero key (a probe of a
-  surviving mutant). The chip must not pulse presetn again while a command runs.
 * Six buffers in the top's netlist drive no load (place13978, place14113, place14240,
   place14272, wire17546 and wire17548, left by the clock tree and repair stages), and
   paddr[1:0] reach no logic; flat timing lists them as drivers without load, in both

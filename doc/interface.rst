@@ -359,7 +359,8 @@ command, and this is the only way in which new thresholds reach the mover.
    * - 5 to 7
      - reserved
      - none
-     - no effect, status 7
+     - no table access and status 7, but takes THRESHOLD and arms relocation like
+       every command
 
 .. list-table:: Status codes, CMD_STATUS[2:0]
    :header-rows: 1
@@ -496,8 +497,12 @@ pslverr is 1, together with pready, in these cases and no other:
 
 * an access to an address that is not in the map (no effect, reads 0)
 * a CMD write while the core is in reset or has not finished its initialisation
-  (the command has no effect)
+  (the command has no effect, and the write ends after two wait states, or later if
+  it waits behind a command that a core reset cut off, see Resets)
 * a CMD write during which the core is reset (the table is cleared by that reset).
+  A core reset that comes after the core has finished the command, less than two
+  pclk cycles and two clk cycles before pready rises, can let the write end
+  normally with the command's status. The reset then clears the table.
 
 When pslverr is 1 for a command, CMD_STATUS, the RD registers and the snapshots
 keep their old values.
@@ -509,7 +514,9 @@ STATUS[1], ERR_COUNT, STASH_COUNT and FILL[0] to FILL[15] are taken in the core 
 a command ends, and show the state at that moment. They change only when a command
 ends without pslverr, and presetn sets them to 0. Work that the mover does between
 commands (scrub, stash return, relocation) therefore shows only in the snapshot of
-the next command. STATUS is the command to use for a fresh snapshot.
+the next command. While background work is pending and no command waits, the mover
+makes a bank access at least every 80 clk cycles. STATUS is the command to use for a
+fresh snapshot.
 
 STATUS[1] (mover_active) is 1 when relocation is armed and some bank holds more
 entries than the start threshold. The command that loads the snapshot arms
@@ -565,11 +572,13 @@ Thresholds
 
 When a bank holds more entries than the start threshold, the mover moves entries
 of that bank to their other location until the bank holds no more than the stop
-threshold, and it moves an entry only into a bank that holds fewer entries than
-the start threshold. The reset value of 1024 for both disables relocation, since a
-bank holds at most 1024 entries. New thresholds take effect with the next command.
-A relocation scan already under way keeps its bank, so it can still make one more
-move when it next finds an entry, and then stops by the new thresholds.
+threshold or none of its entries can move, and it moves an entry only into a bank
+that holds fewer entries than the start threshold. A bank whose entries cannot move
+does not keep the mover from the other banks above the start threshold. The reset
+value of 1024 for both disables relocation, since a bank holds at most 1024
+entries. New thresholds take effect with the next command. A relocation scan
+already under way keeps its bank and tests the stop threshold only after a move, so
+it can still make one more move, at the next entry that can move.
 
 Uncorrectable codewords
 -----------------------
@@ -610,8 +619,10 @@ Requests that meet
    * - lookup against INSERT, UPDATED or DELETE of the same key
      - Free until the command's pready: a key accepted before it may see the state
        before or after the command. A key accepted after pready sees the new
-       state. An updated entry is seen with its old or its new result, never a mix,
-       because key and result of one slot are written at the same SRAM edge.
+       state. Lookups of the key see the change in arrival order, and once one of
+       them has seen the new state, every later one does. An updated entry is seen
+       with its old or its new result, never a mix, because key and result of one
+       slot are written at the same SRAM edge.
    * - lookup against a displacement, a relocation move or a stash return
      - The moved key is found, in its old place or its new one, throughout. The
        reasons are given below.
@@ -630,7 +641,8 @@ Requests that meet
      - pslverr 1, no effect.
    * - presetn during a command
      - See Resets: the command completes or not in the core, without any
-       acknowledge, and the next command runs on its own.
+       acknowledge, and the next command runs on its own. No other command reaches
+       the table.
    * - APB register access during a command
      - Not possible: APB transfers are serial and the CMD write holds the bus until
        the command ends.
@@ -680,7 +692,8 @@ is in reset.
        belongs to a key from before the reset.
      - Register accesses go on as usual, and THRESHOLD, KEY and the other
        writable registers keep their values. STATUS[0] falls. A command that is
-       running ends with pslverr 1. Any command written before the core is ready
+       running ends with pslverr 1, or with its own status if the core had just
+       finished it (section pslverr). Any command written before the core is ready
        again ends with pslverr 1 and has no effect. If a command was cut off, the
        next CMD write first waits, with pready low, until the core is out of reset
        and has answered the cut-off command. CMD_STATUS, the RD registers and the
@@ -691,7 +704,9 @@ is in reset.
        acknowledged. Relocation goes on with the thresholds of the last command.
      - All registers take their reset values, and the snapshots read 0 until the
        next command. A command cut off by presetn ends without pready, and it may or
-       may not have taken effect. The next command written after release waits
+       may not have taken effect, with the fields that it was written with. This
+       holds as well when presetn falls again while a command waits behind an
+       earlier cut-off command. The next command written after release waits
        until the core has finished the cut-off command, then executes on its own
        and returns its own status. Together the two take at most 2,000 pclk
        cycles.

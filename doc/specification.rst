@@ -418,8 +418,8 @@ command that arrives during a background operation waits for that operation to
 end. The mover issues a bank access only after the response to its previous access.
 
 The mover's state is the 16 fill counts (11 bits), the thresholds, the victim LFSR,
-the displacement side, the relocation scan position, the stash return flag and the
-scrub slot.
+the displacement side, the relocation flag, scan position and set of tried banks,
+the stash return flag and the scrub slot.
 
 INSERT (key K, result R, inject)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -522,10 +522,13 @@ that bank from a grant at G + 6, and from G + 7 on they read the new copy.
 Relocation
 ~~~~~~~~~~
 
-Relocation is armed at the end of every command and when the core reset ends. While
-it is armed and idle, and some bank has a fill count above the start threshold, the
-mover takes the lowest such bank g and scans it in two passes, first full buckets
-only, then all buckets. For bucket b = 0 to 255 and slot s = 0 to 3, one step is:
+Relocation is armed at the end of every command and when the core reset ends. The
+mover also keeps a set of tried banks, which is emptied by the same events and by
+every move. While relocation is armed and the mover is idle, it takes the lowest
+bank g that has a fill count above the start threshold and is not tried, and scans
+it in two passes, first full buckets only, then all buckets. When every bank above
+the start threshold is tried, relocation is disarmed until the next command ends.
+For bucket b = 0 to 255 and slot s = 0 to 3, one step is:
 
 1. READ_SLOT (g, b, s). In the first pass, a bucket whose first read shows a free
    slot is skipped.
@@ -534,18 +537,28 @@ only, then all buckets. For bucket b = 0 to 255 and slot s = 0 to 3, one step is
    the start threshold, LOOKUP alt. If alt has a free slot f, WRITE (alt, f) with
    the key and result, then CLEAR (g, b, s) with the key. alt's count rises by one
    and g's falls by one.
-4. If g's count is now at or below the stop threshold, the bank is done and the
-   mover chooses a bank again.
+4. After a move, if g's count is at or below the stop threshold, the bank is done
+   and the mover chooses a bank again.
 
-When the second pass ends, the mover chooses a bank again. If neither pass moved an
-entry, relocation is disarmed until the next command ends. A command does not reset
-the scan position.
+When the second pass ends, g becomes tried if neither pass moved an entry and no
+command ended during the scan, and the mover chooses a bank again. A command does
+not reset the scan position, so a scan under way goes on with its bank.
 
-Relocation always comes to an end. A move goes only into a bank below the start
-threshold and brings it at most up to the threshold, so no move lifts a bank above
-it. A bank is chosen only while it is above the threshold, so every scan that moves
-an entry lowers the total excess over the start threshold by at least one, and a scan
-that moves nothing disarms relocation. Without new commands the number of scans is
+Between two moves or command ends, fill counts only rise and free slots only fill,
+so a tried bank still has no entry that can move. Relocation is therefore disarmed
+only when no bank above the start threshold has an entry that can move, and a bank
+whose entries cannot move does not hold up the banks above it.
+
+Relocation always comes to an end once commands stop. A move goes only into a bank
+below the start threshold and brings it at most up to the threshold, so after the
+stash return pass of the last command no bank rises above the threshold, and a bank
+is chosen only while it is above it. Every move out of a bank above the start
+threshold lowers the total excess over that threshold by one. A scan whose bank is
+at or below the start threshold, either the one under way when the last command
+ended or one that a move has taken down to the threshold, can go on moving entries
+until the bank reaches the stop threshold or the scan ends, and that bank is never
+chosen again. Between two moves there are at most 16 scans that move nothing,
+because each of them makes its bank tried. The number of moves and scans is
 therefore bounded, and no entry moves back and forth.
 
 mover_active (STATUS[1]) is 1 while relocation is armed, or a command is ending, and
@@ -630,9 +643,9 @@ entries, so the worst command makes 130 + 48 = 178 accesses. From one request to
 next an access takes at most 42 cycles: up to 33 until its grant (32 cycles before
 the request becomes urgent, and the grant, which no busy flag can block because only
 the mover's own write raises the flag of its bank), 8 to the response, and one to
-present the next request. The mover's sequencer adds at most five cycles between a
-response and the next request (hashing, victim choice, the next stash entry), 258
-cycles over these accesses. The worst command therefore ends about 7,740 cycles
+present the next request. Within such a command the mover's sequencer adds at most
+five cycles between a response and the next request (hashing, victim choice, the
+next stash entry), 258 cycles over these accesses. The worst command therefore ends about 7,740 cycles
 (9.7 us) after it starts in the core, and the two crossings of the handshake add
 about 0.1 us, within the bound of 10 us that the interface document states. Without
 contention the same INSERT takes about 1,500 cycles (1.9 us).
@@ -686,12 +699,13 @@ Clock domain crossing
 
 The two clocks meet only in lkup_apb. A command crosses with a four-phase handshake:
 
-1. The APB side holds the command (op, inject, key, result, location, thresholds) in
-   pclk registers and raises req. If the synchronised core_ready is 0, it raises no
-   req and ends the transfer at once with pslverr.
+1. The CMD write loads the command (op, inject, key, result, location, thresholds)
+   into the crossing copy, a set of pclk registers apart from the APB registers, and
+   the APB side then raises req. If the synchronised core_ready is 0, it raises no
+   req and ends the transfer with pslverr after two wait states.
 2. The core side sees req through a two-flop lkup_sync, copies the command into clk
-   registers and starts the mover, or, if core_ready is 0, answers at once with an
-   error acknowledge and starts nothing.
+   registers and starts the mover, or, if core_ready is 0, answers with an error
+   acknowledge and starts nothing.
 3. When the mover ends, the core side loads its response and snapshot registers and
    raises ack.
 4. The APB side sees ack through a two-flop lkup_sync, copies the response and
@@ -701,11 +715,46 @@ The two clocks meet only in lkup_apb. A command crosses with a four-phase handsh
    it sees ack low.
 
 Idle is req and ack both low, so a reset of either side returns it to idle without
-creating an edge. The multi-bit command, response and snapshot registers are held
-stable from the request to the acknowledge that uses them, so they cross without
-synchronisers, and the paths from them to the other domain are constrained to one
-clk period. core_ready, registered in the core and therefore low during the core
-reset as well as during initialisation, is synchronised into pclk by lkup_sync.
+creating an edge. Every field that crosses with req or ack is held stable for as long
+as the other side can take it, whatever either reset does, so the fields cross
+without synchronisers, and the paths from them to the other domain are constrained
+to one clk period. core_ready, registered in the core and therefore low during the
+core reset as well as during initialisation, is synchronised into pclk by lkup_sync.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - field
+     - held by
+     - stable until
+   * - op, inject, key, result, location, thresholds
+     - the crossing copy (pclk), which has no reset
+     - the next CMD write
+   * - error flag of the acknowledge
+     - a clk register without reset, loaded when the core takes or refuses a request
+     - the next request that the core takes or refuses
+   * - response and snapshot
+     - clk registers without reset, loaded when the mover ends a command
+     - the end of the next command
+
+The core can still take a request for up to three clk cycles after req has fallen.
+presetn drops req but cannot reach the crossing copy, so a request that the core
+takes in those cycles runs with the fields of the command that presetn cut off.
+Because presetn is held low for at least 4 pclk cycles, no CMD write can load the
+copy in that time. A CMD write that waits behind a request cut off by a core reset
+loads the copy while that req is still high, but a core that is not ready takes no
+request and only refuses it, which uses no field.
+
+The APB side can still take ack for up to three pclk cycles after it has fallen. A
+core reset drops ack but leaves the error flag as it is, and after the reset the core
+refuses a request only once 31 clk cycles have passed since its registered reset was
+released. A new error acknowledge therefore comes at least 40 clk cycles after the ack
+that the reset cut off, by which time the APB side has taken that ack or let it go.
+The response and snapshot registers are loaded when the mover ends a command, before
+ack rises. The next command needs a new request, which the APB side raises only after
+it has seen that ack low, or after a core reset needs core_ready, which comes at least
+256 clk cycles later.
 
 presetn during a command drops req before ack. The core side keeps a flag that req
 fell while the mover was busy. It lets the running operation finish, raises no
@@ -714,10 +763,12 @@ again is a new command. Without that flag the old command's acknowledge would en
 the next command, which would then be lost.
 
 rst_n during a command resets the core side (ack 0). The APB side sees the
-synchronised core_ready fall and ends the pending transfer at once with pslverr, but
-keeps req high until an acknowledge arrives, normally the error acknowledge of the
-initialising core, and only then drops req and waits for ack low. A CMD write in the
-meantime waits with pready low until the handshake is idle. Without this a late error
+synchronised core_ready fall and ends the pending transfer at once with pslverr, unless
+an acknowledge of the finished command is already crossing, which ends it normally with
+the command's status while the reset clears the table. It keeps req high until an
+acknowledge arrives, normally the error acknowledge of the initialising core, and
+only then drops req and waits for ack low. A CMD write in the meantime waits with
+pready low until the handshake is idle. Without this a late error
 acknowledge could end the next command. A request that the core sees before
 core_ready is answered with an error acknowledge, so a command written while the
 core is in reset or initialising ends with pslverr and has no effect.

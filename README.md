@@ -58,14 +58,11 @@ change since then: the bank's read-write assertion waits for the first reset (co
 Open items stand in signoff/pending with their figures, and the design is signed off
 only where the table below says SIGNOFF PASS.
 
-Known weakness, found by a probe of a surviving mutant and not fixed: a second
-presetn pulse in the one or two clk cycles before a long command ends, with a second
-command written after the first pulse, makes the core execute the APB command
-registers' reset values, an INSERT of the all-zero key. The surviving mutants are
-13 and 20 of the tile's draw (a request accepted during initialisation, which no
-port can send then) and 13, 27 and 99 of the top's draw (13 is visible only in that
-reset race, 27 and 99 change no port in any reachable state, as the record of run
-top-route-4 argues).
+The surviving mutants are 13 and 20 of the tile's draw (a request accepted during
+initialisation, which no port can send then) and 11, 27 and 100 of the top's draw.
+Top 11 makes a read of the unmapped address 0x210 return RESULT instead of 0, and no
+run reads that address. Top 27 and 100 change no port in any reachable state, as the
+record of run top-route-4 argues (where 100 is numbered 99).
 
 Weaknesses of the flow found in this work and not fixed: the top does not rebuild
 exactly, since optimize_mirroring in its clock-tree stage gives some clock delay buffers
