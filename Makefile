@@ -9,7 +9,7 @@ include scripts/xcheck/xcheck.mk
 # hand-off views of the tile, the base top and the ECO revision from their routed databases
 handoff: handoff-tile handoff-top handoff-top-eco
 
-.PHONY: all handoff signoff flat-timing-eco model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top flat-timing clean
+.PHONY: all handoff handoff-check signoff flat-timing-eco model model-test bench bench-tile ci ci-function-top ci-function-tile ci-early-tile ci-early-top flat-timing clean
 
 all: flow-tile
 
@@ -59,6 +59,19 @@ LEVEL ?= top
 
 flat-timing:
 	python3 scripts/flat_timing.py --level $(LEVEL)$(if $(EXTRA_SDC), --extra-sdc $(EXTRA_SDC))
+
+# each hand-off SDC against its level's sign-off run at the slow corner: the port budgets on the same register
+# clock pins
+HANDOFF_CHECK_LEVELS ?= lkup_tile lkup_top lkup_top_eco
+
+handoff-check:
+	@failed=0; \
+	for level in $(HANDOFF_CHECK_LEVELS); do \
+	  for mode in func shift; do \
+	    python3 scripts/check_handoff_sdc.py $(HANDOFF)/$$level/$${level}_$$mode.sdc $(SIGNOFF_OUT)/$$level/timing/$$mode/SS/effective.sdc || failed=1; \
+	  done; \
+	done; \
+	[ $$failed = 0 ]
 
 # the same over the ECO revision's routed top, with its functional constraints
 flat-timing-eco:

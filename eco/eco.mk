@@ -88,12 +88,12 @@ $(ECO_BUILD)/views/lkup_top_%.lib: $(ECO_BUILD)/final.odb $(ECO_BUILD)/lkup_top_
 	mkdir -p $(@D)
 	$(eco_env) VIEW=$* VIEW_STAGE=final $(OPENROAD) flow/write_views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
 
-$(ECO_HANDOFF)/lkup_top_eco_func.sdc: $(ECO_BUILD)/final.odb $(ECO_BUILD)/lkup_top_func.sdc $(call sums,flow/write_handoff.tcl) $(eco_sources)
+$(ECO_HANDOFF)/lkup_top_eco_func.sdc: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(ECO_BUILD)/lkup_top_func.sdc $(call sums,flow/write_handoff.tcl) $(eco_sources)
 	mkdir -p $(@D)
 	$(eco_env) MODE=func HANDOFF_SDC=$(ECO_BUILD)/lkup_top_func.sdc HANDOFF_DIR=$(@D) $(OPENROAD) flow/write_handoff.tcl > $(@D)/func_sdc.log 2>&1 || (tail -20 $(@D)/func_sdc.log; false)
 	mv $(@D)/lkup_top_func.sdc $@
 
-$(ECO_HANDOFF)/lkup_top_eco_shift.sdc: $(ECO_BUILD)/final.odb $(call sums,flow/write_handoff.tcl constraints/lkup_top_shift.sdc) $(eco_sources)
+$(ECO_HANDOFF)/lkup_top_eco_shift.sdc: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $(call sums,flow/write_handoff.tcl constraints/lkup_top_shift.sdc) $(eco_sources)
 	mkdir -p $(@D)
 	$(eco_env) MODE=shift HANDOFF_DIR=$(@D) $(OPENROAD) flow/write_handoff.tcl > $(@D)/shift_sdc.log 2>&1 || (tail -20 $(@D)/shift_sdc.log; false)
 	mv $(@D)/lkup_top_shift.sdc $@

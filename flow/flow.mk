@@ -160,7 +160,7 @@ $(eval $(call flow_views,lkup_top,top,final))
 # hand-off views of a routed level: layout, abstract, timing views, netlist, parasitics, constraints by mode
 HANDOFF := build/handoff
 define flow_handoff
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(FLOW_BUILD)/$(1)/final.odb $(call sums,flow/write_handoff.tcl $$($(1)_sdc) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc) $(flow_sources)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef $(call sums,flow/write_handoff.tcl $$($(1)_sdc) constraints/$(1)_func.sdc constraints/$(1)_shift.sdc) $(flow_sources)
 	mkdir -p $$(@D)
 	$$($(1)_env) MODE=$$* HANDOFF_DIR=$$(@D) $$(OPENROAD) flow/write_handoff.tcl > $$(@D)/$$*_sdc.log 2>&1 || (tail -20 $$(@D)/$$*_sdc.log; false)
 

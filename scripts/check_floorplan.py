@@ -177,7 +177,7 @@ for net_name in ("VDD", "VSS"):
         asymmetric.append(f"{net_name} {len(centres)} straps")
 check("supply pins symmetric", not asymmetric, f"{asymmetric or 'VDD and VSS mirror onto themselves'}")
 
-# scan: every flop an SDFH whose SE is scan_en, through buffers, and whose SI is driven
+# scan: every flop an SDFH whose SE is scan_en, through buffers and hold delay cells, and whose SI is driven
 scan_port = block.findBTerm("scan_en")
 
 
@@ -189,7 +189,7 @@ def from_port(net, port, seen=None):
     if port in list(net.getBTerms()):
         return True
     for iterm in net.getITerms():
-        if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith("BUF"):
+        if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith(("BUF", "HB")):
             source = iterm.getInst().findITerm("A").getNet()
             return from_port(source, port, seen)
     return False

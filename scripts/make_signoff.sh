@@ -154,6 +154,9 @@ if [ "${verdict[build-top]}" = pass ] && [ -z "${top_waited:-}" ]; then
     signoff_wait signoff-top
 fi
 
+# the hand-off constraints of every level against its sign-off run
+step handoff-check run_make handoff-check
+
 # each step's verdict, and each sign-off's last lines
 for name in "${order[@]}"; do
     printf '%-24s %s\n' "$name" "${verdict[$name]}"
