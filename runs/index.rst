@@ -416,7 +416,7 @@ is an estimate.
    * - release-3
      - 35e3f44
      - both
-     - make signoff SIGNOFF_RELEASE=1 on a clean clone of 35e3f44 with a copy of release-2's flow build: tile re-streamed byte-identically; post-route repair split both far clock pins (slot1_entry[0]_reg/CLK 69.0 to 23.7 ps estimated), 16 repair buffers, 36 cells changed, 125 nets to route; repair route: attempt 1 one M2 short (_09837_, its held net added), attempt 2 check 36 violations, attempt 3 check 4, attempt 4 clean; final stage passed (final swap: 2 drivers to SLVT, 0 pins over their limits; setup +12.1 ps at SS, hold +3.3 ps at FF); the run was stopped in build-top's scan shift, before any top sign-off (to be resumed by the same command)
+     - make signoff SIGNOFF_RELEASE=1 on a clean clone of 35e3f44 with a copy of release-2's flow build: tile re-streamed byte-identically; post-route repair split both far clock pins (slot1_entry[0]_reg/CLK 69.0 to 23.7 ps estimated), 16 repair buffers, 36 cells changed, 125 nets to route; repair route: attempt 1 one M2 short (_09837_, its held net added), attempt 2 check 36 violations, attempt 3 check 4, attempt 4 clean; final stage passed (final swap: 2 drivers to SLVT, 0 pins over their limits; setup +12.1 ps at SS, hold +3.3 ps at FF); the run was stopped in build-top's scan shift, before any top sign-off; its build folder did not survive into the next session, so it ended there
      -
      -
      -
@@ -424,6 +424,17 @@ is an estimate.
      -
      -
      - release-2.rst (last section)
+   * - tile-route-6
+     - 65163a9
+     - lkup_tile
+     - GDS, SIGNOFF PASS, recorded; scan_en timed in shift mode (18,001 timed endpoints against 14,812)
+     - +81.7 (SS, sign-off); shift +3,571.7 (scan_en)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 2,697
+     - tile-route-6.rst
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight

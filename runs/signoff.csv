@@ -2,18 +2,18 @@ name,figure,value
 lkup_tile,bench_idle_latency_cycles,11
 lkup_tile,bench_keys_per_cycle,1.958
 lkup_tile,bench_repeat_keys_per_cycle,2
-lkup_tile,cell_area_um2,2697.08
+lkup_tile,cell_area_um2,2697.36
 lkup_tile,core_area_um2,20576.4
 lkup_tile,die_area_um2,21450
 lkup_tile,excepted_endpoints,0
-lkup_tile,exceptions,2
-lkup_tile,hold_slack_ns,0.010021
+lkup_tile,exceptions,1
+lkup_tile,hold_slack_ns,0.009935
 lkup_tile,period_ns,1.25
-lkup_tile,power_mw,32.3996
-lkup_tile,setup_slack_ns,0.082035
+lkup_tile,power_mw,32.3997
+lkup_tile,setup_slack_ns,0.081694
 lkup_tile,synth_cells,12976
-lkup_tile,timed_endpoints,14812
-lkup_tile,wire_length_um,144337
+lkup_tile,timed_endpoints,18001
+lkup_tile,wire_length_um,144361
 lkup_top,bench_idle_latency_cycles,11
 lkup_top,bench_keys_per_cycle,1.958
 lkup_top,bench_repeat_keys_per_cycle,2
