@@ -117,8 +117,8 @@ fails each of its five variants with the expected error. The fill run
      - minor
      - An entry moves only into a bank below the start threshold, full buckets are
        scanned first, a bank whose scan moves nothing is tried and passed over until
-       the next move or command end, and relocation disarms when every bank above
-       the start threshold is tried.
+       an event that can make an entry movable, and relocation disarms when every
+       bank above the start threshold is tried.
      - +test=relocate (thresholds near the mean fill, the scans end, commands end
        within the stated bound).
      - passed
@@ -170,10 +170,13 @@ fails each of its five variants with the expected error. The fill run
        above the start threshold, bank 2, which can move nothing, and disarms, so
        bank 5 stays at 20.
      - major
-     - A bank whose scan moves nothing is tried and passed over until the next move
-       or command end; relocation disarms only when every bank above the start
-       threshold is tried (the specification, section Relocation).
-     - +test=relocate (bank 5 drains into bank 15 until both hold 10).
+     - A bank whose scan moves nothing is tried and passed over until a move, a
+       stash return placement, a command that writes the table or new thresholds;
+       relocation disarms only when every bank above the start threshold is tried
+       (the specification, section Relocation). Commands that only read leave the
+       tried banks as they are, so polling STATUS does not hold relocation back.
+     - +test=relocate (bank 5 drains into bank 15 until both hold 10, with and
+       without STATUS every 8 us).
      - passed
    * - D
      - presetn cuts off a command that waits behind a stash return pass, a SEARCH

@@ -522,12 +522,11 @@ that bank from a grant at G + 6, and from G + 7 on they read the new copy.
 Relocation
 ~~~~~~~~~~
 
-Relocation is armed at the end of every command and when the core reset ends. The
-mover also keeps a set of tried banks, which is emptied by the same events and by
-every move. While relocation is armed and the mover is idle, it takes the lowest
-bank g that has a fill count above the start threshold and is not tried, and scans
-it in two passes, first full buckets only, then all buckets. When every bank above
-the start threshold is tried, relocation is disarmed until the next command ends.
+Relocation is armed at the end of every command and when the core reset ends. While
+relocation is armed and the mover is idle, it takes the lowest bank g that has a
+fill count above the start threshold and is not tried, and scans it in two passes,
+first full buckets only, then all buckets. When every bank above the start
+threshold is tried, relocation is disarmed until the next command ends.
 For bucket b = 0 to 255 and slot s = 0 to 3, one step is:
 
 1. READ_SLOT (g, b, s). In the first pass, a bucket whose first read shows a free
@@ -540,26 +539,42 @@ For bucket b = 0 to 255 and slot s = 0 to 3, one step is:
 4. After a move, if g's count is at or below the stop threshold, the bank is done
    and the mover chooses a bank again.
 
-When the second pass ends, g becomes tried if neither pass moved an entry and no
-command ended during the scan, and the mover chooses a bank again. A command does
-not reset the scan position, so a scan under way goes on with its bank.
+When the second pass ends, g becomes tried unless an event that empties the set of
+tried banks came during the scan, and the mover chooses a bank again. A command
+does not reset the scan position, so a scan under way goes on with its bank.
 
-Between two moves or command ends, fill counts only rise and free slots only fill,
-so a tried bank still has no entry that can move. Relocation is therefore disarmed
-only when no bank above the start threshold has an entry that can move, and a bank
-whose entries cannot move does not hold up the banks above it.
+The set of tried banks is emptied by the core reset and by every event that can
+make an entry movable:
 
-Relocation always comes to an end once commands stop. A move goes only into a bank
-below the start threshold and brings it at most up to the threshold, so after the
-stash return pass of the last command no bank rises above the threshold, and a bank
-is chosen only while it is above it. Every move out of a bank above the start
-threshold lowers the total excess over that threshold by one. A scan whose bank is
-at or below the start threshold, either the one under way when the last command
-ended or one that a move has taken down to the threshold, can go on moving entries
-until the bank reaches the stop threshold or the scan ends, and that bank is never
-chosen again. Between two moves there are at most 16 scans that move nothing,
-because each of them makes its bank tried. The number of moves and scans is
-therefore bounded, and no entry moves back and forth.
+* a move,
+* a stash return that places an entry in a bucket,
+* the end of a command that writes the table (INSERT of any outcome, DELETE),
+* the end of a command whose thresholds differ from those of the command before it
+  (from 1024 for the first command after the core reset).
+
+The end of any other command (SEARCH, READ_SLOT, STATUS, or a reserved op) leaves
+the set and the scan under way as they are. The only other bucket write is a scrub,
+which writes back the same entries. Between two of these events no slot is freed or
+filled and no fill count or threshold changes, so a tried bank still has no entry
+that can move. Relocation is therefore disarmed only when no bank above the start
+threshold has an entry that can move, and a bank whose entries cannot move does not
+hold up the banks above it, even when commands that only read end more often than
+a scan takes.
+
+Relocation always comes to an end once no command writes the table or changes the
+thresholds. A move goes only into a bank below the start threshold and brings it at
+most up to the threshold, so after the stash return pass of the last such command no
+bank rises above the threshold, and a bank is chosen only while it is above it.
+Every move out of a bank above the start threshold lowers the total excess over
+that threshold by one. A scan whose bank is at or below the start threshold, either
+the one under way when the last such command ended or one that a move has taken
+down to the threshold, can go on moving entries until the bank reaches the stop
+threshold or the scan ends, and that bank is never chosen again. Moves are
+therefore bounded, and so are stash return placements, at most STASH_DEPTH after
+the last such command. After each event that empties the set of tried banks, every
+scan that starts and moves nothing makes its bank tried, so at most 16 of them come
+before the next event or the disarm. The number of scans is therefore bounded too,
+and no entry moves back and forth.
 
 mover_active (STATUS[1]) is 1 while relocation is armed, or a command is ending, and
 some bank is above the start threshold. A command's snapshot therefore shows 1

@@ -402,6 +402,7 @@ class LookupEngine:
 
     def command(self, op, key=0, result=0, inject=0, location=(0, 0, 0), threshold=None):
         """Run one APB command from start to end and return its response."""
+        held = (self.threshold_start, self.threshold_stop)
         if threshold is not None:
             self.threshold_start, self.threshold_stop = threshold
         key &= KEY_LIMIT - 1
@@ -423,8 +424,11 @@ class LookupEngine:
         if op != READ_SLOT:
             response.key = key
         self.relocation_armed = True
-        self.relocation_tried.clear()
-        self.scan.clean = False
+
+        # only a table write or new thresholds can make an entry movable
+        if op in (INSERT, DELETE) or (self.threshold_start, self.threshold_stop) != held:
+            self.relocation_tried.clear()
+            self.scan.clean = False
         return response
 
     def insert(self, key, result, inject=0):
@@ -650,6 +654,8 @@ class LookupEngine:
             self.access(*place, OP_WRITE, key, response.free_slot(), result)
             self.stash[index] = None
             self.fill[place[0]] += 1
+            self.relocation_tried.clear()
+            self.scan.clean = False
         self.stash_retry = False
 
     def _relocation_step(self):

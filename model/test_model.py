@@ -245,7 +245,7 @@ def test_relocation_disarms_without_room():
     assert not engine.relocation_armed and not engine.mover_active()
 
 
-def test_relocation_passes_a_bank_that_cannot_move():
+def stuck_bank_engine():
     engine = model.LookupEngine()
     generator = random.Random(14)
     taken = set()
@@ -268,7 +268,11 @@ def test_relocation_passes_a_bank_that_cannot_move():
         assert insert_at((2, bucket), (10, 100 + bucket)).bank == 2
         assert insert_at((5, bucket), (15, bucket)).bank == 5
     assert (engine.fill[2], engine.fill[5], engine.fill[10], engine.fill[15]) == (20, 20, 10, 0)
+    return engine
 
+
+def test_relocation_passes_a_bank_that_cannot_move():
+    engine = stuck_bank_engine()
     engine.status(threshold=(10, 5))
     engine.run_background(limit=100_000)
     assert (engine.fill[2], engine.fill[5], engine.fill[10], engine.fill[15]) == (20, 10, 10, 10)
@@ -276,6 +280,58 @@ def test_relocation_passes_a_bank_that_cannot_move():
     engine.status()
     assert engine.snapshot().mover_active
     engine.check_placement()
+
+
+def test_relocation_under_polling():
+    engine = stuck_bank_engine()
+    engine.status(threshold=(10, 5))
+
+    # a scan of bank 2 takes about 1,300 steps, so every scan sees several commands
+    for step in range(20_000):
+        if step % 200 == 99:
+            engine.status()
+        elif step % 200 == 199:
+            engine.search(step)
+        if not engine.background_step():
+            break
+    assert (engine.fill[2], engine.fill[5], engine.fill[10], engine.fill[15]) == (20, 10, 10, 10)
+    assert engine.relocation_tried == {2}
+    engine.check_placement()
+
+
+def test_relocation_tried_set_across_commands():
+    engine = stuck_bank_engine()
+    engine.status(threshold=(10, 5))
+    engine.run_background(limit=100_000)
+    assert engine.relocation_tried == {2}
+
+    # read-only commands and unchanged thresholds keep bank 2 tried
+    engine.status(threshold=(10, 5))
+    engine.search(0)
+    engine.read_slot(2, 0, 0)
+    engine.command(6)
+    assert engine.run_background(limit=100_000) == 0
+    assert engine.relocation_tried == {2}
+
+    # a higher start threshold puts bank 10 below it, so bank 2 is scanned again
+    engine.status(threshold=(11, 5))
+    assert not engine.relocation_tried
+    engine.run_background(limit=100_000)
+    assert (engine.fill[2], engine.fill[5], engine.fill[10], engine.fill[15]) == (19, 10, 11, 10)
+    engine.check_placement()
+
+
+def test_relocation_tried_set_after_stash_return():
+    engine = stuck_bank_engine()
+    generator = random.Random(16)
+    key = cases.key_at(generator, (2, 200), (10, 200))
+    engine.stash[0] = (key, 0x1234)
+    engine.relocation_tried = {2}
+    engine.scan = model.RelocationScan(2, stage=2, bucket=255)
+    engine.stash_retry = True
+    assert engine.background_step()
+    assert engine.stash[0] is None and engine.fill[2] == 21
+    assert not engine.relocation_tried and not engine.scan.clean
 
 
 def test_relocation_scan_across_a_command():

@@ -70,6 +70,7 @@ module lkup_mover #(
 
   localparam int PATH_DEPTH = 32;
   localparam logic [15:0] LFSR_SEED = 16'hace1;
+  localparam logic [10:0] THRESHOLD_OFF = 11'd1024;
 
   typedef enum logic [5:0] {
     ST_IDLE,
@@ -258,6 +259,10 @@ module lkup_mover #(
   logic [BANKS-1:0] tried_d;
   logic [BANKS-1:0] candidates;
   logic [3:0] candidate_lowest;
+  logic held_clk;
+  logic [10:0] held_start_q;
+  logic [10:0] held_stop_q;
+  logic new_thresholds_q;
 
   logic reloc_load;
   logic reloc_clk;
@@ -691,9 +696,11 @@ module lkup_mover #(
       ST_FINISH: begin
         armed_d = 1'b1;
 
-        // the command can have made room, so the scan under way must not mark its bank tried
-        tried_d = '0;
-        reloc_clean_d = 1'b0;
+        // only a table write or new thresholds can make an entry movable
+        if (cmd_op == CMD_INSERT || cmd_op == CMD_DELETE || new_thresholds_q) begin
+          tried_d = '0;
+          reloc_clean_d = 1'b0;
+        end
 
         if (cmd_op == CMD_DELETE && done_status_q == ST_FOUND && stash_count != 5'd0) begin
           stash_retry_d = 1'b1;
@@ -768,6 +775,11 @@ module lkup_mover #(
 
       ST_RETURN_WRITTEN: begin
         fill_up = 1'b1;
+
+        // the returned entry can be movable
+        tried_d = '0;
+        reloc_clean_d = 1'b0;
+
         state_d = ST_RETURN_NEXT;
       end
 
@@ -1154,6 +1166,26 @@ module lkup_mover #(
   always_ff @(posedge clk) begin
     below_start_q <= fill_selected < thr_start;
     at_stop_q <= fill_selected <= thr_stop;
+  end
+
+  // thresholds of the last command, compared as the next one loads
+  lkup_clock_gate u_held_gate (
+    .clk(clk),
+    .enable((state_q == ST_CMD_LOAD) | !rst_n_q),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n_q) begin
+      held_start_q <= THRESHOLD_OFF;
+      held_stop_q <= THRESHOLD_OFF;
+      new_thresholds_q <= 1'b0;
+    end else begin
+      held_start_q <= thr_start;
+      held_stop_q <= thr_stop;
+      new_thresholds_q <= (thr_start != held_start_q) || (thr_stop != held_stop_q);
+    end
   end
 
   // relocation scan position
