@@ -67,6 +67,7 @@ module lkup_tb;
   localparam int SCAN_READS = 1280;
   localparam int MOVE_ACCESSES = 3;
   localparam int ACCESS_CYCLES = 15;
+  localparam int POLL_US = 8;
   localparam int COMMAND_BOUND_CYCLES = 1000;
   localparam int IDLE_UPDATE_WAITS = 13;
   localparam int IDLE_SEARCH_WAITS = 12;
@@ -188,7 +189,7 @@ module lkup_tb;
   localparam string TEST_NAMES [12] = '{"workload", "apb_basic", "displace", "stash", "relocate", "ecc",
                                         "backpressure", "core_reset", "apb_reset", "repeat_key", "rmw_pass_through",
                                         "murphi"};
-  localparam int TEST_WATCHDOG_US [12] = '{150, 120, 150, 60, 300, 300, 60, 60, 400, 40, 120, 120};
+  localparam int TEST_WATCHDOG_US [12] = '{150, 120, 150, 60, 400, 300, 60, 60, 400, 40, 120, 120};
   string   test_name = "";
   int      test_number = -1;
   bit      test_start = 1'b0;
@@ -2537,18 +2538,18 @@ module lkup_tb;
     drain(DRAIN_TIMEOUT);
 
     // a scan reads a damaged bucket of bank 0 five times (once in the first pass, once a slot in
-    // the second), so the uncorrectable count shows one scan after a command and none after it;
+    // the second), so the uncorrectable count shows one scan after a table write and none after it;
     // the bucket is the bank's last, so that a slow scan shows too
     key = key_in_north({3'd0, last_free_bucket(4'h0)});
     command_plain(OP_INSERT, key, random_result(), 4'b0011, {1'b0, ST_INSERTED});
     #(SCAN_WAIT_US * 1000.0);
-    status_command(response_scratch);
+    command_plain(OP_INSERT, keys[random_below(keys.size())], random_result(), 4'h0, {1'b0, ST_UPDATED});
     read_errors(correctable, uncorrectable_before);
     #(SCAN_WAIT_US * 1000.0);
     status_command(response_scratch);
     read_errors(correctable, uncorrectable);
     if (uncorrectable - uncorrectable_before != 5) begin
-      fail($sformatf("relocation read the damaged bucket %0d times in %0d us after one command, expected one scan of 5",
+      fail($sformatf("relocation read the damaged bucket %0d times in %0d us after an update, expected one scan of 5",
                      uncorrectable - uncorrectable_before, SCAN_WAIT_US));
     end
     read_fills(fill_before, stash_count);
@@ -2561,19 +2562,28 @@ module lkup_tb;
     verify_fills(1'b1);
 
     reset_engine();
-    relocation_past_stuck_bank();
+    relocation_past_stuck_bank(1'b0);
+    reset_engine();
+    relocation_past_stuck_bank(1'b1);
   endtask
 
   // bank 2 can move nothing, since its south banks are at the start threshold, and must not keep
-  // bank 5 above it from draining into the empty bank 15
-  task automatic relocation_past_stuck_bank();
+  // bank 5 above it from draining into the empty bank 15, with or without STATUS polling
+  task automatic relocation_past_stuck_bank(input bit polling);
     logic [55:0] key;
     logic [10:0] north;
     logic [10:0] south;
+    logic [3:0] inject;
     int fill [16];
     int expected [16];
     int stash_count;
+    int polls;
+    int correctable;
+    int uncorrectable;
+    int uncorrectable_before;
     real bound_ns;
+    realtime started;
+    string waiting;
     response_t response;
 
     // bank 10 at 10: a bucket pair of banks 3 and 10 filled in turn, then six keys of the full
@@ -2593,12 +2603,15 @@ module lkup_tb;
     end
 
     // 20 keys each in banks 2 and 5, whose south buckets are in banks 10 and 15
+    // the last key of bank 2 has an uncorrectable key in the bank's last bucket, so that the
+    // uncorrectable count rises by five with every scan of bank 2, the last of them as it ends
     for (int index = 0; index < 40; index++) begin
-      north = free_north_location(index < 20 ? 3'd2 : 3'd5);
+      north = index == 19 ? {3'd2, last_free_bucket(4'd2)} : free_north_location(index < 20 ? 3'd2 : 3'd5);
       south = free_south_location(index < 20 ? 3'd2 : 3'd7);
+      inject = index == 19 ? 4'b0011 : 4'h0;
       key = key_at({south, north}, 22'h3fffff);
       mark_used(key);
-      command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+      command(OP_INSERT, key, random_result(), inject, {1'b0, ST_INSERTED}, response);
       if ({response.bank, response.bucket} != {1'b0, north}) begin
         fail($sformatf("key %h went to bank %0d bucket %0d, not to its north bucket", key, response.bank,
                        response.bucket));
@@ -2609,18 +2622,62 @@ module lkup_tb;
     end
 
     // a scan of bank 2 that moves nothing, then one of bank 5 with ten moves, at most
-    // ACCESS_CYCLES an access without lookups; a command would restart the scans, so none is sent
+    // ACCESS_CYCLES an access without lookups
     bound_ns = real'((2 * SCAN_READS + 10 * MOVE_ACCESSES) * ACCESS_CYCLES) * clk_period;
+    read_errors(correctable, uncorrectable_before);
     set_thresholds(10, 5);
-    #(bound_ns);
+    started = $realtime;
+    waiting = "without commands";
+
+    // STATUS polling with the same thresholds
+    // each STATUS holds the mover for less than it takes from CMD write to its end on an idle
+    // engine, and the bound grows by that much for each
+    if (polling) begin
+      polls = int'(bound_ns) / (POLL_US * 1000);
+      bound_ns += real'(polls * IDLE_STATUS_WAITS) * pclk_period;
+      waiting = $sformatf("with STATUS every %0d us", POLL_US);
+      for (int poll = 1; poll <= polls; poll++) begin
+        #(started + real'(poll * POLL_US * 1000) - $realtime);
+        status_command(response);
+      end
+    end
+
+    #(started + bound_ns - $realtime);
     status_command(response);
     read_fills(fill, stash_count);
     expected[5] = 10;
     expected[15] = 10;
     for (int bank = 0; bank < bank_count; bank++) begin
       if (fill[bank] != expected[bank]) begin
-        fail($sformatf("FILL[%0d] is %0d %0.1f us after thresholds 10 and 5, expected %0d", bank, fill[bank],
-                       bound_ns / 1000.0, expected[bank]));
+        fail($sformatf("FILL[%0d] is %0d %0.1f us after thresholds 10 and 5 %s, expected %0d", bank, fill[bank],
+                       bound_ns / 1000.0, waiting, expected[bank]));
+      end
+    end
+
+    // the moves leave bank 2 untried, so it is scanned once more before no bank is left to try
+    // and relocation disarms; a later STATUS with the same thresholds must not start a scan
+    if (polling) begin
+      #(real'(SCAN_READS * ACCESS_CYCLES) * clk_period + real'(IDLE_STATUS_WAITS) * pclk_period);
+      status_command(response);
+      read_fills(fill, stash_count);
+      for (int bank = 0; bank < bank_count; bank++) begin
+        if (fill[bank] != expected[bank]) begin
+          fail($sformatf("FILL[%0d] is %0d once relocation has disarmed, expected %0d", bank, fill[bank],
+                         expected[bank]));
+        end
+      end
+      read_errors(correctable, uncorrectable);
+      if (uncorrectable - uncorrectable_before != 10) begin
+        fail($sformatf("the uncorrectable count rose by %0d once relocation has disarmed, expected two scans of bank 2 (10)",
+                       uncorrectable - uncorrectable_before));
+      end
+      uncorrectable_before = uncorrectable;
+      #(POLL_US * 1000.0);
+      status_command(response);
+      read_errors(correctable, uncorrectable);
+      if (uncorrectable != uncorrectable_before) begin
+        fail($sformatf("the uncorrectable count rose by %0d in %0d us after a STATUS with the same thresholds, expected no scan",
+                       uncorrectable - uncorrectable_before, POLL_US));
       end
     end
     verify_fills(1'b1);
