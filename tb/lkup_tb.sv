@@ -2113,6 +2113,68 @@ module lkup_tb;
                    worst[1], worst[3], worst[4], worst[2], worst[0], worst[5], worst[6], worst[7]));
   endtask
 
+  function automatic bit register_mapped(input logic [11:0] address);
+    return address[11:2] <= REG_STASH_COUNT[11:2]
+           || (address[11:2] >= REG_FILL[11:2] && address[11:2] < REG_FILL[11:2] + 10'd16);
+  endfunction
+
+  // each decoded address bit flipped, from every register
+  task automatic flipped_address_bits();
+    logic [31:0] value [32];
+    logic [11:0] address;
+    logic [11:0] flipped;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    bit aborted;
+    int waits;
+
+    // distinct values in the writable registers
+    apb_write(REG_KEY_LO, 32'h1234_5678);
+    apb_write(REG_KEY_HI, 32'h00a5_c3e1);
+    apb_write(REG_RESULT, 32'h0155_aa33);
+    apb_write(REG_LOCATION, 32'h0002_5a07);
+    forget_registers();
+    for (int word = 0; word < 32; word++) begin
+      address = 12'(4 * word);
+      value[word] = 32'h0;
+      if (register_mapped(address) && address != REG_CMD) begin
+        apb_read(address, value[word]);
+      end
+    end
+    if (value[REG_KEY_LO[6:2]] != 32'h1234_5678 || value[REG_KEY_HI[6:2]] != 32'h00a5_c3e1
+        || value[REG_RESULT[6:2]] != 32'h0155_aa33 || value[REG_LOCATION[6:2]] != 32'h0002_5a07) begin
+      fail("writable registers do not hold the values written");
+    end
+
+    for (int word = 0; word < 32; word++) begin
+      address = 12'(4 * word);
+      if (!register_mapped(address)) begin
+        continue;
+      end
+      for (int bit_index = 2; bit_index < 12; bit_index++) begin
+        flipped = address ^ (12'h1 << bit_index);
+        expected = register_mapped(flipped) ? value[flipped[6:2]] : 32'h0;
+        apb_access(1'b0, flipped, 32'h0, data, error, waits, aborted);
+        if (aborted || error == register_mapped(flipped) || data != expected || waits != 0) begin
+          fail($sformatf("read of %h (%h with bit %0d flipped): pslverr %b data %h waits %0d, expected pslverr %b data %h",
+                         flipped, address, bit_index, error, data, waits, !register_mapped(flipped), expected));
+        end
+        if (address >= REG_KEY_LO && address <= REG_THRESHOLD && !register_mapped(flipped)) begin
+          apb_access(1'b1, flipped, ~value[word], data, error, waits, aborted);
+          if (aborted || !error || waits != 0) begin
+            fail($sformatf("write to unmapped %h: pslverr %b waits %0d", flipped, error, waits));
+          end
+        end
+      end
+    end
+
+    // unmapped writes changed nothing
+    for (int word = REG_KEY_LO[6:2]; word <= REG_THRESHOLD[6:2]; word++) begin
+      expect_register(12'(4 * word), value[word], 32'hffff_ffff);
+    end
+  endtask
+
   task automatic test_apb_basic();
     logic [55:0] first;
     logic [55:0] second;
@@ -2294,6 +2356,7 @@ module lkup_tb;
     end
     expect_register(REG_KEY_LO, 32'h1234_5678, 32'hffff_ffff);
     expect_register(REG_THRESHOLD, THRESHOLD_RESET, 32'hffff_ffff);
+    flipped_address_bits();
 
     // random commands with lookups running
     fresh_keys(24, keys);
