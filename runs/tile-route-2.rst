@@ -19,6 +19,8 @@ register keeps its depth and the wire is split in two::
 .. image:: lkup_tile_route.png
    :width: 600
 
+The picture is the tile's latest routed layout (now tile-route-6, the same floorplan).
+
 .. list-table::
    :header-rows: 1
 
