@@ -717,7 +717,8 @@ views are built from the repository and are not kept in it.
    * - NAME_ss.lib, NAME_tt.lib, NAME_ff.lib
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
        each written in its own session from the routed database with its extracted
-       parasitics and the func constraints without input drivers
+       parasitics and the func constraints without input drivers, with scan_en free
+       so that its pin carries setup and hold arcs for shift mode
    * - NAME.v
      - netlist of the routed level without fill and taps, in which the top
        instantiates lkup_tile eight times
@@ -725,7 +726,9 @@ views are built from the repository and are not kept in it.
      - parasitics of the routed level, used at every corner
    * - NAME_func.sdc, NAME_shift.sdc
      - constraints of each mode with every port budget written out as a number
-       against a register clock pin at the mean arrival
+       against the register clock pin at the mean arrival of the routed tree at SS,
+       chosen with the extracted parasitics read first, as in sign-off;
+       ``make handoff-check`` confirms that it is the pin of the level's sign-off run
 
 The ECO revision's files are named lkup_top_eco.gds and so on; the cell in
 every view keeps the name lkup_top. Its timing views and its func constraints come from

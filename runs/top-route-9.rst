@@ -1,0 +1,61 @@
+top-route-9: the top on the mended RTL, with scan_en timed in shift mode
+========================================================================
+
+The first top layout of the RTL with the APB crossing copy (commit 0a0f3e6) and the
+mover's tried banks (commits 5259c84, 9ba93fe), on the tile of tile-route-6, with
+scan_en free in the repair stages (commit 84d50d3). ``make flow-top`` at twelve
+threads from an empty top folder.
+
+Synthesis gives 39,307 cells where top-route-8's RTL gave 38,824: the crossing copy
+of the command fields (118 pclk flops and their clock gate), the core's settle
+counter, and the mover's tried set and held thresholds.
+
+The first attempt, and why it was stopped
+-----------------------------------------
+
+The first attempt (commit 375fcbd) ran to its clock-tree stage, whose setup repair
+with scan_en free worked on the wrong paths::
+
+   [INFO RSZ-0094] Found 633 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -896.252 |   -12887.3 |  -313675.7 |    633 | u_apb.status_fill\[47\]_reg/SE
+       final |       0 |     182 |      113 |     63 |     0 |    +0.0% | -349.530 |   -12340.5 |  -168268.7 |    633 | u_apb.status_fill\[47\]_reg/SE
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   cts slow: setup WNS -26.7 ps TNS -71.5 ps, hold WNS 13.9 ps TNS 0.0 ps
+
+The 633 endpoints are the SE pins of the pclk flops. The functional constraints
+bound every clk-to-pclk path as a crossing of one core period (1,250 ps), and
+scan_en, whose input delay is given on clk, reaches those pins through a buffer chain
+of about 1.6 ns. The repair spent itself there and left slot1_entry[5]_reg to the
+bank 7 launch gate's enable at -26.7 ps, a path that earlier builds closed in this
+stage (release-2: +29.6 ps). In shift mode those pins have a shift period.
+free_scan_enable now gives the scan_en-to-pclk paths a bound of one shift period
+(commit 1581817); a probe on that attempt's clock-tree database then read +8,336 ps
+on them. The change to flow/read_constraints.tcl reran every stage from global
+placement, the tile's too; the tile came out byte for byte as signed off in
+tile-route-6 (GDS, netlist, DEF, views; the SPEF differs in its date line only).
+
+This attempt (commit 1581817)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time (s)
+     - setup at SS (ps)
+     - hold (ps)
+   * - global placement
+     - 1,357
+     -
+     -
+   * - detailed placement
+     - 279
+     - +100.8 (ideal clocks)
+     - +14.6 (ideal clocks)
+   * - clock tree
+     - 215
+     - +31.6
+     - +13.7 (SS), +11.7 (FF)
+
+The clock-tree stage found 13 setup endpoints (worst -25.3 ps, the bank 7 launch
+gate's enable) and closed them, and inserted 1,932 hold buffers for 3,905 endpoints.
