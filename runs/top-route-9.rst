@@ -56,6 +56,21 @@ This attempt (commit 1581817)
      - 215
      - +31.6
      - +13.7 (SS), +11.7 (FF)
+   * - global route
+     - 1,129
+     - +30.5
+     - +15.3 (SS), +15.0 (FF)
 
 The clock-tree stage found 13 setup endpoints (worst -25.3 ps, the bank 7 launch
 gate's enable) and closed them, and inserted 1,932 hold buffers for 3,905 endpoints.
+
+Global route ended with no overflow on any layer (M2 31.4% used, M4 24.0%) and
+1,045,279 um of wire; its two repair rounds inserted 597 and then 82 hold buffers.
+
+scan_en in shift mode, on the global-route database (a probe with the shift
+constraints and global-route parasitics, one session at SS and one at FF, not part
+of the flow): the least setup slack from scan_en is +769.0 ps at SS, at u_tile_n3's
+scan_en pin (arrival 8,478 ps against 9,247 ps, the tile's view asking 1,002.6 ps of
+setup); the least hold slack is +75.6 ps at FF on the clk flops
+(g_bank[0].u_bank_port.mover_inject[3]_reg/SE) and +68.1 ps on the pclk flops
+(prdata[9]_reg/SE). The worst hold slack of the whole mode there is +15.0 ps at FF.
