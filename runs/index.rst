@@ -435,6 +435,17 @@ is an estimate.
      - 0
      - 2,697
      - tile-route-6.rst
+   * - top-route-9
+     - 1581817
+     - lkup_top
+     - the mended RTL on tile-route-6, scan_en free in the repair stages: global route without overflow, detailed route to 0 violations, post-route repair; stopped in the repair route (no final stage, no sign-off)
+     - +30.5 (global route); -22.3 (extracted); +5.4 after the post-route repair, unrouted
+     - -403.9 (extracted)
+     - -23.5 (FF, extracted); +5.1 after the repair, unrouted
+     - 0
+     - 0 (router)
+     -
+     - top-route-9.rst
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight

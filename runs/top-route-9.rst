@@ -60,6 +60,18 @@ This attempt (commit 1581817)
      - 1,129
      - +30.5
      - +15.3 (SS), +15.0 (FF)
+   * - detailed route
+     - 7,654
+     -
+     - 0 violations
+   * - extraction
+     - 138
+     - -22.3 (TNS -403.9)
+     - -16.4 (SS), -23.5 (FF, TNS -175.7)
+   * - post-route repair
+     - 156
+     - +5.4
+     - +5.1; 31 hold cells, 45 cells new or resized, 89 nets to route again
 
 The clock-tree stage found 13 setup endpoints (worst -25.3 ps, the bank 7 launch
 gate's enable) and closed them, and inserted 1,932 hold buffers for 3,905 endpoints.
@@ -74,3 +86,23 @@ scan_en pin (arrival 8,478 ps against 9,247 ps, the tile's view asking 1,002.6 p
 setup); the least hold slack is +75.6 ps at FF on the clk flops
 (g_bank[0].u_bank_port.mover_inject[3]_reg/SE) and +68.1 ps on the pclk flops
 (prdata[9]_reg/SE). The worst hold slack of the whole mode there is +15.0 ps at FF.
+
+Detailed route: 24,178 violations after the first pass, then 4,123, 3,105, 100, 5 and
+5, and 0 after the router's sixth iteration (a stubborn-tiles pass), in 2 h 8 min
+(release-2: 22,782, 4,249, 2,987, then 0, in 2 h 28 min).
+
+The extracted slack is worse than release-2's on the earlier RTL (-22.3 against
+-10.1 ps setup, -23.5 against -8.1 ps hold at FF); the paths were not compared. The
+post-route repair split one far clock pin, trimmed the port registers' clock flavours
+in three rounds (73, then 72, then 21 of 300 registers outside 45 ps of the mean,
+worst 60.2, 53.6 and 45.5 ps), and added 22 HB1xp67 hold cells on the mover's
+response and merge registers among its 31.
+
+Where the run stopped
+---------------------
+
+The run was stopped in the repair route's first attempt, at the end of the working
+session; nothing after it ran: the final extraction and swap, the scan shift, the
+hand-off views, the sign-off, flat timing, and the ECO revision on this database.
+The build folder keeps every stage up to the post-route repair, so ``make flow-top``
+resumes at the repair route if the folder is still there.
