@@ -101,8 +101,14 @@ response and merge registers among its 31.
 Where the run stopped
 ---------------------
 
-The run was stopped in the repair route's first attempt, at the end of the working
-session; nothing after it ran: the final extraction and swap, the scan shift, the
+The repair route's first attempt routed the changed nets with every other net held;
+its check then read::
+
+   route_check: 93 violations between routed or rewired nets and others, 75 of those others, 0 among routed nets alone; 16 on one routed net alone and 712 among nets that kept their wires, not judged
+
+(corner spacing on M2 and M3, most at x 600 to 693 um), and the second attempt, with
+those nets ordinary, was running when the run was stopped at the end of the working
+session. Nothing after it ran: the final extraction and swap, the scan shift, the
 hand-off views, the sign-off, flat timing, and the ECO revision on this database.
 The build folder keeps every stage up to the post-route repair, so ``make flow-top``
 resumes at the repair route if the folder is still there.
