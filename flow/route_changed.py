@@ -52,6 +52,19 @@ if os.path.isfile(retry_file):
             sys.exit(f"route: no net {name}")
     print(f"route: {len(retried)} nets too close to a routed net before, kept as ordinary nets")
 
+# a net that the checks have named more than once was kept as an ordinary net and still broke a rule: the
+# router had kept its wire. It loses the wire and is routed with the changed nets. On top-route-9's repair
+# route the checks after attempts 2 to 4 each found the same M3 end-of-line keep-out violation between a
+# routed net and the ordinary net12670, which the router had left as it was
+named = open(retry_file).read().split() if os.path.isfile(retry_file) else []
+repeated = sorted({name for name in named if named.count(name) > 1})
+for name in repeated:
+    wire = block.findNet(name).getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+if repeated:
+    print(f"route: {len(repeated)} nets named by more than one check lose their wires and are routed again")
+
 routed = [net for net in block.getNets() if not net.isSpecial() and net.getSigType() in ("SIGNAL", "CLOCK")
           and net.getWire() is None and len(list(net.getITerms())) + len(list(net.getBTerms())) > 1]
 
