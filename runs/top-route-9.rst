@@ -106,9 +106,48 @@ its check then read::
 
    route_check: 93 violations between routed or rewired nets and others, 75 of those others, 0 among routed nets alone; 16 on one routed net alone and 712 among nets that kept their wires, not judged
 
-(corner spacing on M2 and M3, most at x 600 to 693 um), and the second attempt, with
-those nets ordinary, was running when the run was stopped at the end of the working
-session. Nothing after it ran: the final extraction and swap, the scan shift, the
-hand-off views, the sign-off, flat timing, and the ECO revision on this database.
-The build folder keeps every stage up to the post-route repair, so ``make flow-top``
-resumes at the repair route if the folder is still there.
+(corner spacing on M2 and M3, most at x 600 to 693 um). In a second working session
+``make flow-top`` resumed there at commit 670a295. Each attempt took about 14 minutes
+of routing and 7 of checking at twelve threads; the checks read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - violations between routed or rewired nets and others
+     - other nets named
+   * - 1
+     - 93
+     - 75
+   * - 2
+     - 33
+     - 29
+   * - 3
+     - 7
+     - 7
+   * - 4
+     - 4
+     - 3
+
+net12670 was named in every check from the first on: corner spacing in the first, then
+an M3 end-of-line keep-out marker against net11526 at 319.194 171.581 um. The run was
+stopped during attempt 5, and two changes followed:
+
+- commit 697823d: a net that more than one check names loses its wire and is routed
+  again with the changed nets, rather than being held again;
+- commit ad4f81c: the marker above has no area (its box is 319.194, 171.581 to 319.212,
+  171.581 um, a line), the router counted 0 violations after each attempt, and the
+  post-route database has the same kind among the full route's own nets (between
+  _08171_ and net12912 at 318.006 171.581 um). The check now prints and counts a marker
+  of no area among routed nets alone and does not judge it; markers with area, and any
+  marker against a held net, are judged as before. Sign-off's DRC judges the GDS.
+
+The repair route was then resumed by hand from attempt 3, with the retry list as it
+stood after the second check (its first 104 names; no net had been named twice by then,
+so this is what the changed script would have done from the start). Attempt 3's check
+read 7 violations against other nets (6 nets) and one marker of no area among routed
+nets; attempt 4's read 3 against other nets (2 nets), none among routed nets alone, and
+one of no area. Attempt 5 was running when the machine stopped; the build folder was not
+kept. Nothing after the repair route ran on this layout: the final extraction and swap,
+the scan shift, the hand-off views, the sign-off, flat timing, and the ECO revision.
+The next layout of the same RTL is run top-route-10, from an empty folder.
