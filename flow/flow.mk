@@ -1,7 +1,10 @@
 FLOW_THREADS ?= 8
-# the top's stages run at twelve threads, which keeps its detailed route at about 23 GB; a run repeats
-# exactly only at the thread count that made it
-TOP_FLOW_THREADS ?= 12
+# the top's stages run at eight threads, as they always have: each stage sets its thread count from the
+# environment's FLOW_THREADS when it reads the libraries, and until top-route-10 make exported the global eight
+# there while the top's openroad command line said twelve (a private target-specific value is not exported).
+# Each level's environment now carries its own count. A run repeats exactly only at the thread count that
+# made it
+TOP_FLOW_THREADS ?= 8
 # attempts of the post-route repair's detailed route of its changed nets (flow/route_changed.sh); release-2's
 # needed four
 REPAIR_ROUTE_ATTEMPTS ?= 6
@@ -38,7 +41,7 @@ endef
 # synthesis of a level, by its name and its settings folder
 define flow_synthesis
 $(1)_folder := $(2)
-$(1)_env := LEVEL_CONFIG=flow/$(2)/config.tcl RUN_DIR=$(FLOW_BUILD)/$(1)
+$(1)_env = FLOW_THREADS=$$(FLOW_THREADS) LEVEL_CONFIG=flow/$(2)/config.tcl RUN_DIR=$(FLOW_BUILD)/$(1)
 $(1)_design := $$(shell sed -n 's/^set design_json //p' flow/$(2)/config.tcl)
 $(1)_rtl := $$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$($(1)_design))
 $(1)_sdc := $$(shell sed -n 's/^set sdc_files {\(.*\)}/\1/p' flow/$(2)/config.tcl)

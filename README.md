@@ -146,7 +146,7 @@ Debian's rumur.
 |---|---|
 | `make ci` | the test command: model tests, the four-state check, bench, coverage and mutants at the top and at the tile, the tile through global placement with its floorplan and chain check, and early sign-off of both levels |
 | `make bench` | the testbench through sign-off on the RTL |
-| `make flow-tile`, `make flow-top` | each level to GDS, the tile at eight threads (24 minutes from synthesis in top-route-7's rebuild, 44 in tile-route-5's) and the top at twelve (top-route-7: global placement 23 minutes, global route 19, detailed route 2 h 19 min) |
+| `make flow-tile`, `make flow-top` | each level to GDS at eight threads (TOP_FLOW_THREADS for the top): the tile in 24 minutes from synthesis (top-route-10's rebuild), the top's global placement in 21 minutes, global route 21, detailed route 2 h 8 min (top-route-10) |
 | `make flow-tile-place`, `make flow-top-place` | each level through detailed placement |
 | `make xcheck` | the four-state Icarus check of the control outputs after reset |
 | `make flow-tile-scan` | the scan shift simulation of the routed tile |
