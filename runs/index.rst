@@ -438,7 +438,7 @@ is an estimate.
    * - top-route-9
      - 1581817
      - lkup_top
-     - the mended RTL on tile-route-6, scan_en free in the repair stages: global route without overflow, detailed route to 0 violations, post-route repair; stopped in the repair route (no final stage, no sign-off)
+     - the mended RTL on tile-route-6, scan_en free in the repair stages: global route without overflow, detailed route to 0 violations, post-route repair; repair route checks 93, 33, 7 and 3 violations against other nets in attempts 1 to 4, then the machine stopped in attempt 5 and the build folder was lost (no final stage, no sign-off)
      - +30.5 (global route); -22.3 (extracted); +5.4 after the post-route repair, unrouted
      - -403.9 (extracted)
      - -23.5 (FF, extracted); +5.1 after the repair, unrouted
