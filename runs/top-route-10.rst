@@ -97,3 +97,53 @@ environment, so the stages' thread count after reading the libraries is unchange
        59 nets routed again by the stage's count, and 274 nets without wires at the
        repair route's start
      - +5.4, +5.1; 31 hold cells, 45 cells, 89 nets
+
+The repair route
+----------------
+
+flow/route_changed.sh with every other net held, six attempts at most, each about 15
+minutes of routing and 7 of checking:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - router
+     - check: violations between routed or rewired nets and others
+     - other nets named
+     - among routed nets alone
+   * - 1
+     - 1 M2 short against a held net (net17186, net21823), added for the next attempt
+     - not run
+     -
+     -
+   * - 2
+     - clean
+     - 68
+     - 55
+     - 0
+   * - 3
+     - clean
+     - 24
+     - 18
+     - 1
+   * - 4
+     - clean; 1 net named by two checks routed again from scratch
+     - 10
+     - 7
+     - 1
+   * - 5
+     - clean
+     - 8
+     - 7
+     - 1, and 1 of no area (not judged)
+
+The checks fall more slowly than release-2's (74, 12, then 0): the same corner
+spacing marker on M3 at 243.378 164.909 um (net12217 and net16335) stood in checks 3
+and 4. Attempt 6, the last that REPAIR_ROUTE_ATTEMPTS allows, was running when the
+working session ended, which stopped the run. Attempts 1 to 5 are kept in the build
+folder's resume state (commit 0a27698), so ``make flow-top`` on the same folder
+resumes at attempt 6; if that attempt is not clean, the stage fails and a later run
+with a larger REPAIR_ROUTE_ATTEMPTS resumes after it. Nothing after the repair route
+has run: the final extraction and swap, the scan shift, the hand-off views, flat
+timing, the ECO revision, and every top sign-off.

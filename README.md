@@ -32,15 +32,19 @@ the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile
   the constraints, with `make handoff-check` comparing its reference pins with the
   level's sign-off run (commit 65163a9).
 - **lkup_tile: SIGNOFF PASS**, run tile-route-6 (commit 65163a9), recorded in
-  runs/signoff.csv.
-- **lkup_top, base revision: open.** Run top-route-9 is the new layout of the current
-  RTL, with the tile of tile-route-6. It was stopped in the repair route after its post-route
-  repair (setup +5.4 ps at SS, hold +5.1 ps, estimated; runs/top-route-9.rst), and it
-  has no sign-off run. The last signed-off base layout,
-  top-route-8 (commit 3133b8e), is of the RTL before 0a0f3e6, so its figures no longer
-  describe the design.
+  runs/signoff.csv. Rebuilt from an empty folder on a new machine in run top-route-10,
+  it signed off again with the same figures (not recorded).
+- **lkup_top, base revision: open.** Run top-route-10 is the layout of the current
+  RTL, rebuilt from an empty folder after top-route-9's build folder was lost. It has
+  reached the repair route after its post-route repair (setup +5.5 ps at SS, hold
+  +6.4 ps, estimated; runs/top-route-10.rst); its repair route
+  read 68, 24, 10 and 8 violations against other nets in attempts 2 to 5, and was in
+  its sixth and last attempt when the working session ended. It has no final stage and
+  no sign-off run. The last
+  signed-off base layout, top-route-8 (commit 3133b8e), is of the RTL before 0a0f3e6,
+  so its figures no longer describe the design.
 - **lkup_top, ECO revision: open.** It is built on the base top's routed database, so it
-  waits for top-route-9. Its last sign-off, top-eco-2 (commit 59d9d60), was on
+  waits for top-route-10. Its last sign-off, top-eco-2 (commit 59d9d60), was on
   top-route-8.
 - **Release 1.0**: not made and not tagged. `make signoff` from an empty folder takes
   about nine hours here, longer than one working session on this machine.
@@ -75,6 +79,9 @@ Weaknesses found and not fixed:
   sweep met the old fault in 4 of 180 placements.
 - Six buffers in top-route-8's netlist drive no load, and paddr[1:0] are read by
   nothing.
+- The repair route's own check (flow/route_check.py) counts a marker of no area (a
+  line) among the nets that it routed and does not judge it, since the full detailed
+  route leaves the same kind; only sign-off's DRC judges those.
 
 The RTL figures of the top come from the bench at commit 375fcbd (`signoff run
 signoff/lkup_top.toml --only lock,design,bench,coverage,mutants`). The layout figures of
