@@ -447,7 +447,7 @@ is an estimate.
      -
      - top-route-9.rst
    * - top-route-10
-     - 2904c8f; repair route at 0a27698
+     - ad4f81c; repair route at 0a27698
      - both
      - both levels from an empty folder on a new machine: tile SIGNOFF PASS with tile-route-6's figures (not recorded); top global route without overflow, detailed route to 0 violations, post-route repair; repair route checks 68, 24, 10 and 8 violations against other nets in attempts 2 to 5, stopped in attempt 6 of 6 (no final stage, no sign-off)
      - +30.1 (global route); -20.7 (extracted); +5.5 after the post-route repair, unrouted

@@ -4,7 +4,7 @@ top-route-10: the top on the mended RTL, rebuilt from an empty folder
 The second layout of the RTL with the APB crossing copy and the mover's tried banks,
 after top-route-9 was stopped in its repair route with its build folder lost. The
 machine was replaced between the two runs, so both levels were built again from an
-empty folder at commit 2904c8f, in one driver: the tile at eight threads
+empty folder at commit ad4f81c, in one driver: the tile at eight threads
 (``make flow-tile flow-tile-scan handoff-tile``) with the top's synthesis beside it,
 then ``make flow-top flow-top-scan handoff-top`` at twelve threads. The repair route
 runs with commits 697823d, ad4f81c and 0a27698 (below), which change no stage before it.
