@@ -2,7 +2,7 @@
 ECO_BASE ?= $(FLOW_BUILD)/lkup_top
 ECO_BUILD ?= $(FLOW_BUILD)/lkup_top_eco
 ECO_TILE_NETLIST ?= $(FLOW_BUILD)/lkup_tile/final.v
-ECO_ROUTE_ATTEMPTS ?= 6
+ECO_ROUTE_ATTEMPTS ?= 10
 eco_env = LEVEL_CONFIG=eco/config.tcl RUN_DIR=$(ECO_BUILD) BASE_DIR=$(ECO_BASE)
 eco_sources = $(call sums,eco/config.tcl flow/top/config.tcl) $(flow_sources)
 

@@ -6,8 +6,8 @@ FLOW_THREADS ?= 8
 # made it
 TOP_FLOW_THREADS ?= 8
 # attempts of the post-route repair's detailed route of its changed nets (flow/route_changed.sh); release-2's
-# needed four
-REPAIR_ROUTE_ATTEMPTS ?= 6
+# needed four. Each attempt after a checked one routes only the nets that the check named
+REPAIR_ROUTE_ATTEMPTS ?= 10
 FLOW_BUILD := build/flow
 export FLOW_THREADS
 

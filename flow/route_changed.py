@@ -1,6 +1,7 @@
 # detailed routing of the nets without wires on a routed database, every other net held
 #
-# Reads ROUTE_FROM, whose changed nets have lost their wires and have global route guides, and writes the
+# Reads ROUTE_FROM, whose changed nets have lost their wires and have global route guides (or the last
+# checked attempt's database, ROUTE_PREVIOUS, with the nets of its violations in ROUTE_RIP), and writes the
 # routed database to RUN_DIR/ROUTE_STAGE_routed.odb, the names of the nets that it routed or rewired to
 # RUN_DIR/ROUTE_STAGE.nets, and the router's reports under RUN_DIR/ROUTE_STAGE_*; flow/route_changed.sh runs
 # it with flow/route_check.py until the route is clean. Used by the post-route repair and the ECO revision.
@@ -17,10 +18,25 @@ run_dir = os.environ["RUN_DIR"]
 stage = os.environ["ROUTE_STAGE"]
 session = Session()
 session.tcl("source flow/route_settings.tcl")
-session.read_database(os.environ["ROUTE_FROM"])
+# after a checked attempt the next starts from that attempt's database (ROUTE_PREVIOUS), whose nets named
+# by the check (ROUTE_RIP) lose their wires, so that an attempt routes only those again and every other net
+# keeps the wires that the check passed. Each attempt that routed every changed net from ROUTE_FROM again
+# met new held nets: on top-route-10's repair route the checks found 68, 24, 10, 8 and 10 violations in
+# attempts 2 to 6
+previous = os.environ.get("ROUTE_PREVIOUS", "")
+session.read_database(previous or os.environ["ROUTE_FROM"])
 block = session.design.getBlock()
 tech = block.getDataBase().getTech()
 layers = {layer.getId(): layer for layer in tech.getLayers()}
+if previous:
+    names = open(os.environ["ROUTE_RIP"]).read().split()
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"route: no net {name}")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"route: from {previous}, {len(names)} nets that its check named lose their wires")
 
 # pins that the router found without an access point in an earlier attempt (DRT-1231) lose the wires of every
 # net on their cell, and those nets are routed with the changed ones

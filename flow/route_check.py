@@ -1,5 +1,7 @@
 # the router's own check around the nets that flow/route_changed.py routed or rewired, window by window; a
-# violation between such a net and a held one names the held net for the next attempt (RUN_DIR/ROUTE_STAGE_retry.nets)
+# violation between such a net and a held one names the held net for the next attempt (RUN_DIR/ROUTE_STAGE_retry.nets),
+# and a violation with area that names routed or rewired nets names those for routing again
+# (RUN_DIR/ROUTE_STAGE_rip.nets)
 import os
 import re
 import sys
@@ -69,7 +71,12 @@ for column, row in sorted(windows):
         found.append((kind, layer, xl / dbu, yl / dbu, xl == xh or yl == yh, names))
 
 # a violation between a net that the route wrote and one that kept its wire is the revision's, and that net is
-# routed again in the next attempt; one among written nets alone is the router's own. Violations that name
+# routed again in the next attempt; one among written nets alone is the router's own, and it fails the attempt
+# too. Either way the written nets of the violation lose their wires in the next attempt. The router does not
+# always see such a violation itself: on top-route-10's repair route a corner spacing marker on M3 at
+# 243.378 164.909 um between net12217 and net16335 (18 nm apart, under the kit deck's 20 nm corner rule)
+# stood in checks 3 to 6 while the router ended each attempt with none, and check_drc reported it over a box
+# of 14 um or more around it and not over one of 5 um. Violations that name
 # one net alone stand at the tiles' edges on nets of the base revision too, and the router's own count
 # covers those of the written nets, so they are only counted here. A marker of no area (a line or a point)
 # among routed nets alone is counted and not judged either: the router's own count after its route is 0
@@ -78,6 +85,7 @@ for column, row in sorted(windows):
 # on the repair route of that run one stood between net11526 and net12670 at 319.194 171.581 um, in every
 # attempt, net12670 routed from scratch or not. Sign-off's DRC judges the GDS
 retry = set()
+rip = set()
 own = 0
 single = 0
 base = 0
@@ -95,14 +103,21 @@ for kind, layer, x, y, no_area, names in found:
           f"{' (no area)' if no_area else ''}")
     if others:
         retry.update(others)
+        rip.update(written)
     elif no_area:
         flat += 1
     else:
         own += 1
+        rip.update(written)
 print(f"route_check: {len(found) - base - single - flat} violations between routed or rewired nets and others, {len(retry)} of"
       f" those others, {own} among routed nets alone; {flat} of no area among routed nets alone, {single} on one"
       f" routed net alone and {base} among nets that kept their wires, not judged")
 if retry:
     with open(f"{run_dir}/{stage}_retry.nets", "a") as names:
         names.write("".join(f"{name}\n" for name in sorted(retry)))
+# the routed or rewired nets of those violations lose their wires in the next attempt, which starts from this
+# attempt's database; the others keep theirs as ordinary nets
+with open(f"{run_dir}/{stage}_rip.nets", "w") as names:
+    names.write("".join(f"{name}\n" for name in sorted(rip)))
+print(f"route_check: {len(rip)} routed or rewired nets of those violations to route again")
 sys.exit(1 if retry or own else 0)
