@@ -6,8 +6,10 @@ after top-route-9 was stopped in its repair route with its build folder lost. Th
 machine was replaced between the two runs, so both levels were built again from an
 empty folder at commit ad4f81c, in one driver: the tile at eight threads
 (``make flow-tile flow-tile-scan handoff-tile``) with the top's synthesis beside it,
-then ``make flow-top flow-top-scan handoff-top`` at twelve threads. The repair route
-runs with commits 697823d, ad4f81c and 0a27698 (below), which change no stage before it.
+then ``make flow-top flow-top-scan handoff-top`` (twelve threads on the command line,
+eight in each stage; see below). The repair route ran with commits 697823d, ad4f81c and
+0a27698 in its first six attempts and with 8d26db7 from its restart (below); none of
+them changes a stage before it.
 
 The tile
 --------
@@ -137,13 +139,122 @@ minutes of routing and 7 of checking:
      - 8
      - 7
      - 1, and 1 of no area (not judged)
+   * - 6
+     - clean (in the next working session, resumed with the stopped run's state)
+     - 10
+     - 6
+     - 1, and 2 of no area (not judged)
 
-The checks fall more slowly than release-2's (74, 12, then 0): the same corner
-spacing marker on M3 at 243.378 164.909 um (net12217 and net16335) stood in checks 3
-and 4. Attempt 6, the last that REPAIR_ROUTE_ATTEMPTS allows, was running when the
-working session ended, which stopped the run. Attempts 1 to 5 are kept in the build
-folder's resume state (commit 0a27698), so ``make flow-top`` on the same folder
-resumes at attempt 6; if that attempt is not clean, the stage fails and a later run
-with a larger REPAIR_ROUTE_ATTEMPTS resumes after it. Nothing after the repair route
-has run: the final extraction and swap, the scan shift, the hand-off views, flat
-timing, the ECO revision, and every top sign-off.
+The checks fell more slowly than release-2's (74, 12, then 0), and did not reach 0.
+Attempt 6 was running when a working session ended; the next session found the build
+folder kept, and ``make flow-top`` resumed the stage at attempt 6 (commit 0a27698),
+which ended with 10 violations, so the stage failed after its sixth attempt. Two
+causes were read off the checks:
+
+- Each attempt routed all 276 changed nets again from the post-route database, so
+  each met other held nets, whose wires the router sees as special wires without
+  corner spacing: the nets that the checks named were new in each attempt (55, 18, 7,
+  7, 6).
+- A corner spacing marker on M3 at 243.378 164.909 um between net12217 and net16335
+  stood in checks 3 to 6 while the router ended every attempt with none. The two M3
+  shapes are 18 nm apart at their corners, under the kit deck's 20 nm corner rule
+  (M3.S.6). A probe on attempt 6's database ran the router's check_drc over boxes
+  around it: it reported the marker over boxes of 14, 34 and 50 um and not over one of
+  5 um. Both nets were routed nets by then, so the check counted it as the router's
+  own and named no net for the next attempt.
+
+Commit 8d26db7 changes flow/route_changed.sh and its two scripts: after a checked
+attempt, the next one starts from that attempt's database, and only the routed nets
+that the check named lose their wires and are routed again (the held nets that it
+named stay ordinary nets, as before); a marker with area among routed nets alone
+names its nets the same way. REPAIR_ROUTE_ATTEMPTS and ECO_ROUTE_ATTEMPTS go from six
+to ten. The changed scripts start the stage again at attempt 1 from the same
+post-route database.
+
+A probe beside it ran the router over the whole die, every net ordinary, on attempt 6's
+database (not a flow stage): its first pass reported 556 violations at 40% of the die
+after 15 minutes and 998 at 90% after 31 minutes, and it was stopped there. A second
+probe made every net within 0.5 um of a rerouted net's guides an ordinary net (1,004
+nets for net12217 alone): the router's first pass over them ended with 327 violations,
+and it was stopped too; that way was not taken.
+
+The repair route again (commit 8d26db7)
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - routed
+     - router
+     - check: violations between routed or rewired nets and others
+     - other nets named
+     - nets to route again
+   * - 1
+     - 274 from the post-route database
+     - 1 M2 short against a held net (net17186, net21823), as before
+     - not run
+     -
+     -
+   * - 2
+     - 274 from the post-route database
+     - clean
+     - 68, as before
+     - 55
+     - 41
+   * - 3
+     - 41 on attempt 2's database
+     - clean
+     - 27 (1 among routed nets alone)
+     - 22
+     - 21
+   * - 4
+     - 21 on attempt 3's
+     - clean
+     - 27
+     - 27
+     - 12
+   * - 5
+     - 13 on attempt 4's
+     - clean
+     - 16
+     - 13
+     - 9
+   * - 6
+     - 10 on attempt 5's
+     - clean
+     - 13
+     - 13
+     - 5
+   * - 7
+     - 6 on attempt 6's
+     - clean
+     - 2
+     - 2
+     - 2
+   * - 8
+     - 2 on attempt 7's
+     - clean
+     - 2, both on net12231, routed again from scratch in attempts 7 and 8
+     - 2
+     - 1
+   * - 9
+     - 2 on attempt 8's
+     - clean
+     - 1 (_23980_, named by check 8 and moved by the router, against net11314)
+     - 1
+     - 1
+   * - 10
+     - 2 on attempt 9's
+     - clean
+     - 1 (_23980_ again, routed from scratch, against net13563)
+     - 1
+     - 1
+
+The stage failed after its tenth attempt. Since the number of attempts is not among the
+inputs of its resume key, ``make flow-top REPAIR_ROUTE_ATTEMPTS=14`` resumed it at
+attempt 11. A net that two checks have named loses its wire in every later attempt
+(the rule of commit ad4f81c), so _23980_ and net12231 were routed from scratch in
+each attempt after their second naming and met another held net each time, around
+x 225 to 245 um, y 147 to 166 um.
+
