@@ -254,7 +254,7 @@ The repair route again (commit 8d26db7)
 The stage failed after its tenth attempt. Since the number of attempts is not among the
 inputs of its resume key, ``make flow-top REPAIR_ROUTE_ATTEMPTS=14`` resumed it at
 attempt 11. A net that two checks have named loses its wire in every later attempt
-(the rule of commit ad4f81c), so _23980_ and net12231 were routed from scratch in
+(the rule of commit 697823d), so _23980_ and net12231 were routed from scratch in
 each attempt after their second naming and met another held net each time, around
 x 225 to 245 um, y 147 to 166 um.
 
