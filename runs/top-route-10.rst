@@ -253,8 +253,34 @@ The repair route again (commit 8d26db7)
 
 The stage failed after its tenth attempt. Since the number of attempts is not among the
 inputs of its resume key, ``make flow-top REPAIR_ROUTE_ATTEMPTS=14`` resumed it at
-attempt 11. A net that two checks have named loses its wire in every later attempt
+attempt 11, which routed _23980_ and one other net on attempt 10's database with the
+router clean, and its check found no violation between the two nets and any other (72
+markers among nets that kept their wires, not judged). The stage ended there. A net that two checks have named loses its wire in every later attempt
 (the rule of commit 697823d), so _23980_ and net12231 were routed from scratch in
 each attempt after their second naming and met another held net each time, around
 x 225 to 245 um, y 147 to 166 um.
 
+
+Final stage, scan shift and hand-off
+------------------------------------
+
+The same ``make flow-top flow-top-scan handoff-top REPAIR_ROUTE_ATTEMPTS=14`` went on
+from the clean repair route:
+
+.. code-block:: text
+
+   final extraction       201 s
+   final swap             121 s: 0 cells to the fastest flavour; 0 pins over their
+                          electrical limits and setup 3.7 ps at the slow corner left
+   final slow: setup WNS 3.7 ps TNS 0.0 ps, hold WNS 12.7 ps TNS 0.0 ps
+   final fast: setup WNS 281.2 ps TNS 0.0 ps, hold WNS 6.8 ps TNS 0.0 ps
+   Design area 180240 um^2 77% utilization.
+   scan shift: 16 chains, 96 bits each through 612 to 2,889 flops, 0 errors
+   SCAN SHIFT PASS
+
+These are the flow's own figures on the fakeram SRAM views, so they are estimates;
+sign-off's are below. The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF, an SDC a mode) were written to build/handoff/lkup_top. ``make flow-top-check``
+passed all twelve of its checks (pin sides, chip M7 tracks, signal and supply layers,
+port and bank registers, SLVT share 0.0% of 42,365 cells, 10,309 scan flops, supply
+pins). The layout picture is runs/lkup_top_route.png.
