@@ -281,6 +281,8 @@ from the clean repair route:
 These are the flow's own figures on the fakeram SRAM views, so they are estimates;
 sign-off's are below. The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF, an SDC a mode) were written to build/handoff/lkup_top. ``make flow-top-check``
-passed all twelve of its checks (pin sides, chip M7 tracks, signal and supply layers,
-port and bank registers, SLVT share 0.0% of 42,365 cells, 10,309 scan flops, supply
-pins). The layout picture is runs/lkup_top_route.png.
+and ``make flow-top-check-routed`` each passed all 24 of their checks (tile places and
+orientations, channels of 10.008 um, pin sides, chip M7 tracks, signal and supply
+layers, port and bank registers, SLVT share 0.0% of 42,365 cells, 10,309 scan flops,
+supply pins), and ``make xcheck`` passed (no unknown control output in 382 clk and 47
+pclk samples). The layout picture is runs/lkup_top_route.png.
