@@ -286,3 +286,17 @@ orientations, channels of 10.008 um, pin sides, chip M7 tracks, signal and suppl
 layers, port and bank registers, SLVT share 0.0% of 42,365 cells, 10,309 scan flops,
 supply pins), and ``make xcheck`` passed (no unknown control output in 382 clk and 47
 pclk samples). The layout picture is runs/lkup_top_route.png.
+
+Flat timing
+-----------
+
+``make flat-timing`` (OpenSTA over the routed top's and tile's netlists with their
+extracted parasitics, at 517c247):
+
+.. code-block:: text
+
+   flat timing top SS func: setup 2.9 ps tns 0.0, hold 4.9 ps tns 0.0, unannotated 0 (3411 open outputs, 4 drivers without load): pass
+   flat timing top SS shift: setup 627.2 ps tns 0.0, hold 4.9 ps tns 0.0, unannotated 0 (3411 open outputs, 4 drivers without load): pass
+   flat timing top FF func: setup -, hold 6.8 ps tns 0.0, unannotated 0 (3411 open outputs, 4 drivers without load): pass
+   flat timing top FF shift: setup -, hold 6.8 ps tns 0.0, unannotated 0 (3411 open outputs, 4 drivers without load): pass
+   flat timing top: 4 of 4 sessions pass

@@ -82,6 +82,13 @@ Weaknesses found and not fixed:
 - The repair route's own check (flow/route_check.py) counts a marker of no area (a
   line) among the nets that it routed and does not judge it, since the full detailed
   route leaves the same kind; only sign-off's DRC judges those.
+- The repair route holds every other net as a special net, against whose wires the
+  router checks no corner spacing, so it converges by checking and routing again: on
+  top-route-10 it took 11 attempts (about 2.4 hours). A net that two checks have named is
+  routed from scratch in every later attempt, and two such nets met another held net in
+  each of three attempts before the last. The router's check_drc also reported an M3
+  corner spacing marker over a box of 14 um and not over one of 5 um, while the router
+  ended its route with none (runs/top-route-10.rst).
 
 The RTL figures of the top come from the bench at commit 375fcbd (`signoff run
 signoff/lkup_top.toml --only lock,design,bench,coverage,mutants`). The layout figures of
