@@ -447,15 +447,15 @@ is an estimate.
      -
      - top-route-9.rst
    * - top-route-10
-     - ad4f81c; repair route at 0a27698
+     - ad4f81c; repair route at 0a27698, then 8d26db7; flat timing at 517c247
      - both
-     - both levels from an empty folder on a new machine: tile SIGNOFF PASS with tile-route-6's figures (not recorded); top global route without overflow, detailed route to 0 violations, post-route repair; repair route checks 68, 24, 10 and 8 violations against other nets in attempts 2 to 5, stopped in attempt 6 of 6 (no final stage, no sign-off)
-     - +30.1 (global route); -20.7 (extracted); +5.5 after the post-route repair, unrouted
-     - -412.6 (extracted)
-     - -11.7 (FF, extracted); +6.4 after the repair, unrouted
+     - both levels from an empty folder on a new machine: tile SIGNOFF PASS with tile-route-6's figures (not recorded); top detailed route to 0 violations, post-route repair; repair route not clean in six attempts with 0a27698, then clean in attempt 11 with 8d26db7; final stage, scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck and flat timing pass; top sign-off started and not ended in the working session
+     - +3.7 (SS, final stage); +2.9 (flat timing, SS func)
      - 0
-     - 0 (router)
-     -
+     - +6.8 (FF, final stage); +4.9 (flat timing, SS)
+     - 0
+     - 0 (router and the repair route's check); sign-off DRC not ended
+     - 180,240 (design area, 77%)
      - top-route-10.rst
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit

@@ -35,17 +35,19 @@ the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile
   runs/signoff.csv. Rebuilt from an empty folder on a new machine in run top-route-10,
   it signed off again with the same figures (not recorded).
 - **lkup_top, base revision: open.** Run top-route-10 is the layout of the current
-  RTL, rebuilt from an empty folder after top-route-9's build folder was lost. It has
-  reached the repair route after its post-route repair (setup +5.5 ps at SS, hold
-  +6.4 ps, estimated; runs/top-route-10.rst); its repair route
-  read 68, 24, 10 and 8 violations against other nets in attempts 2 to 5, and was in
-  its sixth and last attempt when the working session ended. It has no final stage and
-  no sign-off run. The last
+  RTL. Its repair route, changed by commit 8d26db7 so that each attempt after a
+  checked one routes again only the nets that the check named, ended clean in its
+  eleventh attempt. The final stage reads setup +3.7 ps at SS and hold +6.8 ps at FF,
+  `make flat-timing` passes in all four sessions (setup +2.9 ps SS, hold +4.9 ps SS,
+  +6.8 ps FF), the scan shift passes through all 16 chains, and `make flow-top-check`,
+  `make flow-top-check-routed` and `make xcheck` pass; the timing figures rest on the
+  fakeram SRAM views and are estimates (runs/top-route-10.rst). Its `signoff run` had not ended
+  when the working session's time ran out, so it has no sign-off verdict. The last
   signed-off base layout, top-route-8 (commit 3133b8e), is of the RTL before 0a0f3e6,
   so its figures no longer describe the design.
-- **lkup_top, ECO revision: open.** It is built on the base top's routed database, so it
-  waits for top-route-10. Its last sign-off, top-eco-2 (commit 59d9d60), was on
-  top-route-8.
+- **lkup_top, ECO revision: open.** Its build on top-route-10's routed database had
+  started and not ended when the working session's time ran out. Its last sign-off,
+  top-eco-2 (commit 59d9d60), was on top-route-8.
 - **Release 1.0**: not made and not tagged. `make signoff` from an empty folder takes
   about nine hours here, longer than one working session on this machine.
 
@@ -92,8 +94,9 @@ Weaknesses found and not fixed:
 
 The RTL figures of the top come from the bench at commit 375fcbd (`signoff run
 signoff/lkup_top.toml --only lock,design,bench,coverage,mutants`). The layout figures of
-the top come from runs on the RTL before commit 0a0f3e6 and are given only for
-comparison: they are open until the new layout is signed off.
+the top come from runs on the RTL before commit 0a0f3e6, or from the flow's own reports
+on top-route-10 where the table says so, and are given only for comparison: they are
+open until the new layout is signed off.
 
 | target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
 | --- | --- | --- | --- | --- | --- |
@@ -104,7 +107,7 @@ comparison: they are open until the new layout is signed off.
 | random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20), `python3 model/fill.py` | same | same | met |
 | RTL coverage | 90% lines and branches | 98.9% lines, 96.8% branches | 99.5% lines, 97.7% branches | same RTL and bench | met |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors 13, 20) | 29 of 30, 19 of 20 (survivors 27, 101) | same RTL | met |
-| setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +81.7 ps func, +3,571.7 ps shift (SS); hold +9.9 ps (FF) | open (top-route-8: +11.1 ps, +4.6 ps) | open (top-eco-2: +4.5 ps, +4.8 ps) | tile met, top open |
+| setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +81.7 ps func, +3,571.7 ps shift (SS); hold +9.9 ps (FF) | open (top-route-10, flow at 517c247: +3.7 ps SS, +6.8 ps FF, estimates; top-route-8: +11.1 ps, +4.6 ps) | open (top-eco-2: +4.5 ps, +4.8 ps) | tile met, top open |
 | scan_en in shift mode | 5 ns budget, timed | timed, worst shift path +3,571.7 ps at SS | open | open | tile met, top open |
 | key and result ready budgets | 563 ps |  | open (met in top-route-8) | open (met in top-eco-2) | open |
 | key input, result output budgets | 500 ps (ECO 688 and 625 ps) |  | open (met in top-route-8) | open (met in top-eco-2) | open |
@@ -116,9 +119,9 @@ comparison: they are open until the new layout is signed off.
 | DRC and LVS | clean | clean (LVS traced) | open | open | tile met, top open |
 | gate-level simulation | every run passes | passed | open | open | tile met, top open |
 | SLVT share, routed | at most 35% | 0.3% | open (top-route-8: 0.9%) | open | tile met, top open |
-| scan shift through every chain | every bit through | 4 chains, 0 errors | open | open | tile met, top open |
+| scan shift through every chain | every bit through | 4 chains, 0 errors | open (top-route-10, flow: 16 chains, 0 errors) | open | tile met, top open |
 | hand-off SDC reference pins | those of the sign-off run | same pin in both modes (`make handoff-check`) | open | open | tile met, top open |
-| flat timing over both levels (`make flat-timing`) | slack at least 0 |  | open | open | open |
+| flat timing over both levels (`make flat-timing`) | slack at least 0 |  | open (top-route-10 at 517c247: 4 of 4 sessions pass, setup +2.9 ps, hold +4.9 ps) | open | open |
 | chip M7 tracks | free of this block's shapes |  | open | open | open |
 | ECO: top cells added, resized or moved | at most 3% |  |  | open (top-eco-2: 0.32% in sign-off) | open |
 | ECO: result pins | east half of the north edge |  | east edge | open (top-eco-2: 74 pins on M7 in port order) | open |
