@@ -300,3 +300,26 @@ extracted parasitics, at 517c247):
    flat timing top FF func: setup -, hold 6.8 ps tns 0.0, unannotated 0 (3411 open outputs, 4 drivers without load): pass
    flat timing top FF shift: setup -, hold 6.8 ps tns 0.0, unannotated 0 (3411 open outputs, 4 drivers without load): pass
    flat timing top: 4 of 4 sessions pass
+
+The ECO revision on this layout, started
+----------------------------------------
+
+``make flow-top-eco handoff-top-eco flow-top-eco-scan`` at four threads (at cb91a41's
+scripts) began beside the base's sign-off run, at low priority:
+
+.. code-block:: text
+
+   pins: 74 result pins on M7 at the north edge, 637.968 to 694.032 um, 0.768 um apart
+   buffer: 74 cells new, moved or resized, of which 0 new; 0 removed
+   buffer: 148 nets routed again, and 329 more on 275 cells beside the changed ones
+   buffer: result outputs, setup 202.1 ps at the slow corner, hold 71.0 ps at the fast corner
+   buffer: result ready, setup 159.3 ps at the slow corner, hold 40.9 ps at the fast corner
+   buffer: key inputs, setup 50.9 ps at the slow corner, hold 87.6 ps at the fast corner
+
+(the buffering stage's estimates, on global routes). The detailed route of the changed
+nets (flow/route_changed.sh) ended its first attempt with a check of 30 violations
+against 21 other nets and 15 nets to route again. The build was then stopped, to leave
+the cores to the base's sign-off run, since the revision's own sign-off (about 1.5
+hours) could not end in the working session; a second make at eight threads had
+meanwhile started the stage again under another resume key, which removed the first
+attempt's resume state. The pins and buffering databases are kept in the build folder.
