@@ -449,13 +449,13 @@ is an estimate.
    * - top-route-10
      - ad4f81c; repair route at 0a27698, then 8d26db7; flat timing at 517c247
      - both
-     - both levels from an empty folder on a new machine: tile SIGNOFF PASS with tile-route-6's figures (not recorded); top detailed route to 0 violations, post-route repair; repair route not clean in six attempts with 0a27698, then clean in attempt 11 with 8d26db7; final stage, scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck and flat timing pass; top sign-off started and not ended in the working session
-     - +3.7 (SS, final stage); +2.9 (flat timing, SS func)
+     - both levels from an empty folder on a new machine: tile SIGNOFF PASS with tile-route-6's figures (not recorded); top detailed route to 0 violations, post-route repair; repair route not clean in six attempts with 0a27698, then clean in attempt 11 with 8d26db7; final stage, scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck, flat timing and handoff-check pass; top SIGNOFF PASS (sign-off at 517c247, recorded)
+     - +3.7 (SS, sign-off); +2.9 (flat timing, SS func)
      - 0
-     - +6.8 (FF, final stage); +4.9 (flat timing, SS)
+     - +6.8 (FF, sign-off); +4.9 (flat timing, SS)
      - 0
-     - 0 (router and the repair route's check); sign-off DRC not ended
-     - 180,240 (design area, 77%)
+     - 0 (sign-off, 512 of 2,556 windows)
+     - 8,340 (top cells, sign-off); 180,240 with the tiles (77%)
      - top-route-10.rst
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit

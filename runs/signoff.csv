@@ -17,19 +17,19 @@ lkup_tile,wire_length_um,144361
 lkup_top,bench_idle_latency_cycles,11
 lkup_top,bench_keys_per_cycle,1.958
 lkup_top,bench_repeat_keys_per_cycle,2
-lkup_top,cell_area_um2,8277.93
+lkup_top,cell_area_um2,8340.43
 lkup_top,core_area_um2,235133
 lkup_top,die_area_um2,247976
-lkup_top,excepted_endpoints,1808
-lkup_top,exceptions,15
-lkup_top,hold_slack_ns,0.004636
+lkup_top,excepted_endpoints,22758
+lkup_top,exceptions,14
+lkup_top,hold_slack_ns,0.006762
 lkup_top,max_delays_ns,11.25
 lkup_top,period_ns,1.25
-lkup_top,power_mw,263.819
-lkup_top,setup_slack_ns,0.01112
-lkup_top,synth_cells,38824
-lkup_top,timed_endpoints,44428
-lkup_top,wire_length_um,949939
+lkup_top,power_mw,263.688
+lkup_top,setup_slack_ns,0.003744
+lkup_top,synth_cells,39299
+lkup_top,timed_endpoints,55555
+lkup_top,wire_length_um,938867
 lkup_top_eco,bench_idle_latency_cycles,11
 lkup_top_eco,bench_keys_per_cycle,1.958
 lkup_top_eco,bench_repeat_keys_per_cycle,2

@@ -301,6 +301,32 @@ extracted parasitics, at 517c247):
    flat timing top FF shift: setup -, hold 6.8 ps tns 0.0, unannotated 0 (3411 open outputs, 4 drivers without load): pass
    flat timing top: 4 of 4 sessions pass
 
+Sign-off
+--------
+
+``signoff run signoff/lkup_top.toml -j 12 --record`` on this layout (started at 517c247,
+with the tile's run of this rebuild in build/signoff/lkup_tile) gave SIGNOFF PASS in
+5,598 s, and wrote its figures to runs/signoff.csv in place of top-route-8's:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 2625 s
+   PASS  slack        33 of 33 items passed, 3658 s
+   PASS  drc          3 of 3 items passed, 4363 s
+           note: the deck ran on 512 of the die's 2556 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 5174 s
+   PASS  routing      6 of 6 items passed, 5598 s
+   figures: bench_keys_per_cycle=1.958 bench_idle_latency_cycles=11 bench_repeat_keys_per_cycle=2
+            synth_cells=39299 die_area_um2=2.4798e+05 core_area_um2=2.3513e+05 cell_area_um2=8340.4
+            wire_length_um=9.3887e+05 power_mw=263.69 period_ns=1.25 setup_slack_ns=0.003744
+            hold_slack_ns=0.006762 timed_endpoints=55555 exceptions=14 excepted_endpoints=22758
+            max_delays_ns=11.25
+   SIGNOFF PASS lkup_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Slack and power rest on the fakeram SRAM views and are estimates. ``make handoff-check
+HANDOFF_CHECK_LEVELS="lkup_tile lkup_top"`` then passed: the reference pins of the
+tile's and the top's hand-off SDC, both modes, are those of their sign-off runs.
+
 The ECO revision on this layout, started
 ----------------------------------------
 

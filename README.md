@@ -19,7 +19,7 @@ the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile
 
 ## Status
 
-**The top is not signed off at the current RTL.** The tile is.
+**The base top and the tile are signed off at the current RTL; the ECO revision is not.**
 
 - **RTL.** Three changes since the last signed-off top (commits 0a0f3e6, 5259c84,
   9ba93fe). The command fields that cross from APB to the core are a copy that the CMD
@@ -34,17 +34,13 @@ the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile
 - **lkup_tile: SIGNOFF PASS**, run tile-route-6 (commit 65163a9), recorded in
   runs/signoff.csv. Rebuilt from an empty folder on a new machine in run top-route-10,
   it signed off again with the same figures (not recorded).
-- **lkup_top, base revision: open.** Run top-route-10 is the layout of the current
-  RTL. Its repair route, changed by commit 8d26db7 so that each attempt after a
-  checked one routes again only the nets that the check named, ended clean in its
-  eleventh attempt. The final stage reads setup +3.7 ps at SS and hold +6.8 ps at FF,
-  `make flat-timing` passes in all four sessions (setup +2.9 ps SS, hold +4.9 ps SS,
-  +6.8 ps FF), the scan shift passes through all 16 chains, and `make flow-top-check`,
-  `make flow-top-check-routed` and `make xcheck` pass; the timing figures rest on the
-  fakeram SRAM views and are estimates (runs/top-route-10.rst). Its `signoff run` had not ended
-  when the working session's time ran out, so it has no sign-off verdict. The last
-  signed-off base layout, top-route-8 (commit 3133b8e), is of the RTL before 0a0f3e6,
-  so its figures no longer describe the design.
+- **lkup_top, base revision: SIGNOFF PASS**, run top-route-10 (layout at ad4f81c, repair
+  route with commit 8d26db7, sign-off at 517c247), recorded in runs/signoff.csv: setup
+  +3.7 ps, hold +6.8 ps (estimates on the fakeram views), 55,555 timed endpoints, DRC
+  on 512 of 2,556 windows and LVS traced, IR and routing checks passed. `make
+  flat-timing` passes in all four sessions, the scan shift passes through all 16
+  chains, `make flow-top-check`, `make flow-top-check-routed`, `make xcheck` and `make
+  handoff-check` (tile and top) pass (runs/top-route-10.rst).
 - **lkup_top, ECO revision: open.** Its build on top-route-10's routed database had
   started and not ended when the working session's time ran out. Its last sign-off,
   top-eco-2 (commit 59d9d60), was on top-route-8.
@@ -93,36 +89,36 @@ Weaknesses found and not fixed:
   ended its route with none (runs/top-route-10.rst).
 
 The RTL figures of the top come from the bench at commit 375fcbd (`signoff run
-signoff/lkup_top.toml --only lock,design,bench,coverage,mutants`). The layout figures of
-the top come from runs on the RTL before commit 0a0f3e6, or from the flow's own reports
-on top-route-10 where the table says so, and are given only for comparison: they are
-open until the new layout is signed off.
+signoff/lkup_top.toml --only lock,design,bench,coverage,mutants`). The base top's layout
+figures come from run top-route-10 and its sign-off run (recorded in runs/signoff.csv);
+the ECO revision's come from top-eco-2, on the RTL before commit 0a0f3e6, and are given
+only for comparison until the revision is built and signed off on top-route-10.
 
 | target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
 | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, tile-route-6 (65163a9), recorded | none at the current RTL (top-route-8 passed on the earlier RTL) | none at the current RTL (top-eco-2 passed on top-route-8) | tile met, top open |
+| sign-off verdict | SIGNOFF PASS | PASS, tile-route-6 (65163a9), recorded | PASS, top-route-10 (sign-off at 517c247), recorded | none at the current RTL (top-eco-2 passed on top-route-8) | tile and base met, ECO open |
 | throughput, bench workload | at least 1.8 keys a cycle | 1.958 | 1.958 | same RTL and bench | met on the RTL |
 | one repeated key on both lanes | 2 keys a cycle | 2.000 | 2.000 | same RTL and bench | met on the RTL |
 | latency, uncontended | at most 13 cycles | 11 | 11 | same RTL and bench | met on the RTL |
 | random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20), `python3 model/fill.py` | same | same | met |
 | RTL coverage | 90% lines and branches | 98.9% lines, 96.8% branches | 99.5% lines, 97.7% branches | same RTL and bench | met |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors 13, 20) | 29 of 30, 19 of 20 (survivors 27, 101) | same RTL | met |
-| setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +81.7 ps func, +3,571.7 ps shift (SS); hold +9.9 ps (FF) | open (top-route-10, flow at 517c247: +3.7 ps SS, +6.8 ps FF, estimates; top-route-8: +11.1 ps, +4.6 ps) | open (top-eco-2: +4.5 ps, +4.8 ps) | tile met, top open |
+| setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +81.7 ps func, +3,571.7 ps shift (SS); hold +9.9 ps (FF) | +3.7 ps setup, +6.8 ps hold (FF), shift setup +792.9 ps (SS), top-route-10 sign-off, estimates | open (top-eco-2: +4.5 ps, +4.8 ps) | tile and base met, ECO open |
 | scan_en in shift mode | 5 ns budget, timed | timed, worst shift path +3,571.7 ps at SS | open | open | tile met, top open |
-| key and result ready budgets | 563 ps |  | open (met in top-route-8) | open (met in top-eco-2) | open |
-| key input, result output budgets | 500 ps (ECO 688 and 625 ps) |  | open (met in top-route-8) | open (met in top-eco-2) | open |
-| signal slew and capacitance | Liberty limits | no pin over | open | open | tile met, top open |
-| clock pin slew at TT | 60 ps | 48.4 ps | open (top-route-8: 55.6 ps) | open | tile met, top open |
-| port registers from the mean clock arrival | 62.5 ps | 35.2 ps | open (top-route-8: 43.1 ps) | open | tile met, top open |
-| static IR drop (estimate) | 0.4% tile, 1.6% top | 0.21% | open (top-route-8: 1.08% VDD, 1.04% VSS) | open | tile met, top open |
-| power at 800 MHz (estimate) |  | 32.4 mW | top-route-8: 263.8 mW with the eight tiles |  |  |
-| DRC and LVS | clean | clean (LVS traced) | open | open | tile met, top open |
-| gate-level simulation | every run passes | passed | open | open | tile met, top open |
-| SLVT share, routed | at most 35% | 0.3% | open (top-route-8: 0.9%) | open | tile met, top open |
-| scan shift through every chain | every bit through | 4 chains, 0 errors | open (top-route-10, flow: 16 chains, 0 errors) | open | tile met, top open |
-| hand-off SDC reference pins | those of the sign-off run | same pin in both modes (`make handoff-check`) | open | open | tile met, top open |
-| flat timing over both levels (`make flat-timing`) | slack at least 0 |  | open (top-route-10 at 517c247: 4 of 4 sessions pass, setup +2.9 ps, hold +4.9 ps) | open | open |
-| chip M7 tracks | free of this block's shapes |  | open | open | open |
+| key and result ready budgets | 563 ps |  | met, top-route-10 sign-off (constraints 19 of 19) | open (met in top-eco-2) | base met, ECO open |
+| key input, result output budgets | 500 ps (ECO 688 and 625 ps) |  | met, top-route-10 sign-off | open (met in top-eco-2) | base met, ECO open |
+| signal slew and capacitance | Liberty limits | no pin over | no pin over, top-route-10 sign-off | open | tile and base met, ECO open |
+| clock pin slew at TT | 60 ps | 48.4 ps | 50.9 ps, top-route-10 sign-off | open | tile and base met, ECO open |
+| port registers from the mean clock arrival | 62.5 ps | 35.2 ps | 44.0 ps (SS), top-route-10 sign-off | open | tile and base met, ECO open |
+| static IR drop (estimate) | 0.4% tile, 1.6% top | 0.21% | 1.08% VDD, 1.04% VSS, top-route-10 sign-off | open | tile and base met, ECO open |
+| power at 800 MHz (estimate) |  | 32.4 mW | 263.7 mW with the eight tiles, top-route-10 sign-off |  |  |
+| DRC and LVS | clean | clean (LVS traced) | clean (DRC on 512 of 2,556 windows, LVS traced), top-route-10 sign-off | open | tile and base met, ECO open |
+| gate-level simulation | every run passes | passed | passed (24 of 24), top-route-10 sign-off | open | tile and base met, ECO open |
+| SLVT share, routed | at most 35% | 0.3% | 0.0% of 42,365 cells (`make flow-top-check`), top-route-10 | open | tile and base met, ECO open |
+| scan shift through every chain | every bit through | 4 chains, 0 errors | 16 chains, 0 errors, top-route-10 | open | tile and base met, ECO open |
+| hand-off SDC reference pins | those of the sign-off run | same pin in both modes (`make handoff-check`) | same pins in both modes (`make handoff-check`), top-route-10 | open | tile and base met, ECO open |
+| flat timing over both levels (`make flat-timing`) | slack at least 0 |  | 4 of 4 sessions pass, setup +2.9 ps, hold +4.9 ps, top-route-10 at 517c247 | open | base met, ECO open |
+| chip M7 tracks | free of this block's shapes |  | 0 shapes on a chip track (`make flow-top-check`), top-route-10 | open | base met, ECO open |
 | ECO: top cells added, resized or moved | at most 3% |  |  | open (top-eco-2: 0.32% in sign-off) | open |
 | ECO: result pins | east half of the north edge |  | east edge | open (top-eco-2: 74 pins on M7 in port order) | open |
 | cells | about 20,000 a tile, 18,000 top | 16,757 |  |  | size corrected, see runs/ |
