@@ -47,9 +47,9 @@ the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile
 - **Release 1.0**: not made and not tagged. `make signoff` from an empty folder takes
   about nine hours here, longer than one working session on this machine.
 
-Open items stand in signoff/pending with their figures; it holds none, because the top
-has had no sign-off run at the current RTL. Only a SIGNOFF PASS in the table below is
-signed off.
+Open items stand in signoff/pending with their figures; it holds none: the tile and the
+base top passed every check, and the ECO revision has had no sign-off run on
+top-route-10. Only a SIGNOFF PASS in the table below is signed off.
 
 The surviving mutants are 13 and 20 of the tile's draw (a request accepted during
 initialisation, which no port can send then), and 27 and 101 of the top's draw, which
