@@ -440,8 +440,10 @@ The chip brings the block up in this order:
 4. After rst_n rises, every tile writes all words of its SRAMs. key0_ready and
    key1_ready rise 256 to 300 clk cycles after rst_n rises, and no key is taken
    before.
-5. APB register accesses work as soon as presetn has risen, with up to three wait
-   states on the first transfer. A command ends with pslverr until STATUS[0] reads 1.
+5. APB register accesses work as soon as presetn has risen. A transfer whose setup
+   cycle is one of the first three pclk cycles after presetn rises can have up to
+   three wait states while the internal reset is released. A command ends with
+   pslverr until STATUS[0] reads 1.
 
 The APB side needs the two pclk edges of step 3 to clear its request register, and the
 core would otherwise see an unknown request as it leaves reset. pslverr is undefined

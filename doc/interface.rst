@@ -219,9 +219,9 @@ pstrb. A transfer is a setup cycle (psel 1, penable 0) followed by access cycles
 (psel 1, penable 1) until pready is 1. A register read or write has no wait state:
 pready is 1 in the first access cycle. The read data is taken at the end of the
 setup cycle, and prdata, pready and pslverr come from pclk flops loaded then, so no
-path runs from an APB input to an APB output. A transfer whose setup cycle is the
-first pclk cycle after presetn rises has up to three wait states while the internal
-reset is released. A write to CMD starts a command and ends only when the command
+path runs from an APB input to an APB output. A transfer whose setup cycle is one
+of the first three pclk cycles after presetn rises can have up to three wait states
+while the internal reset is released. A write to CMD starts a command and ends only when the command
 has ended, so pready stays low while the command runs.
 
 Register map
@@ -719,8 +719,8 @@ An access in the first cycle after a reset ends behaves as follows:
 * Keys: keyN_ready stays low until the initialisation has ended, so a key offered
   in the first clk cycle after rst_n rises waits until then. Results are not
   offered before the first key has been accepted.
-* APB registers: a transfer started in the first pclk cycle after presetn rises
-  ends normally, with the wait states given in section APB.
+* APB registers: a transfer started in one of the first three pclk cycles after
+  presetn rises ends normally, with the wait states given in section APB.
 * APB commands: a CMD write in the first pclk cycle after rst_n rises ends with
   pslverr 1, as does every CMD write until STATUS[0] reads 1. After presetn alone,
   with the core ready, a CMD write in the first cycle executes normally.
