@@ -523,10 +523,12 @@ Relocation
 ~~~~~~~~~~
 
 Relocation is armed at the end of every command and when the core reset ends. While
-relocation is armed and the mover is idle, it takes the lowest bank g that has a
-fill count above the start threshold and is not tried, and scans it in two passes,
-first full buckets only, then all buckets. When every bank above the start
-threshold is tried, relocation is disarmed until the next command ends.
+relocation is armed and the mover is idle, it takes the bank g that has a fill count
+above the start threshold, is not tried, and comes first after the bank that it took
+last, in circular order (bank 0 follows bank 15, and bank 0 comes first after the
+core reset). It scans g in two passes, first full buckets only, then all buckets.
+When every bank above the start threshold is tried, relocation is disarmed until the
+next command ends.
 For bucket b = 0 to 255 and slot s = 0 to 3, one step is:
 
 1. READ_SLOT (g, b, s). In the first pass, a bucket whose first read shows a free
@@ -557,9 +559,11 @@ the set and the scan under way as they are. The only other bucket write is a scr
 which writes back the same entries. Between two of these events no slot is freed or
 filled and no fill count or threshold changes, so a tried bank still has no entry
 that can move. Relocation is therefore disarmed only when no bank above the start
-threshold has an entry that can move, and a bank whose entries cannot move does not
-hold up the banks above it, even when commands that only read end more often than
-a scan takes.
+threshold has an entry that can move. The choice goes round the banks, so a bank is
+taken again only after every other bank that is above the start threshold and not
+tried when the choice passes it has been scanned, whatever commands end during the
+scans. A bank whose entries cannot move therefore does not hold up the others, even
+when commands that write the table end more often than a scan takes.
 
 Relocation always comes to an end once no command writes the table or changes the
 thresholds. A move goes only into a bank below the start threshold and brings it at
@@ -703,8 +707,8 @@ initialisation write. It must not fall before that write, or a request could mee
 it (section Model checking). core_ready rises when all 16 busy flags have fallen once
 since the reset, and key0_ready and key1_ready rise with it, 256 to 300 cycles after
 rst_n rises. The mover's state resets with the core: fill counts and error counters
-0, stash empty, LFSR 16'hACE1, first displacement north, relocation armed, no scrub
-pending.
+0, stash empty, LFSR 16'hACE1, first displacement north, relocation armed with bank 15
+as the bank last taken, no scrub pending.
 
 What each domain sees when the other is reset alone is given in the interface
 document, section Resets.

@@ -274,6 +274,7 @@ class LookupEngine:
         self.stash_retry = False
         self.relocation_armed = True
         self.relocation_tried = set()
+        self.relocation_last = BANKS - 1
         self.scan = RelocationScan()
         self.scrub = None
         self.correctable_count = 0
@@ -597,7 +598,8 @@ class LookupEngine:
         return None
 
     def _bank_to_scan(self):
-        for bank in range(BANKS):
+        for step in range(1, BANKS + 1):
+            bank = (self.relocation_last + step) % BANKS
             if self.fill[bank] > self.threshold_start and bank not in self.relocation_tried:
                 return bank
         return None
@@ -621,6 +623,7 @@ class LookupEngine:
             if bank is None:
                 self.relocation_armed = False
                 return False
+            self.relocation_last = bank
             self.scan = RelocationScan(bank)
         self._relocation_step()
         return True

@@ -299,6 +299,37 @@ def test_relocation_under_polling():
     engine.check_placement()
 
 
+def test_relocation_under_writes():
+    engine = stuck_bank_engine()
+    generator = random.Random(17)
+    key = cases.key_at(generator, (3, 40), (11, 40))
+    assert engine.insert(key, 1).status == model.INSERTED
+    engine.status(threshold=(10, 5))
+
+    # an update every 200 to 800 steps, so no scan of bank 2 (about 1,300 steps) ends clean
+    next_write = generator.randrange(200, 800)
+    for step in range(6_000):
+        if step == next_write:
+            assert engine.insert(key, step).status == model.UPDATED
+            next_write += generator.randrange(200, 800)
+        engine.background_step()
+    assert (engine.fill[2], engine.fill[5], engine.fill[10], engine.fill[15]) == (20, 10, 10, 10)
+    engine.check_placement()
+
+
+def test_relocation_choice_is_circular():
+    engine = stuck_bank_engine()
+    engine.status(threshold=(10, 5))
+    assert engine.background_step() and engine.scan.bank == 2
+    engine.scan.bank = -1
+    assert engine.background_step() and engine.scan.bank == 5
+    engine.scan.bank = -1
+    assert engine.background_step() and engine.scan.bank == 2
+
+    # after the core reset the choice starts at bank 0
+    assert model.LookupEngine().relocation_last == model.BANKS - 1
+
+
 def test_relocation_tried_set_across_commands():
     engine = stuck_bank_engine()
     engine.status(threshold=(10, 5))

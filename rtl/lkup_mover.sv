@@ -258,7 +258,7 @@ module lkup_mover #(
   logic [BANKS-1:0] tried_q;
   logic [BANKS-1:0] tried_d;
   logic [BANKS-1:0] candidates;
-  logic [3:0] candidate_lowest;
+  logic [3:0] candidate_next;
   logic held_clk;
   logic [10:0] held_start_q;
   logic [10:0] held_stop_q;
@@ -321,14 +321,14 @@ module lkup_mover #(
     end
   end
 
-  // lowest bank over the start threshold and not tried
+  // next bank over the start threshold and not tried, in circular order after the last one chosen
   assign candidates = over_q & ~tried_q;
 
   always_comb begin
-    candidate_lowest = 4'd0;
-    for (int bank = BANKS - 1; bank >= 0; bank--) begin
-      if (candidates[bank]) begin
-        candidate_lowest = 4'(bank);
+    candidate_next = reloc_bank_q;
+    for (int step = BANKS; step >= 1; step--) begin
+      if (candidates[4'(int'(reloc_bank_q) + step)]) begin
+        candidate_next = 4'(int'(reloc_bank_q) + step);
       end
     end
   end
@@ -796,7 +796,7 @@ module lkup_mover #(
       // relocation, one slot an operation
       ST_RELOC_SELECT: begin
         if (|candidates) begin
-          reloc_bank_d = candidate_lowest;
+          reloc_bank_d = candidate_next;
           reloc_bucket_d = 8'd0;
           reloc_slot_d = 2'd0;
           reloc_second_d = 1'b0;
@@ -1189,7 +1189,8 @@ module lkup_mover #(
   end
 
   // relocation scan position
-  assign reloc_load = (state_q == ST_RELOC_SELECT) || (state_q == ST_RELOC_NEXT_SLOT) || (state_q == ST_RELOC_NEXT_BUCKET);
+  assign reloc_load = !rst_n_q || (state_q == ST_RELOC_SELECT) || (state_q == ST_RELOC_NEXT_SLOT) ||
+      (state_q == ST_RELOC_NEXT_BUCKET);
 
   lkup_clock_gate u_reloc_gate (
     .clk(clk),
@@ -1198,8 +1199,16 @@ module lkup_mover #(
     .gated_clk(reloc_clk)
   );
 
+  // the first choice after reset starts at bank 0
   always_ff @(posedge reloc_clk) begin
-    reloc_bank_q <= reloc_bank_d;
+    if (!rst_n_q) begin
+      reloc_bank_q <= 4'(BANKS - 1);
+    end else begin
+      reloc_bank_q <= reloc_bank_d;
+    end
+  end
+
+  always_ff @(posedge reloc_clk) begin
     reloc_bucket_q <= reloc_bucket_d;
     reloc_slot_q <= reloc_slot_d;
     reloc_second_q <= reloc_second_d;
