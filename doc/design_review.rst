@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design by working concrete cases through it, and the
 faults found were fixed in the plan. Rows A and B come from a second review of the
-APB handshake and the mover's error handling. Rows C and D are faults of the RTL,
+APB handshake and the mover's error handling. Rows C, D and E are faults of the RTL,
 each found with a failing case at the ports after the RTL was written, and fixed in
 the specification and the RTL. The bench runs named below are those of
 tb/lkup_tb.sv (+test=NAME). A row is open until the runs that cover it have passed.
@@ -190,6 +190,21 @@ fails each of its five variants with the expected error. The fill run
        refuses a request (the specification, section Clock domain crossing).
      - +test=apb_reset (the second pulse swept across the end of the first command;
        the all-zero key is never found).
+     - passed
+   * - E
+     - South bank 9 holds 10 entries, north bank 1 holds 20 whose south locations
+       are in bank 9, north bank 6 holds 20 whose south locations are in empty bank
+       14, and with thresholds 10 and 5 one key elsewhere is updated every 4 to
+       16 us. Each update empties the set of tried banks during the scan of bank 1,
+       and the mover always took the lowest untried bank, so it scanned bank 1 again
+       and again and bank 6 stayed at 20.
+     - major
+     - The mover takes the next untried bank above the start threshold after the
+       bank it took last, in circular order (the specification, section
+       Relocation), so a bank is taken again only after the others have been
+       scanned.
+     - +test=relocate (banks 2 and 5 cannot move, bank 6 drains into bank 14 until
+       both hold 10 while one key is updated every 4 to 16 us).
      - passed
 
 The Murphi models also give bench cases M1 to M4 (the specification, section Model

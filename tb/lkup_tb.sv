@@ -63,11 +63,12 @@ module lkup_tb;
   localparam int DRAIN_TIMEOUT = 5000;
   localparam int ERROR_LIMIT = 20;
   localparam int RELOCATE_LIMIT_US = 150;
-  localparam int SCAN_WAIT_US = 40;
   localparam int SCAN_READS = 1280;
   localparam int MOVE_ACCESSES = 3;
   localparam int ACCESS_CYCLES = 15;
   localparam int POLL_US = 8;
+  localparam int WRITE_GAP_MIN_US = 4;
+  localparam int WRITE_GAP_MAX_US = 16;
   localparam int COMMAND_BOUND_CYCLES = 1000;
   localparam int IDLE_UPDATE_WAITS = 13;
   localparam int IDLE_SEARCH_WAITS = 12;
@@ -2536,9 +2537,7 @@ module lkup_tb;
     int fill_after [16];
     int stash_count;
     int south_total;
-    int correctable;
-    int uncorrectable;
-    int uncorrectable_before;
+    int total;
     bit active;
     int waits;
     probe_idle(random_key());
@@ -2600,34 +2599,26 @@ module lkup_tb;
     end
     drain(DRAIN_TIMEOUT);
 
-    // a scan reads a damaged bucket of bank 0 five times (once in the first pass, once a slot in
-    // the second), so the uncorrectable count shows one scan after a table write and none after it;
-    // the bucket is the bank's last, so that a slow scan shows too
-    key = key_in_north({3'd0, last_free_bucket(4'h0)});
-    command_plain(OP_INSERT, key, random_result(), 4'b0011, {1'b0, ST_INSERTED});
-    #(SCAN_WAIT_US * 1000.0);
-    command_plain(OP_INSERT, keys[random_below(keys.size())], random_result(), 4'h0, {1'b0, ST_UPDATED});
-    read_errors(correctable, uncorrectable_before);
-    #(SCAN_WAIT_US * 1000.0);
+    // moves go only into empty banks, so no bank that held an entry grows, and the total stays
     status_command(response_scratch);
-    read_errors(correctable, uncorrectable);
-    if (uncorrectable - uncorrectable_before != 5) begin
-      fail($sformatf("relocation read the damaged bucket %0d times in %0d us after an update, expected one scan of 5",
-                     uncorrectable - uncorrectable_before, SCAN_WAIT_US));
-    end
     read_fills(fill_before, stash_count);
+    total = stash_count;
     for (int bank = 0; bank < bank_count; bank++) begin
-      if (fill_before[bank] > fill_after[bank] + (bank == 0 ? 1 : 0) && fill_after[bank] >= 1) begin
+      if (fill_before[bank] > fill_after[bank] && fill_after[bank] >= 1) begin
         fail($sformatf("FILL[%0d] grew from %0d to %0d, at or over the start threshold 1", bank, fill_after[bank],
                        fill_before[bank]));
       end
+      total += fill_before[bank];
     end
-    verify_fills(1'b1);
+    if (total != model_entries) begin
+      fail($sformatf("fill counts and stash hold %0d entries, expected %0d", total, model_entries));
+    end
 
     reset_engine();
     relocation_past_stuck_bank(1'b0);
     reset_engine();
     relocation_past_stuck_bank(1'b1);
+    relocation_under_writes();
   endtask
 
   // bank 2 can move nothing, since its south banks are at the start threshold, and must not keep
@@ -2744,6 +2735,118 @@ module lkup_tb;
       end
     end
     verify_fills(1'b1);
+  endtask
+
+  // banks 2 and 5, whose south banks are at the start threshold, must not keep bank 6 from draining
+  // into the empty bank 14 while one key of banks 3 and 11 is written more often than a scan takes;
+  // it goes on from the polling case, where bank 2 alone is over the start threshold
+  task automatic relocation_under_writes();
+    logic [55:0] key;
+    logic [55:0] written;
+    logic [10:0] north;
+    logic [10:0] south;
+    logic [31:0] data;
+    int fill [16];
+    int expected [16];
+    int stash_count;
+    int writes;
+    int correctable;
+    int uncorrectable;
+    int uncorrectable_before;
+    bit drained;
+    real gap_ns;
+    real bound_ns;
+    realtime started;
+    realtime seen;
+    response_t response;
+
+    // a table write brings exactly one more scan of bank 2, and a second would read the damaged
+    // bucket in its first pass
+    read_errors(correctable, uncorrectable_before);
+    written = key_at({free_south_location(3'd3), free_north_location(3'd3)}, 22'h3fffff);
+    mark_used(written);
+    command(OP_INSERT, written, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+    started = $realtime;
+    #(real'(SCAN_READS * ACCESS_CYCLES) * clk_period + real'(POLL_US * 1000));
+    status_command(response);
+    read_errors(correctable, uncorrectable);
+    if (uncorrectable - uncorrectable_before != 5) begin
+      fail($sformatf("the uncorrectable count rose by %0d in %0.1f us after a table write, expected one scan of bank 2 (5)",
+                     uncorrectable - uncorrectable_before, ($realtime - started) / 1000.0));
+    end
+
+    // reset thresholds while the banks fill
+    set_thresholds(1024, 1024);
+
+    // ten more keys in bank 5 with south buckets in bank 15, and 20 in bank 6 with south buckets in
+    // bank 14
+    for (int index = 0; index < 30; index++) begin
+      north = free_north_location(index < 10 ? 3'd5 : 3'd6);
+      south = free_south_location(index < 10 ? 3'd7 : 3'd6);
+      key = key_at({south, north}, 22'h3fffff);
+      mark_used(key);
+      command(OP_INSERT, key, random_result(), 4'h0, {1'b0, ST_INSERTED}, response);
+      if ({response.bank, response.bucket} != {1'b0, north}) begin
+        fail($sformatf("key %h went to bank %0d bucket %0d, not to its north bucket", key, response.bank,
+                       response.bucket));
+      end
+    end
+    for (int bank = 0; bank < bank_count; bank++) begin
+      expected[bank] = bank == 2 || bank == 5 || bank == 6 ? 20 : bank == 10 || bank == 15 ? 10 : bank == 3 ? 5 : 0;
+    end
+
+    set_thresholds(10, 5);
+    started = $realtime;
+    read_fills(fill, stash_count);
+    for (int bank = 0; bank < bank_count; bank++) begin
+      if (fill[bank] != expected[bank]) begin
+        fail($sformatf("FILL[%0d] is %0d before the writes, expected %0d", bank, fill[bank], expected[bank]));
+      end
+    end
+
+    // bank 2 was taken last, so a scan of bank 5 that moves nothing comes first, then one of bank 6
+    // with ten moves, at most ACCESS_CYCLES an access; each INSERT holds the mover for less than it
+    // takes on an idle engine
+    bound_ns = real'((2 * SCAN_READS + 10 * MOVE_ACCESSES) * ACCESS_CYCLES) * clk_period;
+    writes = 0;
+    drained = 1'b0;
+    while (!drained) begin
+      gap_ns = real'(WRITE_GAP_MIN_US * 1000 + random_below((WRITE_GAP_MAX_US - WRITE_GAP_MIN_US) * 1000 + 1));
+      if ($realtime + gap_ns > started + bound_ns) begin
+        break;
+      end
+      #(gap_ns);
+      command(OP_INSERT, written, random_result(), 4'h0, EXPECT_NONE, response);
+      writes++;
+      bound_ns += real'(IDLE_UPDATE_WAITS) * pclk_period;
+      if (response.status != ST_UPDATED) begin
+        fail($sformatf("write %0d of key %h during relocation: status %0d, expected UPDATED", writes, written,
+                       response.status));
+      end
+      apb_read(REG_FILL + 12'(4 * 6), data);
+      drained = data[10:0] == 11'd10;
+      apb_read(REG_FILL + 12'(4 * 14), data);
+      drained &= data[10:0] == 11'd10;
+      seen = $realtime;
+    end
+    if (!drained && $realtime < started + bound_ns) begin
+      #(started + bound_ns - $realtime);
+    end
+
+    status_command(response);
+    read_fills(fill, stash_count);
+    expected[6] = 10;
+    expected[14] = 10;
+    for (int bank = 0; bank < bank_count; bank++) begin
+      if (fill[bank] != expected[bank]) begin
+        fail($sformatf("FILL[%0d] is %0d %0.1f us after thresholds 10 and 5 with %0d writes of one key, expected %0d",
+                       bank, fill[bank], ($realtime - started) / 1000.0, writes, expected[bank]));
+      end
+    end
+    if (drained) begin
+      note($sformatf("bank 6 seen drained %0.1f us after thresholds 10 and 5, %0d writes, bound %0.1f us",
+                     (seen - started) / 1000.0, writes, bound_ns / 1000.0));
+    end
   endtask
 
   // keys in fresh buckets of north bank g
