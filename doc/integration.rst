@@ -27,64 +27,75 @@ Status
    * - lkup_tile
      - build/flow/lkup_tile
      - signoff/lkup_tile.toml
-     - tile-route-5, commit 853c7b1; signed again on its GDS as streamed without time
-       stamps at commit 3133b8e
+     - tile-route-6, commit 65163a9
      - SIGNOFF PASS, recorded
    * - lkup_top, base revision
      - build/flow/lkup_top
      - signoff/lkup_top.toml
-     - top-route-8, commit 3133b8e
+     - top-route-10, layout at ad4f81c, sign-off at 517c247
      - SIGNOFF PASS, recorded
    * - lkup_top, ECO revision
      - build/flow/lkup_top_eco, from the base revision's routed database
      - signoff/lkup_top_eco.toml
-     - top-eco-2, commit 59d9d60
+     - top-eco-3, sign-off at 8013b8f
      - SIGNOFF PASS, recorded
 
-The tile and the base revision of the top pass sign-off (SIGNOFF PASS) on the
-layouts that make rebuilds from this repository, and their figures are recorded in
-runs/signoff.csv. The ECO revision (top-eco-2, commit 59d9d60) passes sign-off too, with the tiles' recorded run, and is recorded. The figures below come from those sign-off runs.
+The tile and both revisions of the top pass sign-off (SIGNOFF PASS), and their
+figures are recorded in runs/signoff.csv. The ECO revision is signed off with the
+tile's recorded run. The two top layouts are of the RTL before commit 5b88c0c, whose
+mover takes the next bank above the start threshold in circular order; the top's
+layout at the current RTL (top-route-11) has no sign-off yet. The figures below come
+from those sign-off runs.
 
 .. list-table:: Measured results
    :header-rows: 1
-   :widths: 30 18 26 26
+   :widths: 25 15 20 20 20
 
    * - figure
      - limit
-     - lkup_tile, tile-route-5
-     - lkup_top base, top-route-8
+     - lkup_tile, tile-route-6
+     - lkup_top base, top-route-10
+     - lkup_top ECO, top-eco-3
    * - setup slack, func, SS
      - 0
-     - +82.0 ps
-     - +11.1 ps
+     - +81.7 ps
+     - +3.7 ps
+     - +3.8 ps
    * - hold slack, FF
      - 0
-     - +10.0 ps
-     - +4.6 ps
+     - +9.9 ps
+     - +6.8 ps
+     - +6.8 ps
    * - port register skew, clk, SS
      - 62.5 ps
-     - met
-     - 43.1 ps
+     - 35.2 ps
+     - 44.0 ps
+     - 43.4 ps
    * - clock pin slew, TT
      - 60 ps
-     - 49.4 ps
-     - 55.6 ps
+     - 48.4 ps
+     - 50.9 ps
+     - 50.9 ps
    * - static IR drop (estimate)
      - 0.4% tile, 1.6% top
      - 0.21%
      - 1.08% VDD, 1.04% VSS
+     - 1.08% VDD, 1.04% VSS
    * - power at 800 MHz (estimate)
      -
      - 32.4 mW
-     - 263.8 mW with the eight tiles
+     - 263.7 mW with the eight tiles
+     - 263.7 mW with the eight tiles
    * - cells
      -
-     - 16,754
-     - 49,073 at the top level, fill and taps aside
+     - 16,757
+     - 49,315 at the top level, fill and taps aside
+     - 49,315
    * - DRC, LVS
      - clean
      - 0 markers judged, LVS traced clean
-     - 0 markers judged, LVS traced clean
+     - 0 markers judged on 512 of 2,556 windows, LVS traced clean
+     - 0 markers judged on 512 of 2,556 windows, LVS traced clean
 
 Figures that rest on the fakeram SRAM models are estimates. The models are abstract
 and have a typical timing view only, so power, IR drop and every slack through an
@@ -244,7 +255,8 @@ x = 0.016 + 0.192 k for k from 0 to 3,656. They run the full height of the block
 the block puts no wire, via or power shape on them. The block's floorplan stage
 blocks them for its own router, and the project's floorplan check
 (``make flow-top-check-routed``) finds every shape of the block on one. On the routed
-database of top-route-8 it found none.
+database of top-route-10 it found none, and ``make flow-top-eco-check`` found none on
+top-eco-3's.
 
 The block's own M7 lies on the other two tracks of every three. The M6 to M8 via
 stacks of the power grid stand on the tracks at x = 0.080 + 1.92 k, wherever an M8
@@ -345,15 +357,15 @@ pins. The chip's own drop ahead of the bumps is outside these figures.
    * - tile static IR drop
      - 0.4%
      - 0.21%
-     - tile-route-5
+     - tile-route-6
    * - top static IR drop, grid before the resize
      - 1.6%
      - 3.03% VDD, 2.82% VSS
      - top-route-3
    * - top static IR drop, resized grid, routed, tiles at their recorded power
      - 1.6%
-     - 1.08% VDD (7.57 mV, at u_tile_n2), 1.04% VSS (7.3 mV, at u_tile_s3)
-     - top-route-8
+     - 1.08% VDD (7.57 mV, at u_tile_n2), 1.04% VSS (7.31 mV, at u_tile_s3)
+     - top-route-10
    * - top grid alone, resized, with the tiles' recorded power and the top's own
        cells left out
      - 1.6%
@@ -362,11 +374,11 @@ pins. The chip's own drop ahead of the bumps is outside these figures.
    * - tile power at 800 MHz
      -
      - 32.4 mW
-     - tile-route-5
+     - tile-route-6
    * - block power at 800 MHz, eight tiles included
      -
-     - 263.8 mW, about 0.38 A a rail at 0.7 V
-     - top-route-8
+     - 263.7 mW, about 0.38 A a rail at 0.7 V
+     - top-route-10
 
 Almost all of a tile's power is the fakeram macros' Liberty power, 31.9 of
 32.4 mW.
@@ -406,9 +418,9 @@ there.
 Both clock trees are inside the block. The port budgets are referred to the mean
 arrival of the port's clock at the block's registers, not to the clock pin, so the
 chip's timing must include the block's insertion delay, which the Liberty views carry.
-In sign-off of top-route-8 the mean clk arrival at the top's registers is 668.8 ps at
-SS, 502.5 ps at TT and 408.5 ps at FF after the clk pin, and the mean pclk arrival
-268.0, 199.6 and 162.2 ps. Inside the top, each tile's clock pin is balanced
+In sign-off of top-route-10 the mean clk arrival at the top's registers is 633.8 ps at
+SS, 478.0 ps at TT and 390.2 ps at FF after the clk pin, and the mean pclk arrival
+268.8, 201.0 and 163.8 ps. Inside the top, each tile's clock pin is balanced
 early by the tile's own insertion delay.
 
 .. list-table::
@@ -553,9 +565,9 @@ reset synchronisers to 1.25 ns with no hold check. The key ready and result vali
 outputs and pready are registers gated by the reset, as stated above. prdata, pready
 and pslverr come from pclk flops, so no path runs from an APB input to an APB output.
 res0_ready and res1_ready drive only the enables and input selects of the result port
-registers and the two skid registers behind them. In sign-off of top-route-8 every port path
-meets its base budget. The ECO revision's budgets are measured in sign-off of its
-build.
+registers and the two skid registers behind them. In sign-off of top-route-10 every port path
+meets its base budget, and in sign-off of top-eco-3 every port path meets the ECO
+revision's budgets.
 
 .. list-table:: Tile budgets, inside the top
    :header-rows: 1
@@ -662,13 +674,16 @@ Known limits
 ------------
 
 Open sign-off items stand in signoff/pending with their best figures. The base
-revision has none: its sign-off run on top-route-8 passed every check. The ECO revision has none either: its sign-off run on top-eco-2 passed every check (setup +4.5 ps at SS with the key inputs at 688 ps and the result outputs at 625 ps, hold +4.8 ps at FF, IR 1.08% on VDD).
+revision has none: its sign-off run on top-route-10 passed every check. The ECO
+revision has none either: its sign-off run on top-eco-3 passed every check (setup
++3.8 ps at SS with the key inputs at 688 ps and the result outputs at 625 ps, hold
++6.8 ps at FF, IR 1.08% on VDD). Both layouts are of the RTL before commit 5b88c0c,
+and the top at the current RTL has no sign-off yet.
 
 Weaknesses found by the project's own runs and probes, none of which a sign-off check
 fails:
 
-* Six buffers in the top's netlist drive no load (place13978, place14113, place14240,
-  place14272, wire17546 and wire17548, left by the clock tree and repair stages), and
+* Two buffers in the top's netlist drive no load (place14140 and place15838), and
   paddr[1:0] reach no logic; flat timing lists them as drivers without load, in both
   revisions.
 * The top's port budgets count from the register nearest the mean clock arrival of the
@@ -686,14 +701,16 @@ These limits hold for every revision:
   the chip's M7 tracks (see Layers and M7 tracks).
 * The parasitics are one extraction with the kit's single rule set, which every corner
   uses.
-* The DRC check of the tile ran its deck on 45 of the die's 221 windows, and 20,391
-  markers of rules that stock blocks also break were not judged (tile-route-5). LVS
-  traces metal and vias to the cells' pins, because the kit has no LVS deck.
-* The ECO revision's share of changed cells (0.17%), its result pins and its chip
+* The DRC check of the tile ran its deck on 45 of the die's 221 windows, and 20,468
+  markers of rules that stock blocks also break were not judged (the tile's sign-off
+  run in top-route-10). The top's ran on 512 of 2,556 windows. LVS traces metal and
+  vias to the cells' pins, because the kit has no LVS deck.
+* The ECO revision's share of changed cells (0.15%), its result pins and its chip
   tracks are measured by the project's own ECO check (scripts/check_eco_top.py) on
-  top-eco-2; its port budgets, in sign-off. Flat timing over the revision's top and
-  the tiles (``make flat-timing-eco``, on top-eco-2) passes in all four corner and mode
-  sessions: setup +5.6 ps at SS, hold +4.8 ps at FF (estimates, on the fakeram models).
+  top-eco-3; its port budgets, in sign-off. Flat timing over the revision's top and
+  the tiles (``make flat-timing-eco``, on top-eco-3) passes in all four corner and mode
+  sessions: setup +3.8 ps at SS, hold +4.9 ps at SS and +6.8 ps at FF (estimates, on
+  the fakeram models).
 
 Hand-off views
 --------------

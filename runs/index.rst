@@ -457,8 +457,20 @@ is an estimate.
      - 0 (sign-off, 512 of 2,556 windows)
      - 8,340 (top cells, sign-off); 180,240 with the tiles (77%)
      - top-route-10.rst
+   * - top-eco-3
+     - c3f1562 (build), 8013b8f (checks and sign-off, the RTL of the layout)
+     - lkup_top_eco
+     - ECO revision on top-route-10's final database at eight threads: pins, buffering, route of the changed nets (clean in attempt 5 of 5, checks 30, 7, 2, 1), extraction, final swap (one cell to SLVT); ECO checks (0.15% of cells changed), scan shift, flat timing and handoff-check pass; SIGNOFF PASS, recorded
+     - +3.8 (SS, sign-off)
+     - 0
+     - +6.8 (FF, sign-off)
+     - 0
+     - 0 (sign-off, 512 of 2,556 windows)
+     - 8,346 (top cells, sign-off)
+     - top-eco-3.rst
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
-threads, the default, from tile-route-3 on. From top-route-5 on, every top stage runs at
-twelve threads (TOP_FLOW_THREADS).
+threads, the default, from tile-route-3 on. From top-route-5 to top-route-9 the top's
+command line named twelve threads, but every top stage ran at eight, the count in its
+environment (found at top-route-10); the top now runs at eight (TOP_FLOW_THREADS).

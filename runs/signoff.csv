@@ -33,17 +33,17 @@ lkup_top,wire_length_um,938867
 lkup_top_eco,bench_idle_latency_cycles,11
 lkup_top_eco,bench_keys_per_cycle,1.958
 lkup_top_eco,bench_repeat_keys_per_cycle,2
-lkup_top_eco,cell_area_um2,8282.71
+lkup_top_eco,cell_area_um2,8345.77
 lkup_top_eco,core_area_um2,235133
 lkup_top_eco,die_area_um2,247976
-lkup_top_eco,eco_changed_cells_pct,0.315856
-lkup_top_eco,excepted_endpoints,1808
-lkup_top_eco,exceptions,15
-lkup_top_eco,hold_slack_ns,0.004798
+lkup_top_eco,eco_changed_cells_pct,0.302139
+lkup_top_eco,excepted_endpoints,22758
+lkup_top_eco,exceptions,14
+lkup_top_eco,hold_slack_ns,0.006762
 lkup_top_eco,max_delays_ns,11.25
 lkup_top_eco,period_ns,1.25
-lkup_top_eco,power_mw,263.833
-lkup_top_eco,setup_slack_ns,0.004521
-lkup_top_eco,synth_cells,38824
-lkup_top_eco,timed_endpoints,44428
-lkup_top_eco,wire_length_um,964451
+lkup_top_eco,power_mw,263.702
+lkup_top_eco,setup_slack_ns,0.003777
+lkup_top_eco,synth_cells,39299
+lkup_top_eco,timed_endpoints,55555
+lkup_top_eco,wire_length_um,953245

@@ -1,0 +1,47 @@
+top-route-11: the top with the circular relocation choice
+=========================================================
+
+The layout of the top at commit 5b88c0c, whose mover takes the next untried bank above
+the start threshold after the bank that it took last, in circular order. Only the
+top's RTL changed, so the tile of tile-route-6 (rebuilt in top-route-10) is reused as
+it is. The run is ``make flow-top flow-top-scan handoff-top`` at eight threads, in a
+checkout of 5b88c0c with a build folder of its own that holds a copy of the tile's
+build and checksums, so that top-route-10's database stays the base of the ECO
+revision top-eco-3 while this run goes on. The later commits up to the landing change
+the bench, documents and records, and no flow input.
+
+Stages so far
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time (s)
+     - figures
+     - top-route-10
+   * - synthesis
+     - 130
+     - 39,554 cells
+     - 39,307 cells
+   * - global placement
+     - 1,837
+     -
+     - 1,233 s
+   * - detailed placement
+     - 384
+     -
+     - 273 s
+   * - clock tree
+     - 251
+     - setup +30.5 ps (SS), hold +14.5 ps (SS), +12.5 ps (FF); 1,599 hold buffers
+     - +31.6, +13.7, +11.7
+   * - global route
+     - 2,302
+     - no overflow (M2 30.8% used, M4 24.7%), 1,051,317 um; setup +30.6 ps (SS),
+       hold +15.7 ps (SS), +7.3 ps (FF)
+     - no overflow, 1,044,642 um; +30.1, +15.2, +15.0
+
+The mover's new select logic adds 247 cells at synthesis. The run times are longer
+than top-route-10's because the ECO revision's build and sign-off shared the machine
+with this run (the top's stages ran at nice 10).

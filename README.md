@@ -11,22 +11,27 @@ lkup_tile.
 
 ![routed top level](runs/lkup_top_route.png)
 
-The routed top of run top-route-8, on the RTL before commit 0a0f3e6: tiles blue, spine
+The routed top of run top-route-10, on the RTL before commit 5b88c0c: tiles blue, spine
 logic and fill green, pins red; keys enter west, results leave east, APB and test pins
-at the south channel's mouth. The ECO revision of that layout (run top-eco-2) is in
+at the south channel's mouth. The ECO revision of that layout (run top-eco-3) is in
 runs/lkup_top_eco_route.png, with the result pins on the north edge over u_tile_n3, and
 the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile_route.png.
 
 ## Status
 
-**The base top and the tile are signed off at the current RTL; the ECO revision is not.**
+**The tile is signed off at the current RTL. The base top and the ECO revision are
+signed off on the RTL before commit 5b88c0c; the top's layout at the current RTL (run
+top-route-11) is under way and has no sign-off.**
 
-- **RTL.** Three changes since the last signed-off top (commits 0a0f3e6, 5259c84,
-  9ba93fe). The command fields that cross from APB to the core are a copy that the CMD
-  write loads and presetn does not reset, and the acknowledge's error flag is kept
-  through a core reset. The mover keeps a set of tried banks, so that a bank whose scan
-  moves nothing no longer stops relocation of the banks above it. All twelve bench runs
-  pass, with coverage and mutants (table).
+- **RTL.** top-route-10 and top-eco-3 hold the command fields' crossing copy, which the
+  CMD write loads and presetn does not reset, with the acknowledge's error flag kept
+  through a core reset (commit 0a0f3e6), and the mover's set of tried banks, so that a
+  bank whose scan moves nothing no longer stops relocation of the banks above it
+  (commits 5259c84, 9ba93fe). Commit 5b88c0c, made after those layouts, has the mover
+  take the next untried bank after the one that it took last, in circular order, so
+  that such a bank does not hold up the others either while the table is written more
+  often than a scan takes. It changes the top's RTL only (247 more cells at synthesis).
+  All twelve bench runs pass at commit 0c3c0bb, with coverage and mutants (table).
 - **Constraints.** scan_en is timed in shift mode at both levels against its 5 ns
   budget (commit 84d50d3), and the hand-off SDC reads the extracted parasitics before
   the constraints, with `make handoff-check` comparing its reference pins with the
@@ -41,15 +46,26 @@ the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile
   flat-timing` passes in all four sessions, the scan shift passes through all 16
   chains, `make flow-top-check`, `make flow-top-check-routed`, `make xcheck` and `make
   handoff-check` (tile and top) pass (runs/top-route-10.rst).
-- **lkup_top, ECO revision: open.** Its build on top-route-10's routed database had
-  started and not ended when the working session's time ran out. Its last sign-off,
-  top-eco-2 (commit 59d9d60), was on top-route-8.
+- **lkup_top, ECO revision: SIGNOFF PASS**, run top-eco-3 on top-route-10's routed
+  database (build at c3f1562; its checks and sign-off at 8013b8f, the RTL of the
+  layout), recorded in runs/signoff.csv: setup +3.8 ps, hold +6.8 ps (estimates), key
+  inputs and result outputs within their 688 ps and 625 ps budgets, 0.30% of cells
+  changed (at most 3%), DRC on 512 of 2,556 windows and LVS traced. `make
+  flow-top-eco-check` and its self-test, the scan shift through all 16 chains, `make
+  flat-timing-eco` (4 of 4 sessions) and `make handoff-check` (all three levels) pass
+  (runs/top-eco-3.rst).
+- **lkup_top at the current RTL: open.** Run top-route-11 lays out the top at commit
+  5b88c0c at eight threads, in a build folder of its own. It reached detailed routing
+  with no global-route overflow and setup +30.6 ps at global route (estimate); its
+  detailed route, repair and final stages, scan shift, flat timing, hand-off, sign-off
+  and the ECO revision on it have not run (runs/top-route-11.rst).
 - **Release 1.0**: not made and not tagged. `make signoff` from an empty folder takes
   about nine hours here, longer than one working session on this machine.
 
-Open items stand in signoff/pending with their figures; it holds none: the tile and the
-base top passed every check, and the ECO revision has had no sign-off run on
-top-route-10. Only a SIGNOFF PASS in the table below is signed off.
+Open items stand in signoff/pending with their figures; it holds none: the tile, the
+base top and the ECO revision passed every check on the RTL of their layouts, and the
+top at the current RTL has had no sign-off run yet. Only a SIGNOFF PASS in the table
+below is signed off.
 
 The surviving mutants are 13 and 20 of the tile's draw (a request accepted during
 initialisation, which no port can send then), and 27 and 101 of the top's draw, which
@@ -68,6 +84,11 @@ Weaknesses found and not fixed:
 - repair_design builds the scan_en tree as daisy chains of slew buffers: up to 18 in the
   tile (about 760 ps from the pin at SS), and 2.9 to 3.3 ns from the top's port to the
   tiles' pins. Shift mode meets its budget with them (tile: +3.57 ns at SS).
+- The relocate run catches the old lowest-bank choice under writes only because a
+  scan (about 20 us measured) outlasts the longest gap between write ends (about
+  16.5 us). After its threshold-1 traffic it checks the fill counts and the entry
+  total, and no longer compares the table slot by slot, because relocation is still
+  moving entries there.
 - Relocation: a tried bank is opened again by a move, a stash return placement, an
   INSERT or DELETE, or new thresholds. A soft error that makes an uncorrectable
   codeword correctable again does not open it. The bench polls only with STATUS, and
@@ -75,8 +96,8 @@ Weaknesses found and not fixed:
 - The bench's relocation bounds take the sequencer's five cycles an access from the
   specification's section Load for relocation steps too, and its presetn double-pulse
   sweep met the old fault in 4 of 180 placements.
-- Six buffers in top-route-8's netlist drive no load, and paddr[1:0] are read by
-  nothing.
+- Two buffers in the netlists of top-route-10 and top-eco-3 (place14140, place15838)
+  drive no load, and paddr[1:0] are read by nothing.
 - The repair route's own check (flow/route_check.py) counts a marker of no area (a
   line) among the nets that it routed and does not judge it, since the full detailed
   route leaves the same kind; only sign-off's DRC judges those.
@@ -88,43 +109,46 @@ Weaknesses found and not fixed:
   corner spacing marker over a box of 14 um and not over one of 5 um, while the router
   ended its route with none (runs/top-route-10.rst).
 
-The RTL figures of the top come from the bench at commit 375fcbd (`signoff run
-signoff/lkup_top.toml --only lock,design,bench,coverage,mutants`). The base top's layout
-figures come from run top-route-10 and its sign-off run (recorded in runs/signoff.csv);
-the ECO revision's come from top-eco-2, on the RTL before commit 0a0f3e6, and are given
-only for comparison until the revision is built and signed off on top-route-10.
+The RTL figures of the top come from the bench at commit 0c3c0bb (`make
+ci-function-top`, that is `signoff run signoff/lkup_top.toml --only
+lock,design,bench,coverage,mutants`); the sign-off runs of top-route-10 and top-eco-3
+measured the same bench figures on the RTL before 5b88c0c. The base top's layout
+figures come from run top-route-10 and the ECO revision's from top-eco-3, with their
+sign-off runs (recorded in runs/signoff.csv). Both layouts are of the RTL before commit
+5b88c0c, so every layout figure of the top is open at the current RTL until run
+top-route-11 and the ECO revision on it are signed off.
 
 | target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
 | --- | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | PASS, tile-route-6 (65163a9), recorded | PASS, top-route-10 (sign-off at 517c247), recorded | none at the current RTL (top-eco-2 passed on top-route-8) | tile and base met, ECO open |
-| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | 1.958 | same RTL and bench | met on the RTL |
-| one repeated key on both lanes | 2 keys a cycle | 2.000 | 2.000 | same RTL and bench | met on the RTL |
-| latency, uncontended | at most 13 cycles | 11 | 11 | same RTL and bench | met on the RTL |
+| sign-off verdict | SIGNOFF PASS | PASS, tile-route-6 (65163a9), recorded | PASS, top-route-10 (sign-off at 517c247), recorded | PASS, top-eco-3 (sign-off at 8013b8f), recorded | tile met; base and ECO met before 5b88c0c, open at the current RTL |
+| throughput, bench workload | at least 1.8 keys a cycle | 1.958 | 1.958 | 1.958 (top-eco-3 sign-off) | met on the RTL |
+| one repeated key on both lanes | 2 keys a cycle | 2.000 | 2.000 | 2.000 (top-eco-3 sign-off) | met on the RTL |
+| latency, uncontended | at most 13 cycles | 11 | 11 | 11 (top-eco-3 sign-off) | met on the RTL |
 | random inserts fail only above | 90% load | 93.1% to 94.5% (seeds 1 to 20), `python3 model/fill.py` | same | same | met |
 | RTL coverage | 90% lines and branches | 98.9% lines, 96.8% branches | 99.5% lines, 97.7% branches | same RTL and bench | met |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors 13, 20) | 29 of 30, 19 of 20 (survivors 27, 101) | same RTL | met |
-| setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +81.7 ps func, +3,571.7 ps shift (SS); hold +9.9 ps (FF) | +3.7 ps setup, +6.8 ps hold (FF), shift setup +792.9 ps (SS), top-route-10 sign-off, estimates | open (top-eco-2: +4.5 ps, +4.8 ps) | tile and base met, ECO open |
-| scan_en in shift mode | 5 ns budget, timed | timed, worst shift path +3,571.7 ps at SS | open | open | tile met, top open |
-| key and result ready budgets | 563 ps |  | met, top-route-10 sign-off (constraints 19 of 19) | open (met in top-eco-2) | base met, ECO open |
-| key input, result output budgets | 500 ps (ECO 688 and 625 ps) |  | met, top-route-10 sign-off | open (met in top-eco-2) | base met, ECO open |
-| signal slew and capacitance | Liberty limits | no pin over | no pin over, top-route-10 sign-off | open | tile and base met, ECO open |
-| clock pin slew at TT | 60 ps | 48.4 ps | 50.9 ps, top-route-10 sign-off | open | tile and base met, ECO open |
-| port registers from the mean clock arrival | 62.5 ps | 35.2 ps | 44.0 ps (SS), top-route-10 sign-off | open | tile and base met, ECO open |
-| static IR drop (estimate) | 0.4% tile, 1.6% top | 0.21% | 1.08% VDD, 1.04% VSS, top-route-10 sign-off | open | tile and base met, ECO open |
-| power at 800 MHz (estimate) |  | 32.4 mW | 263.7 mW with the eight tiles, top-route-10 sign-off |  |  |
-| DRC and LVS | clean | clean (LVS traced) | clean (DRC on 512 of 2,556 windows, LVS traced), top-route-10 sign-off | open | tile and base met, ECO open |
-| gate-level simulation | every run passes | passed | passed (24 of 24), top-route-10 sign-off | open | tile and base met, ECO open |
-| SLVT share, routed | at most 35% | 0.3% | 0.0% of 42,365 cells (`make flow-top-check`), top-route-10 | open | tile and base met, ECO open |
-| scan shift through every chain | every bit through | 4 chains, 0 errors | 16 chains, 0 errors, top-route-10 | open | tile and base met, ECO open |
-| hand-off SDC reference pins | those of the sign-off run | same pin in both modes (`make handoff-check`) | same pins in both modes (`make handoff-check`), top-route-10 | open | tile and base met, ECO open |
-| flat timing over both levels (`make flat-timing`) | slack at least 0 |  | 4 of 4 sessions pass, setup +2.9 ps, hold +4.9 ps, top-route-10 at 517c247 | open | base met, ECO open |
-| chip M7 tracks | free of this block's shapes |  | 0 shapes on a chip track (`make flow-top-check`), top-route-10 | open | base met, ECO open |
-| ECO: top cells added, resized or moved | at most 3% |  |  | open (top-eco-2: 0.32% in sign-off) | open |
-| ECO: result pins | east half of the north edge |  | east edge | open (top-eco-2: 74 pins on M7 in port order) | open |
+| setup and hold, func and shift, SS, TT, FF | slack at least 0 | setup +81.7 ps func, +3,571.7 ps shift (SS); hold +9.9 ps (FF) | +3.7 ps setup, +6.8 ps hold (FF), shift setup +792.9 ps (SS), top-route-10 sign-off, estimates | +3.8 ps setup, +6.8 ps hold (FF), shift setup +793.1 ps (SS), top-eco-3 sign-off, estimates | met before 5b88c0c |
+| scan_en in shift mode | 5 ns budget, timed | timed, worst shift path +3,571.7 ps at SS | timed, worst shift path (scan_en) +792.9 ps at SS, top-route-10 sign-off | timed, +793.1 ps (scan_en), top-eco-3 sign-off | met before 5b88c0c |
+| key and result ready budgets | 563 ps |  | met, top-route-10 sign-off (constraints 19 of 19) | met, top-eco-3 sign-off (19 of 19) | met before 5b88c0c |
+| key input, result output budgets | 500 ps (ECO 688 and 625 ps) |  | met, top-route-10 sign-off | met, top-eco-3 sign-off (res0_valid +20.4 ps) | met before 5b88c0c |
+| signal slew and capacitance | Liberty limits | no pin over | no pin over, top-route-10 sign-off | no pin over, top-eco-3 sign-off | met before 5b88c0c |
+| clock pin slew at TT | 60 ps | 48.4 ps | 50.9 ps, top-route-10 sign-off | 50.9 ps, top-eco-3 sign-off | met before 5b88c0c |
+| port registers from the mean clock arrival | 62.5 ps | 35.2 ps | 44.0 ps (SS), top-route-10 sign-off | 43.4 ps (SS), top-eco-3 sign-off | met before 5b88c0c |
+| static IR drop (estimate) | 0.4% tile, 1.6% top | 0.21% | 1.08% VDD, 1.04% VSS, top-route-10 sign-off | 1.08% VDD, 1.04% VSS, top-eco-3 sign-off | met before 5b88c0c |
+| power at 800 MHz (estimate) |  | 32.4 mW | 263.7 mW with the eight tiles, top-route-10 sign-off | 263.7 mW, top-eco-3 sign-off |  |
+| DRC and LVS | clean | clean (LVS traced) | clean (DRC on 512 of 2,556 windows, LVS traced), top-route-10 sign-off | clean (DRC on 512 of 2,556 windows, LVS traced), top-eco-3 sign-off | met before 5b88c0c |
+| gate-level simulation | every run passes | passed | passed (24 of 24), top-route-10 sign-off | passed (24 of 24), top-eco-3 sign-off | met before 5b88c0c |
+| SLVT share, routed | at most 35% | 0.3% | 1.0% of 49,315 cells (`make flow-top-check-routed`), top-route-10 | 480 SLVT cells of 49,315 in the netlist (1.0%), top-eco-3 | met before 5b88c0c |
+| scan shift through every chain | every bit through | 4 chains, 0 errors | 16 chains, 0 errors, top-route-10 | 16 chains, 0 errors, top-eco-3 | met before 5b88c0c |
+| hand-off SDC reference pins | those of the sign-off run | same pin in both modes (`make handoff-check`) | same pins in both modes (`make handoff-check`), top-route-10 | same pins in both modes (`make handoff-check`), top-eco-3 | met before 5b88c0c |
+| flat timing over both levels (`make flat-timing`) | slack at least 0 |  | 4 of 4 sessions pass, setup +2.9 ps, hold +4.9 ps, top-route-10 at 517c247 | 4 of 4 sessions pass (`make flat-timing-eco`), setup +3.8 ps, hold +4.9 ps, top-eco-3 at 8013b8f | met before 5b88c0c |
+| chip M7 tracks | free of this block's shapes |  | 0 shapes on a chip track (`make flow-top-check`), top-route-10 | 0 shapes on a chip track (`make flow-top-eco-check`), top-eco-3 | met before 5b88c0c |
+| ECO: top cells added, resized or moved | at most 3% |  |  | 0.30% in sign-off; 75 of 49,323 (0.15%) by `make flow-top-eco-check` | met before 5b88c0c |
+| ECO: result pins | east half of the north edge |  | east edge | 74 pins on M7 at the north edge, 637.968 to 694.032 um, in port order | met before 5b88c0c |
 | cells | about 20,000 a tile, 18,000 top | 16,757 |  |  | size corrected, see runs/ |
 | channels between tiles | at most 12 um |  | 10.008 um (floorplan unchanged) | same outline | met |
 | tile starting utilisation | 52% | 52.1% at global placement |  |  | met |
-| four-state check after reset | no unknown control output |  | none unknown, `make xcheck` at 9ba93fe | same RTL | met |
+| four-state check after reset | no unknown control output |  | none unknown, `make xcheck` at 5b88c0c | same RTL | met |
 
 Figures that rest on the fakeram SRAM models, which are abstract and have a typical
 view only, are estimates.
@@ -134,7 +158,7 @@ view only, are estimates.
 | path | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking top-level testbench (12 runs, about 20 s on the RTL) and its SRAM model with soft-error requests |
+| tb/ | the self-checking top-level testbench (12 runs, 37 to 44 s on the RTL) and its SRAM model with soft-error requests |
 | model/ | Python reference model, fill run and case generator; model/murphi/ the Murphi models |
 | tests/cases/ | test inputs written by model/cases.py |
 | constraints/ | SDC of each level and mode |
