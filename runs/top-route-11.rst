@@ -45,3 +45,8 @@ Stages so far
 The mover's new select logic adds 247 cells at synthesis. The run times are longer
 than top-route-10's because the ECO revision's build and sign-off shared the machine
 with this run (the top's stages ran at nice 10).
+
+The RTL of this run, with the bench of commit 0c3c0bb (``make ci-function-top``),
+reads FIGURE keys_per_cycle 1.958, repeat_keys_per_cycle 2.000 and idle_latency_cycles
+11, the figures of top-route-10's RTL, with bench 16 of 16, coverage 99.5% of lines and
+97.7% of branches, and mutants 29 of 30 and 19 of 20 (survivors 27 and 101).
