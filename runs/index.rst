@@ -468,6 +468,17 @@ is an estimate.
      - 0 (sign-off, 512 of 2,556 windows)
      - 8,346 (top cells, sign-off)
      - top-eco-3.rst
+   * - top-route-11
+     - 5b88c0c
+     - lkup_top
+     - the circular relocation choice, on tile-route-6's tile: global route without overflow, detailed route to 0 violations, post-route repair (41 nets to route); repair route's first attempt checked 33 violations against other nets, then stopped in attempt 2 at the end of the working session (no final stage, no sign-off)
+     - +30.6 (global route); -27.8 (extracted); +5.8 after the repair, unrouted
+     - -73.7 (extracted)
+     - -15.2 (FF, extracted); +5.3 after the repair, unrouted
+     - 0
+     - 0 (router)
+     -
+     - top-route-11.rst
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight

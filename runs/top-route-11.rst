@@ -42,6 +42,31 @@ Stages so far
        hold +15.7 ps (SS), +7.3 ps (FF)
      - no overflow, 1,044,642 um; +30.1, +15.2, +15.0
 
+Detailed route, extraction and post-route repair
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time (s)
+     - figures
+     - top-route-10
+   * - detailed route
+     - 10,780
+     - 22,816 violations after the first pass, then 4,279, 3,091, 73, 8, 6, 6 and 0;
+       peak 20.1 GB
+     - 25,160, 4,256, 3,117, 96, 9, 9, 0 in 7,692 s
+   * - extraction
+     -
+     - setup -27.8 ps (TNS -73.7) at SS; hold -15.2 ps at FF (TNS -94.2), +4.3 ps at SS
+     - -20.7 (TNS -412.6); -11.7 (TNS -37.8)
+   * - post-route repair
+     - 248
+     - setup +5.8 ps, hold +5.3 ps (estimates before routing); 11 hold cells, 20
+       cells new or resized, 41 nets to route
+     - +5.5, +6.4; 274 nets to route
+
 The mover's new select logic adds 247 cells at synthesis. The run times are longer
 than top-route-10's because the ECO revision's build and sign-off shared the machine
 with this run (the top's stages ran at nice 10).
@@ -50,3 +75,15 @@ The RTL of this run, with the bench of commit 0c3c0bb (``make ci-function-top``)
 reads FIGURE keys_per_cycle 1.958, repeat_keys_per_cycle 2.000 and idle_latency_cycles
 11, the figures of top-route-10's RTL, with bench 16 of 16, coverage 99.5% of lines and
 97.7% of branches, and mutants 29 of 30 and 19 of 20 (survivors 27 and 101).
+
+Repair route
+------------
+
+The route of the changed nets (flow/route_changed.sh, every other net held) routed 112
+nets or rewired them in its first attempt. The router ended with none, and its own
+check then found 33 violations against other nets (28 other nets), corner spacing on
+M2 and M3 among them near x 691 to 694 um, y 185 um. It named 21 nets to route again
+in attempt 2. The working session ended during that attempt, which stops the run. The
+next run at eight threads resumes after attempt 1 from its database. The final stage,
+the scan shift, the hand-off views, flat timing, sign-off and the ECO revision on this
+layout have not run.

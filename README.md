@@ -55,10 +55,12 @@ top-route-11) is under way and has no sign-off.**
   flat-timing-eco` (4 of 4 sessions) and `make handoff-check` (all three levels) pass
   (runs/top-eco-3.rst).
 - **lkup_top at the current RTL: open.** Run top-route-11 lays out the top at commit
-  5b88c0c at eight threads, in a build folder of its own. It reached detailed routing
-  with no global-route overflow and setup +30.6 ps at global route (estimate); its
-  detailed route, repair and final stages, scan shift, flat timing, hand-off, sign-off
-  and the ECO revision on it have not run (runs/top-route-11.rst).
+  5b88c0c at eight threads, in a build folder of its own. Its detailed route ended
+  with 0 violations, and the post-route repair estimated setup +5.8 ps and hold +5.3
+  ps with 41 nets to route. The route of those nets was stopped in its second attempt,
+  after the first attempt's check found 33 violations. The final stage, scan shift,
+  flat timing, hand-off, sign-off and the ECO revision on it have not run
+  (runs/top-route-11.rst).
 - **Release 1.0**: not made and not tagged. `make signoff` from an empty folder takes
   about nine hours here, longer than one working session on this machine.
 
