@@ -6,7 +6,7 @@
 # pin over its slew or capacitance limit on the final parasitics moves to the fastest flavour where its paths
 # keep the hold margin. A flavour keeps the cell's layout and pins, so no wire changes and the extracted
 # parasitics stay those of the layout; the database, netlist and DEF are written again, the parasitics file
-# gets the new driver names, and the reports are made again. Setup paths under zero at SS get the same
+# gets the new driver names, and the reports are made again. Setup paths under a margin at SS get the same
 # treatment, cell by cell (below). A pin that a flavour does not bring under its limit, or a setup path left
 # under zero, fails the stage.
 
@@ -71,13 +71,17 @@ foreach name [violators $run_dir/final_swap_before.rpt] {
     puts [format "final_swap: %s over its electrical limit; %s from %s to %s, slew %.1f ps" $name \
         [get_full_name $cell] $master $fast_master [get_property $pin slew_max]]
 }
-# setup: a path under zero at the slow corner moves its slowest cell that can take it to the fastest flavour,
+# setup: a path under the margin below at the slow corner moves its slowest cell that can take it to the fastest flavour,
 # one at a time, where the cell's own paths keep the hold margin; the launching register keeps its flavour
 # (the ECO revision's res0_ready path to u_reorder.g_stage[3]'s clock gate read -4.3 ps on its extracted
 # database, where its buffering stage had estimated +121.7 ps for the ready inputs)
+# paths under this many ps take the treatment, and only one under zero fails the stage: over both levels
+# flat (make flat-timing), top-route-10's worst setup read 0.8 ps under the top's own (+2.9 against +3.7 ps)
+set setup_margin 3
 set tried {}
 for {set round 0} {$round < 100} {incr round} {
-    set paths [find_timing_paths -corner slow -path_delay max -group_path_count 1 -endpoint_path_count 1 -slack_max 0]
+    set paths [find_timing_paths -corner slow -path_delay max -group_path_count 1 -endpoint_path_count 1 \
+        -slack_max $setup_margin]
     if {[llength $paths] == 0} {
         break
     }

@@ -86,7 +86,8 @@ $(eval $(call openroad_stage,$(1),detail_route,detail_route.tcl,global_route.odb
 $(eval $(call openroad_stage,$(1),extract,extract.tcl,detail_route.odb,flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)))
 
 # the post-route repair where the level's settings ask for it: repair on the extracted database, detailed
-# route of the changed nets with every other net held, then fill and extraction by the extraction stage's
+# route of the changed nets with every other net held, repeaters on the input ports that the port buffers left
+# out and their route in the same way, then fill and extraction by the extraction stage's
 # script as the final database, whose last pins over their electrical limits take the fastest flavour of
 # their drivers (flow/final_swap.tcl); else the extracted database as it is (a level without the repair does not
 # depend on its scripts)
@@ -97,9 +98,16 @@ $(FLOW_BUILD)/$(1)/post_route.odb: $(FLOW_BUILD)/$(1)/extract.odb $(call sums,fl
 $(FLOW_BUILD)/$(1)/repair_route.odb: $(FLOW_BUILD)/$(1)/post_route.odb $(call sums,flow/route_changed.sh flow/route_changed.py flow/route_check.py flow/route_settings.tcl) $(flow_sources)
 	$$($(1)_env) ROUTE_FROM=$$< ROUTE_TO=$$@ ROUTE_STAGE=repair_route ROUTE_KEEP=none ROUTE_ATTEMPTS=$(REPAIR_ROUTE_ATTEMPTS) flow/route_changed.sh
 
-$(FLOW_BUILD)/$(1)/final.odb: $$(if $$(filter 1,$$($(1)_post_route)),$(FLOW_BUILD)/$(1)/repair_route.odb $$(call sums,flow/extract.tcl flow/final_swap.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)),$(FLOW_BUILD)/$(1)/extract.odb) $(flow_sources) $$(call sums,flow/$$($(1)_folder)/config.tcl)
+# repeaters on the input ports that the port buffers left out (flow/port_repeat.tcl), and their route
+$(FLOW_BUILD)/$(1)/port_repeat.odb: $(FLOW_BUILD)/$(1)/repair_route.odb $(call sums,flow/port_repeat.tcl flow/read_constraints.tcl $($(1)_sdc)) $(flow_sources)
+	$$($(1)_env) $$(OPENROAD) flow/port_repeat.tcl > $$(@D)/port_repeat.log 2>&1 || (tail -20 $$(@D)/port_repeat.log; false)
+
+$(FLOW_BUILD)/$(1)/port_route.odb: $(FLOW_BUILD)/$(1)/port_repeat.odb $(call sums,flow/route_changed.sh flow/route_changed.py flow/route_check.py flow/route_settings.tcl) $(flow_sources)
+	$$($(1)_env) ROUTE_FROM=$$< ROUTE_TO=$$@ ROUTE_STAGE=port_route ROUTE_KEEP=none ROUTE_ATTEMPTS=$(REPAIR_ROUTE_ATTEMPTS) flow/route_changed.sh
+
+$(FLOW_BUILD)/$(1)/final.odb: $$(if $$(filter 1,$$($(1)_post_route)),$(FLOW_BUILD)/$(1)/port_route.odb $$(call sums,flow/extract.tcl flow/final_swap.tcl flow/read_constraints.tcl flow/report_corners.tcl flow/report_paths.tcl $($(1)_sdc)),$(FLOW_BUILD)/$(1)/extract.odb) $(flow_sources) $$(call sums,flow/$$($(1)_folder)/config.tcl)
 	if grep -q '^set post_route_repair 1' flow/$$($(1)_folder)/config.tcl; then \
-	    $$($(1)_env) EXTRACT_FROM=repair_route EXTRACT_TO=final $$(OPENROAD) flow/extract.tcl > $$(@D)/final.log 2>&1 || { tail -20 $$(@D)/final.log; exit 1; }; \
+	    $$($(1)_env) EXTRACT_FROM=port_route EXTRACT_TO=final $$(OPENROAD) flow/extract.tcl > $$(@D)/final.log 2>&1 || { tail -20 $$(@D)/final.log; exit 1; }; \
 	    $$($(1)_env) /usr/bin/time -f "%e s %M kB" -o $$(@D)/final_swap.time openroad -no_init -threads $$(FLOW_THREADS) -exit \
 	        flow/final_swap.tcl > $$(@D)/final_swap.log 2>&1 || { tail -20 $$(@D)/final_swap.log; rm -f $$@; exit 1; }; \
 	else \
