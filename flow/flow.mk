@@ -87,7 +87,7 @@ $(eval $(call openroad_stage,$(1),extract,extract.tcl,detail_route.odb,flow/read
 
 # the post-route repair where the level's settings ask for it: repair on the extracted database, detailed
 # route of the changed nets with every other net held, repeaters on the input ports that the port buffers left
-# out and their route in the same way, then fill and extraction by the extraction stage's
+# out and the scan enable's hold at pclk registers, routed in the same way, then fill and extraction by the extraction stage's
 # script as the final database, whose last pins over their electrical limits take the fastest flavour of
 # their drivers (flow/final_swap.tcl); else the extracted database as it is (a level without the repair does not
 # depend on its scripts)
@@ -98,7 +98,8 @@ $(FLOW_BUILD)/$(1)/post_route.odb: $(FLOW_BUILD)/$(1)/extract.odb $(call sums,fl
 $(FLOW_BUILD)/$(1)/repair_route.odb: $(FLOW_BUILD)/$(1)/post_route.odb $(call sums,flow/route_changed.sh flow/route_changed.py flow/route_check.py flow/route_settings.tcl) $(flow_sources)
 	$$($(1)_env) ROUTE_FROM=$$< ROUTE_TO=$$@ ROUTE_STAGE=repair_route ROUTE_KEEP=none ROUTE_ATTEMPTS=$(REPAIR_ROUTE_ATTEMPTS) flow/route_changed.sh
 
-# repeaters on the input ports that the port buffers left out (flow/port_repeat.tcl), and their route
+# repeaters on the input ports that the port buffers left out and hold cells on the scan enable's paths to
+# pclk registers (flow/port_repeat.tcl), and their route
 $(FLOW_BUILD)/$(1)/port_repeat.odb: $(FLOW_BUILD)/$(1)/repair_route.odb $(call sums,flow/port_repeat.tcl flow/read_constraints.tcl $($(1)_sdc)) $(flow_sources)
 	$$($(1)_env) $$(OPENROAD) flow/port_repeat.tcl > $$(@D)/port_repeat.log 2>&1 || (tail -20 $$(@D)/port_repeat.log; false)
 
