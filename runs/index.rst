@@ -469,15 +469,15 @@ is an estimate.
      - 8,346 (top cells, sign-off)
      - top-eco-3.rst
    * - top-route-11
-     - 5b88c0c
+     - 5b88c0c; port stage and final stage at 013f5d9
      - lkup_top
-     - the circular relocation choice, on tile-route-6's tile: global route without overflow, detailed route to 0 violations, post-route repair (41 nets to route); repair route's first attempt checked 33 violations against other nets, then stopped in attempt 2 at the end of the working session (no final stage, no sign-off)
-     - +30.6 (global route); -27.8 (extracted); +5.8 after the repair, unrouted
-     - -73.7 (extracted)
-     - -15.2 (FF, extracted); +5.3 after the repair, unrouted
+     - the circular relocation choice, on tile-route-6's tile: global route without overflow, detailed route to 0 violations, post-route repair (41 nets to route), repair route clean in attempt 12 (checks 33, 11, 16, 11, 6, 10, 7, 11, 4, 3, 4); final stage stopped on test_mode's slew (405 ps), so a port stage was added (repeater on test_mode, then hold cells on scan_en to two pclk registers after flat timing failed in shift mode, -19.8 ps); final swap to +3 ps; scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck and flat timing (4 of 4) pass; sign-off running at the landing
+     - +4.3 (SS, flow); +4.3 (flat timing, SS func)
+     - 0
+     - +5.7 (FF, flow); +5.5 (flat timing, FF)
      - 0
      - 0 (router)
-     -
+     - 180,330 with the tiles (77%)
      - top-route-11.rst
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit

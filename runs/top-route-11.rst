@@ -7,8 +7,10 @@ top's RTL changed, so the tile of tile-route-6 (rebuilt in top-route-10) is reus
 it is. The run is ``make flow-top flow-top-scan handoff-top`` at eight threads, in a
 checkout of 5b88c0c with a build folder of its own that holds a copy of the tile's
 build and checksums, so that top-route-10's database stays the base of the ECO
-revision top-eco-3 while this run goes on. The later commits up to the landing change
-the bench, documents and records, and no flow input.
+revision top-eco-3 while this run goes on. The stages up to the repair route ran at
+5b88c0c; the commits after it up to fe6b819 change the bench, documents and records, and
+no flow input. The port stage and the final stage come from commits 1562156 and 013f5d9
+(below), and every stage from the port stage on ran at 013f5d9.
 
 Stages so far
 -------------
@@ -80,10 +82,147 @@ Repair route
 ------------
 
 The route of the changed nets (flow/route_changed.sh, every other net held) routed 112
-nets or rewired them in its first attempt. The router ended with none, and its own
-check then found 33 violations against other nets (28 other nets), corner spacing on
-M2 and M3 among them near x 691 to 694 um, y 185 um. It named 21 nets to route again
-in attempt 2. The working session ended during that attempt, which stops the run. The
-next run at eight threads resumes after attempt 1 from its database. The final stage,
-the scan shift, the hand-off views, flat timing, sign-off and the ECO revision on this
-layout have not run.
+nets or rewired them in its first attempt. The router ended with none each time, and
+its own check after each attempt found violations against held nets, which the next
+attempt routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - violations against other nets
+     - routed nets to route again
+   * - 1
+     - 33 (28 other nets)
+     - 21
+   * - 2
+     - 11
+     - 11
+   * - 3
+     - 16
+     - 9
+   * - 4
+     - 11
+     - 8
+   * - 5
+     - 6
+     - 4
+   * - 6
+     - 10
+     - 3
+   * - 7
+     - 7
+     - 3
+   * - 8
+     - 11
+     - 3
+   * - 9
+     - 4
+     - 3
+   * - 10
+     - 3
+     - 2
+   * - 11
+     - 4
+     - 1
+   * - 12
+     - 0 (82 markers among nets that kept their wires, not judged)
+     - none
+
+Attempt 1 ran in the session before; its stop cut attempt 2, and ``make flow-top
+flow-top-scan handoff-top`` at eight threads resumed at attempt 2 with the same key.
+Attempts 2 to 12 took 3 h 8 min, about 16 minutes each (the last 860 s, 11.1 GB). The
+markers were M2 and M3 corner spacing and M3 end-of-line rules around x 225 to 245 um
+and x 320 to 346 um, y 150 to 200 um, the region where top-route-10's last attempts met
+held nets too. Attempt 10 used up the limit of REPAIR_ROUTE_ATTEMPTS (10); the same
+make with ``REPAIR_ROUTE_ATTEMPTS=20`` resumed at attempt 11, which does not change what
+is routed (the limit is not in the resume key).
+
+Input port stage
+----------------
+
+The final stage then stopped: its extracted parasitics read 389 to 405 ps of slew at
+SS at the four loads of test_mode, against the Liberty limit of 320 ps, and
+flow/final_swap.tcl had no cell driver to swap, since test_mode drives its loads
+straight from its pin. buffer_ports skips an input held by case analysis, and the
+functional constraints hold test_mode at 0; repair_design in the post-route repair
+left the net as well (its report before repair read 337 to 352 ps there). Its loads
+lie 141 to 177 um from the pin at the south edge.
+
+A new stage, flow/port_repeat.tcl (commit 1562156), puts a buffer halfway between the
+pin and the centre of the loads of each input without a port buffer whose loads lie
+further than 100 um from the pin, on the routed database of the repair route, and
+routes the changed nets in the same way (stage port_route). Here it added one BUFx4 (L)
+on test_mode at 355.1, 79.5 um; scan_en (three loads within 51.3 um) and the key inputs
+(one port register within 13 um each) were left as they are. The final stage then had
+no pin over its limits, and left setup +0.2 ps at SS after the swap. The final swap now
+treats setup paths under +3 ps (it failed, and fails, only under zero), because ``make
+flat-timing`` had read top-route-10's setup 0.8 ps under the top's own figure; with it,
+the final stage swapped 9 cells to SLVT and left +4.3 ps.
+
+``make flat-timing`` on that layout then passed in functional mode (setup +4.3 ps, hold
++9.1 ps at SS; hold +5.5 ps at FF) and failed in shift mode: hold -19.8 ps at SS and
+-15.2 ps at FF, from scan_en to the SE pins of prdata[14]_reg and prdata[20]_reg, which
+the port drove straight from its pin, with their pclk arriving 22 ps after the mean. In
+shift mode the scan enable is an input on pclk; the flow's functional constraints put it
+on clk, whose hold checks to pclk are false, so no repair stage had seen these paths.
+The sign-off run that had started on that layout was stopped, and the ECO build beside
+it too.
+
+The port stage (commit 013f5d9) now also reads the extraction's parasitics, times the
+scan enable on pclk at the minimum as the shift constraints do, and gives each SE pin
+under 10 ps of hold a hold cell of its own: here -19.2 and -20.9 ps, one HB4xp67 (L)
+each, +14.1 and +13.5 ps in the stage's own estimate. The stage and everything after it
+ran again at that commit.
+
+Final stage, scan shift, checks and flat timing
+-----------------------------------------------
+
+``make flow-top flow-top-scan handoff-top`` at 013f5d9, from the port stage on:
+
+.. code-block:: text
+
+   port stage             135 s: test_mode, one BUFx4 (L) repeater; prdata[14]_reg/SE
+                          -19.2 ps and prdata[20]_reg/SE -20.9 ps from scan_en, one
+                          HB4xp67 (L) each, +14.1 and +13.5 ps (stage estimate)
+   port route             144 s, 5 nets, router clean; check 78 s, 0 violations
+   final extraction       232 s
+   final swap             193 s: 9 cells to the fastest flavour; 0 pins over their
+                          electrical limits and setup 4.3 ps at the slow corner left
+   final slow: setup WNS 4.3 ps TNS 0.0 ps, hold WNS 12.2 ps TNS 0.0 ps
+   final fast: setup WNS 297.9 ps TNS 0.0 ps, hold WNS 5.7 ps TNS 0.0 ps
+   Design area 180330 um^2 77% utilization.
+   scan shift: 16 chains, 96 bits each through 612 to 2,658 flops, 0 errors
+   SCAN SHIFT PASS
+
+These are the flow's own figures on the fakeram SRAM views, so they are estimates. The
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC a mode) were
+written to build/handoff/lkup_top. At 013f5d9:
+
+- ``make flow-top-check`` and ``make flow-top-check-routed`` passed all their checks
+  (tile places and orientations, channels of 10.008 um, pin sides, chip M7 tracks with
+  0 shapes of this block on them, signal and supply layers, port and bank registers,
+  10,309 scan flops, supply pins); SLVT share 0.0% of 42,641 cells placed and 0.9% of
+  50,147 routed (432 SL cells).
+- ``make xcheck`` passed: no unknown control output in 382 clk and 47 pclk samples.
+- ``make flat-timing`` (OpenSTA over the routed top's and tile's netlists with their
+  extracted parasitics) passed all four sessions:
+
+.. code-block:: text
+
+   flat timing top SS func: setup 4.3 ps tns 0.0, hold 9.1 ps tns 0.0, unannotated 0 (3415 open outputs, 5 drivers without load): pass
+   flat timing top SS shift: setup 764.9 ps tns 0.0, hold 9.1 ps tns 0.0, unannotated 0 (3415 open outputs, 5 drivers without load): pass
+   flat timing top FF func: setup -, hold 5.5 ps tns 0.0, unannotated 0 (3415 open outputs, 5 drivers without load): pass
+   flat timing top FF shift: setup -, hold 5.5 ps tns 0.0, unannotated 0 (3415 open outputs, 5 drivers without load): pass
+   flat timing top: 4 of 4 sessions pass
+
+The five drivers without load are paddr[1:0] and three buffers (place14208,
+place14222, place14243), listed among the README's weaknesses. The layout picture is
+runs/lkup_top_route.png.
+
+Sign-off and the ECO revision
+-----------------------------
+
+``signoff run signoff/lkup_top.toml -j 7 --record`` started at 013f5d9 on this layout
+beside the ECO revision's build on it (``FLOW_THREADS=8 make flow-top-eco
+handoff-top-eco flow-top-eco-scan``). Neither had ended when this record was written.

@@ -11,9 +11,10 @@ lkup_tile.
 
 ![routed top level](runs/lkup_top_route.png)
 
-The routed top of run top-route-10, on the RTL before commit 5b88c0c: tiles blue, spine
-logic and fill green, pins red; keys enter west, results leave east, APB and test pins
-at the south channel's mouth. The ECO revision of that layout (run top-eco-3) is in
+The routed top of run top-route-11, at the current RTL: tiles blue, spine logic and fill
+green, pins red; keys enter west, results leave east, APB and test pins at the south
+channel's mouth. The ECO revision of top-route-10, on the RTL before commit 5b88c0c
+(run top-eco-3), is in
 runs/lkup_top_eco_route.png, with the result pins on the north edge over u_tile_n3, and
 the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile_route.png.
 
@@ -21,7 +22,7 @@ the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile
 
 **The tile is signed off at the current RTL. The base top and the ECO revision are
 signed off on the RTL before commit 5b88c0c; the top's layout at the current RTL (run
-top-route-11) is under way and has no sign-off.**
+top-route-11) is built and passes the project's own checks, and has no sign-off yet.**
 
 - **RTL.** top-route-10 and top-eco-3 hold the command fields' crossing copy, which the
   CMD write loads and presetn does not reset, with the acknowledge's error flag kept
@@ -56,10 +57,14 @@ top-route-11) is under way and has no sign-off.**
   (runs/top-eco-3.rst).
 - **lkup_top at the current RTL: open.** Run top-route-11 lays out the top at commit
   5b88c0c at eight threads, in a build folder of its own. Its detailed route ended
-  with 0 violations, and the post-route repair estimated setup +5.8 ps and hold +5.3
-  ps with 41 nets to route. The route of those nets was stopped in its second attempt,
-  after the first attempt's check found 33 violations. The final stage, scan shift,
-  flat timing, hand-off, sign-off and the ECO revision on it have not run
+  with 0 violations and its repair route was clean in attempt 12. The final stage then
+  stopped on test_mode's slew (405 ps at SS against 320), and flat timing on the next
+  try failed hold in shift mode (-19.8 ps, scan_en to two pclk registers): both are
+  mended by a new port stage (flow/port_repeat.tcl, commits 1562156 and 013f5d9), and
+  the final swap now works to +3 ps of setup. At 013f5d9 the flow reads setup +4.3 ps
+  and hold +5.7 ps (estimates), and the scan shift (16 chains), `make flow-top-check`,
+  `make flow-top-check-routed`, `make xcheck` and `make flat-timing` (4 of 4 sessions)
+  pass. Its sign-off and the ECO revision on it had not ended at this writing
   (runs/top-route-11.rst).
 - **Release 1.0**: not made and not tagged. `make signoff` from an empty folder takes
   about nine hours here, longer than one working session on this machine.
@@ -99,17 +104,26 @@ Weaknesses found and not fixed:
   specification's section Load for relocation steps too, and its presetn double-pulse
   sweep met the old fault in 4 of 180 placements.
 - Two buffers in the netlists of top-route-10 and top-eco-3 (place14140, place15838)
-  drive no load, and paddr[1:0] are read by nothing.
+  and three in top-route-11's (place14208, place14222, place14243) drive no load, and
+  paddr[1:0] are read by nothing.
 - The repair route's own check (flow/route_check.py) counts a marker of no area (a
   line) among the nets that it routed and does not judge it, since the full detailed
   route leaves the same kind; only sign-off's DRC judges those.
 - The repair route holds every other net as a special net, against whose wires the
   router checks no corner spacing, so it converges by checking and routing again: on
-  top-route-10 it took 11 attempts (about 2.4 hours). A net that two checks have named is
+  top-route-10 it took 11 attempts (about 2.4 hours), on top-route-11 12 (attempts 2 to
+  12 in 3 h 8 min). A net that two checks have named is
   routed from scratch in every later attempt, and two such nets met another held net in
   each of three attempts before the last. The router's check_drc also reported an M3
   corner spacing marker over a box of 14 um and not over one of 5 um, while the router
   ended its route with none (runs/top-route-10.rst).
+- The flow's repair stages time the scan enable on clk, whose hold checks to pclk are
+  false, so only the port stage (flow/port_repeat.tcl) looks at its hold to pclk
+  registers, once, on the repair route's database with the extraction's parasitics;
+  nets that the post-route repair changed have none there (216 parasitics warnings on
+  top-route-11). Flat timing and sign-off in shift mode judge it on the final
+  parasitics. The stage's repeater rule (inputs without a port buffer, loads over 100
+  um from the pin) was set from test_mode on top-route-11 alone.
 
 The RTL figures of the top come from the bench at commit 0c3c0bb (`make
 ci-function-top`, that is `signoff run signoff/lkup_top.toml --only
