@@ -225,4 +225,16 @@ Sign-off and the ECO revision
 
 ``signoff run signoff/lkup_top.toml -j 7 --record`` started at 013f5d9 on this layout
 beside the ECO revision's build on it (``FLOW_THREADS=8 make flow-top-eco
-handoff-top-eco flow-top-eco-scan``). Neither had ended when this record was written.
+handoff-top-eco flow-top-eco-scan``). Neither had ended when this record was written,
+and the end of the working session stops both. By 08:38 UTC, 37 minutes in, the
+sign-off had reported these items, which are not a verdict:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design (14 of 14), structure (7 of 7), equiv (6 of 6),
+         bench (16 of 16), coverage (3 of 3), placement (4 of 4), gatesim (24 of 24),
+         rtl (7 of 7), crossings (8 of 8), grid
+   N/A   frozen, antenna
+
+Timing, electrical, DRC, LVS, IR and the other layout items had not reported. The ECO
+build had reached the second attempt of its route of the changed nets.
