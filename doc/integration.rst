@@ -43,9 +43,11 @@ Status
 The tile and both revisions of the top pass sign-off (SIGNOFF PASS), and their
 figures are recorded in runs/signoff.csv. The ECO revision is signed off with the
 tile's recorded run. The two top layouts are of the RTL before commit 5b88c0c, whose
-mover takes the next bank above the start threshold in circular order; the top's
-layout at the current RTL (top-route-11) has no sign-off yet. The figures below come
-from those sign-off runs.
+mover takes the next bank above the start threshold in circular order, so both still
+stall relocation while the table is written: with an INSERT or DELETE more often than
+a bank scan takes, their mover keeps to the lowest bank above the start threshold. The
+top's layout at the current RTL has no sign-off yet, and its ECO revision is not
+built. The figures below come from the sign-off runs named here.
 
 .. list-table:: Measured results
    :header-rows: 1

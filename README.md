@@ -20,9 +20,13 @@ the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile
 
 ## Status
 
-**The tile is signed off at the current RTL. The base top and the ECO revision are
-signed off on the RTL before commit 5b88c0c; the top's layout at the current RTL (run
-top-route-11) is built and passes the project's own checks, and has no sign-off yet.**
+**The tile is signed off at the current RTL. The last layouts of the top that finished
+and signed off are the base revision of run top-route-10 (layout at commit ad4f81c) and
+its ECO revision, run top-eco-3. Both hold the RTL before commit 5b88c0c, so both still
+stall relocation while the table is written: with an INSERT or DELETE more often than a
+bank scan takes, the mover scans the lowest bank above the start threshold again and
+again and never reaches the banks above it. The top at the current RTL has no sign-off,
+and its ECO revision is not built.**
 
 - **RTL.** top-route-10 and top-eco-3 hold the command fields' crossing copy, which the
   CMD write loads and presetn does not reset, with the acknowledge's error flag kept
