@@ -469,9 +469,9 @@ is an estimate.
      - 8,346 (top cells, sign-off)
      - top-eco-3.rst
    * - top-route-11
-     - 5b88c0c; port stage and final stage at 013f5d9
+     - 5b88c0c; port stage and final stage at 013f5d9; rebuilt at 1a5aa55
      - lkup_top
-     - the circular relocation choice, on tile-route-6's tile: global route without overflow, detailed route to 0 violations, post-route repair (41 nets to route), repair route clean in attempt 12 (checks 33, 11, 16, 11, 6, 10, 7, 11, 4, 3, 4); final stage stopped on test_mode's slew (405 ps), so a port stage was added (repeater on test_mode, then hold cells on scan_en to two pclk registers after flat timing failed in shift mode, -19.8 ps); final swap to +3 ps; scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck and flat timing (4 of 4) pass; sign-off running at the landing
+     - the circular relocation choice, on tile-route-6's tile: global route without overflow, detailed route to 0 violations, post-route repair (41 nets to route), repair route clean in attempt 12 (checks 33, 11, 16, 11, 6, 10, 7, 11, 4, 3, 4); final stage stopped on test_mode's slew (405 ps), so a port stage was added (repeater on test_mode, then hold cells on scan_en to two pclk registers after flat timing failed in shift mode, -19.8 ps); final swap to +3 ps; scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck and flat timing (4 of 4) pass; sign-off stopped without a verdict, then the build folder was lost with the machine; rebuilt from an empty folder at 1a5aa55 (tile SIGNOFF PASS with tile-route-6's figures, not recorded; top at twelve threads) with the same figures at every stage through the final stage; no sign-off verdict yet
      - +4.3 (SS, flow); +4.3 (flat timing, SS func)
      - 0
      - +5.7 (FF, flow); +5.5 (flat timing, FF)
@@ -484,4 +484,6 @@ Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight
 threads, the default, from tile-route-3 on. From top-route-5 to top-route-9 the top's
 command line named twelve threads, but every top stage ran at eight, the count in its
-environment (found at top-route-10); the top now runs at eight (TOP_FLOW_THREADS).
+environment (found at top-route-10); the top now runs at eight (TOP_FLOW_THREADS). The
+rebuild of top-route-11 ran the top at twelve and gave the first build's figures at every
+stage.

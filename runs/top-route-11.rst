@@ -238,3 +238,81 @@ sign-off had reported these items, which are not a verdict:
 
 Timing, electrical, DRC, LVS, IR and the other layout items had not reported. The ECO
 build had reached the second attempt of its route of the changed nets.
+
+The sign-off was stopped without a verdict, and runs/signoff.csv has no row for it.
+
+Rebuild on a new machine
+------------------------
+
+The build folder of this run, with the ECO revision's partial build in it, did not
+outlast the machine: the next working session ran on a new one with an empty build
+folder. Both levels were built again from committed files, at commit 1a5aa55, whose
+flow inputs are those of 013f5d9:
+
+- the tile, ``make flow-tile flow-tile-scan handoff-tile flow-tile-check
+  flow-tile-check-routed`` at eight threads, 23 minutes; its scan shift (4 chains, 0
+  errors) and both floorplan checks pass. ``signoff run signoff/lkup_tile.toml -j 3``
+  (not recorded) read SIGNOFF PASS, 29 passed, with tile-route-6's figures: setup
+  +81.7 ps (func, SS), hold +9.9 ps (FF), 18,001 timed endpoints, cell area 2,697.4
+  um2, wire length 144,360.6 um, power 32.4 mW (estimate).
+- the top, ``make flow-top`` with ``TOP_FLOW_THREADS=12``, the machine having no other
+  build. Every stage so far gives the first build's figures at eight threads, so the
+  thread count does not change this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time (s), twelve threads
+     - figures, the same as the first build's
+   * - synthesis
+     - 89
+     - 39,554 cells
+   * - global placement
+     - 1,112
+     -
+   * - detailed placement
+     - 254
+     -
+   * - clock tree
+     - 188
+     - 1,599 hold buffers; setup +30.5 ps (SS), hold +14.5 ps (SS), +12.5 ps (FF)
+   * - global route
+     - 1,281
+     - 1,051,317 um; setup +30.6 ps (SS), hold +15.7 ps (SS), +7.3 ps (FF)
+   * - detailed route
+     - 5,468 (21.9 GB)
+     - 22,816 violations after the first pass, then 4,279, 3,091, 73, 8, 6, 6 and 0
+   * - extraction
+     - 120
+     - setup -27.8 ps (TNS -73.7) at SS; hold -15.2 ps at FF (TNS -94.2)
+   * - post-route repair
+     - 133
+     - setup +5.8 ps, hold +5.3 ps (estimates before routing); 11 hold cells
+   * - repair route
+     - 6,012 for attempts 1 to 12
+     - checks 33, 11, 16, 11, 6, 10, 7, 11, 4, 3 and 4 violations against held nets,
+       clean in attempt 12; the stage stopped at the limit of ten attempts and ``make
+       flow-top REPAIR_ROUTE_ATTEMPTS=20`` resumed it at attempt 11
+   * - port stage
+     - 68
+     - one BUFx4 (L) on test_mode at 355.1, 79.5 um; one HB4xp67 (L) each on
+       prdata[14]_reg/SE (-19.2 ps) and prdata[20]_reg/SE (-20.9 ps), +14.1 and +13.5 ps
+   * - port route
+     - 75
+     - router clean; check 0 violations
+   * - final extraction and swap
+     - 120 and 110
+     - 9 cells to the fastest flavour; setup +4.3 ps at SS, hold +12.2 ps (SS) and +5.7
+       ps (FF); 180,330 um2 (77%)
+
+The attempts took 6 to 10 minutes each here against about 16 in the first build,
+which shared the machine with the ECO revision's build and sign-off. The layout
+picture drawn from this database is byte for byte runs/lkup_top_route.png.
+
+On this database, at 1a5aa55: the scan shift passes through all 16 chains (612 to
+2,658 flops, 0 errors); ``make flow-top-check`` and ``make flow-top-check-routed`` pass
+(SLVT 0.0% of 42,641 cells placed, 0.9% of 50,147 routed, 432 SL); ``make xcheck``
+passes (382 clk and 47 pclk samples); ``make flat-timing`` passes all four sessions with
+the first build's figures (setup +4.3 ps and hold +9.1 ps at SS func, shift setup +764.9
+ps, hold +5.5 ps at FF). The hand-off views were written to build/handoff/lkup_top.

@@ -42,8 +42,9 @@ and its ECO revision is not built.**
   the constraints, with `make handoff-check` comparing its reference pins with the
   level's sign-off run (commit 65163a9).
 - **lkup_tile: SIGNOFF PASS**, run tile-route-6 (commit 65163a9), recorded in
-  runs/signoff.csv. Rebuilt from an empty folder on a new machine in run top-route-10,
-  it signed off again with the same figures (not recorded).
+  runs/signoff.csv. Rebuilt from an empty folder on new machines in runs top-route-10
+  and top-route-11 (at 1a5aa55), it signed off again each time with the same figures
+  (not recorded).
 - **lkup_top, base revision: SIGNOFF PASS**, run top-route-10 (layout at ad4f81c, repair
   route with commit 8d26db7, sign-off at 517c247), recorded in runs/signoff.csv: setup
   +3.7 ps, hold +6.8 ps (estimates on the fakeram views), 55,555 timed endpoints, DRC
@@ -68,8 +69,12 @@ and its ECO revision is not built.**
   the final swap now works to +3 ps of setup. At 013f5d9 the flow reads setup +4.3 ps
   and hold +5.7 ps (estimates), and the scan shift (16 chains), `make flow-top-check`,
   `make flow-top-check-routed`, `make xcheck` and `make flat-timing` (4 of 4 sessions)
-  pass. Its sign-off and the ECO revision on it had not ended at this writing
-  (runs/top-route-11.rst).
+  pass. Its first sign-off run was stopped without a verdict, and its build folder was
+  then lost with the machine. Rebuilt from an empty folder at commit 1a5aa55 (the top
+  at twelve threads), it gave the same figures at every stage, the same layout
+  picture, and the same results of the scan shift and of the checks above. Its
+  sign-off (`signoff run signoff/lkup_top.toml --record`) and the ECO revision's build
+  on it were running at this writing, with no verdict (runs/top-route-11.rst).
 - **Release 1.0**: not made and not tagged. `make signoff` from an empty folder takes
   about nine hours here, longer than one working session on this machine.
 
