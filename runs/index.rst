@@ -479,6 +479,17 @@ is an estimate.
      - 0 (router)
      - 180,330 with the tiles (77%)
      - top-route-11.rst
+   * - top-eco-4
+     - 96fdf5a (flow and ECO scripts as at 013f5d9)
+     - lkup_top_eco
+     - ECO revision on top-route-11's routed database (the rebuild) at eight threads: pins, buffering, route of the changed nets (clean in attempt 4, checks 20, 6, 2), extraction, final swap (12 cells to SLVT); ECO checks (0.22% of cells changed) and their self-test, scan shift and flat timing (4 of 4) pass; no sign-off run yet
+     - +3.7 (SS, flow); +1.5 (flat timing, SS func)
+     - 0
+     - +6.4 (FF, flow); +6.5 (flat timing, FF)
+     - 0
+     - 0 (router)
+     - 180,334 with the tiles (77%)
+     - top-eco-4.rst
 
 Each run is repeated by ``make flow-tile`` and ``make flow-top`` from the commit
 given, at six threads up to tile-route-2 unless the record says otherwise, and at eight

@@ -316,3 +316,29 @@ On this database, at 1a5aa55: the scan shift passes through all 16 chains (612 t
 passes (382 clk and 47 pclk samples); ``make flat-timing`` passes all four sessions with
 the first build's figures (setup +4.3 ps and hold +9.1 ps at SS func, shift setup +764.9
 ps, hold +5.5 ps at FF). The hand-off views were written to build/handoff/lkup_top.
+
+Sign-off of the rebuild
+-----------------------
+
+``signoff run signoff/lkup_top.toml -j 6 --record`` started at 18:58 UTC on the
+rebuilt database, beside the ECO revision's build (run top-eco-4). It had no verdict
+when the working session ended, and its end stops the run. By then it had reported:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design (14 of 14), structure (7 of 7), equiv (6 of 6),
+         bench (16 of 16), coverage (3 of 3), crossings (8 of 8), grid (7 of 7),
+         macros (7 of 7), gatesim (24 of 24), rtl (7 of 7), mutants (2 of 2),
+         lvs (7 of 7), placement (4 of 4), power (4 of 4), electrical (13 of 13),
+         parasitics (3 of 3), slack (33 of 33), corners (11 of 11)
+   N/A   frozen, antenna
+
+Its STA tables (build/signoff/lkup_top/timing, the worst slack of each session) read
+setup +4.3 ps (func) and +901.8 ps (shift) at SS, hold +12.2 ps at SS and +5.7 ps at
+FF; these rest on the fakeram views and are estimates. The run prints the bench's
+figures only at its end; ``signoff run signoff/lkup_top.toml --only
+lock,design,bench,coverage,mutants`` on the same RTL and bench (commit d3c4cf1), run
+the same day, read 1.958 keys a cycle, 2.000 for one repeated key and 11 cycles of
+latency, with mutant survivors 27 and 101 as before. IR, DRC, routing, clocks,
+sdc, constrained, exceptions, levels, goals, faults and record had not reported, so
+this is not a sign-off.

@@ -13,8 +13,8 @@ lkup_tile.
 
 The routed top of run top-route-11, at the current RTL: tiles blue, spine logic and fill
 green, pins red; keys enter west, results leave east, APB and test pins at the south
-channel's mouth. The ECO revision of top-route-10, on the RTL before commit 5b88c0c
-(run top-eco-3), is in
+channel's mouth. The ECO revision on it, run top-eco-4 (whose picture is byte for byte
+that of top-eco-3, on top-route-10), is in
 runs/lkup_top_eco_route.png, with the result pins on the north edge over u_tile_n3, and
 the routed tile of run tile-route-6, drawn by flow/picture.py, in runs/lkup_tile_route.png.
 
@@ -73,14 +73,23 @@ and its ECO revision is not built.**
   then lost with the machine. Rebuilt from an empty folder at commit 1a5aa55 (the top
   at twelve threads), it gave the same figures at every stage, the same layout
   picture, and the same results of the scan shift and of the checks above. Its
-  sign-off (`signoff run signoff/lkup_top.toml --record`) and the ECO revision's build
-  on it were running at this writing, with no verdict (runs/top-route-11.rst).
+  sign-off (`signoff run signoff/lkup_top.toml --record`) was running at this writing,
+  with no verdict: lock to slack had passed, LVS and the electrical, power and corner
+  items among them, and its STA tables read setup +4.3 ps at SS and hold +5.7 ps at
+  FF (estimates); DRC, IR, routing and the clock and constraint items had not
+  reported (runs/top-route-11.rst).
+- **lkup_top ECO revision at the current RTL: built, not signed off.** Run top-eco-4
+  builds it on top-route-11's rebuilt database: its route of the changed nets was
+  clean in attempt 4, the flow reads setup +3.7 ps and hold +6.4 ps (estimates), and
+  `make flow-top-eco-check` (0.22% of cells changed) with its self-test, the scan
+  shift (16 chains) and `make flat-timing-eco` (4 of 4, setup +1.5 ps at SS) pass. Its
+  sign-off and `make handoff-check` have not run (runs/top-eco-4.rst).
 - **Release 1.0**: not made and not tagged. `make signoff` from an empty folder takes
   about nine hours here, longer than one working session on this machine.
 
 Open items stand in signoff/pending with their figures; it holds none: the tile, the
 base top and the ECO revision passed every check on the RTL of their layouts, and the
-top at the current RTL has had no sign-off run yet. Only a SIGNOFF PASS in the table
+top at the current RTL has no sign-off verdict yet. Only a SIGNOFF PASS in the table
 below is signed off.
 
 The surviving mutants are 13 and 20 of the tile's draw (a request accepted during
@@ -126,6 +135,10 @@ Weaknesses found and not fixed:
   each of three attempts before the last. The router's check_drc also reported an M3
   corner spacing marker over a box of 14 um and not over one of 5 um, while the router
   ended its route with none (runs/top-route-10.rst).
+- The final swap works to +3 ps of setup at SS because flat timing had read
+  top-route-10 0.8 ps under the top's own figure. On the ECO revision of top-eco-4
+  flat timing reads +1.5 ps against the flow's +3.7 ps, a gap of 2.2 ps, so the margin
+  is not known to cover the gap on every build.
 - The flow's repair stages time the scan enable on clk, whose hold checks to pclk are
   false, so only the port stage (flow/port_repeat.tcl) looks at its hold to pclk
   registers, once, on the repair route's database with the extraction's parasitics;
@@ -141,7 +154,7 @@ measured the same bench figures on the RTL before 5b88c0c. The base top's layout
 figures come from run top-route-10 and the ECO revision's from top-eco-3, with their
 sign-off runs (recorded in runs/signoff.csv). Both layouts are of the RTL before commit
 5b88c0c, so every layout figure of the top is open at the current RTL until run
-top-route-11 and the ECO revision on it are signed off.
+top-route-11 and the ECO revision on it, run top-eco-4, are signed off.
 
 | target | specification | lkup_tile | lkup_top base | lkup_top ECO | state |
 | --- | --- | --- | --- | --- | --- |
