@@ -469,9 +469,9 @@ is an estimate.
      - 8,346 (top cells, sign-off)
      - top-eco-3.rst
    * - top-route-11
-     - 5b88c0c; port stage and final stage at 013f5d9; rebuilt at 1a5aa55
+     - 5b88c0c; port stage and final stage at 013f5d9; rebuilt at d3c4cf1
      - lkup_top
-     - the circular relocation choice, on tile-route-6's tile: global route without overflow, detailed route to 0 violations, post-route repair (41 nets to route), repair route clean in attempt 12 (checks 33, 11, 16, 11, 6, 10, 7, 11, 4, 3, 4); final stage stopped on test_mode's slew (405 ps), so a port stage was added (repeater on test_mode, then hold cells on scan_en to two pclk registers after flat timing failed in shift mode, -19.8 ps); final swap to +3 ps; scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck and flat timing (4 of 4) pass; sign-off stopped without a verdict, then the build folder was lost with the machine; rebuilt from an empty folder at 1a5aa55 (tile SIGNOFF PASS with tile-route-6's figures, not recorded; top at twelve threads) with the same figures at every stage through the final stage; no sign-off verdict yet
+     - the circular relocation choice, on tile-route-6's tile: global route without overflow, detailed route to 0 violations, post-route repair (41 nets to route), repair route clean in attempt 12 (checks 33, 11, 16, 11, 6, 10, 7, 11, 4, 3, 4); final stage stopped on test_mode's slew (405 ps), so a port stage was added (repeater on test_mode, then hold cells on scan_en to two pclk registers after flat timing failed in shift mode, -19.8 ps); final swap to +3 ps; scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck and flat timing (4 of 4) pass; sign-off stopped without a verdict, then the build folder was lost with the machine; rebuilt from an empty folder at d3c4cf1 (tile SIGNOFF PASS with tile-route-6's figures, not recorded; top at twelve threads) with the same figures at every stage through the final stage; no sign-off verdict yet
      - +4.3 (SS, flow); +4.3 (flat timing, SS func)
      - 0
      - +5.7 (FF, flow); +5.5 (flat timing, FF)
@@ -480,7 +480,7 @@ is an estimate.
      - 180,330 with the tiles (77%)
      - top-route-11.rst
    * - top-eco-4
-     - 96fdf5a (flow and ECO scripts as at 013f5d9)
+     - 1a5aa55 (flow and ECO scripts as at 013f5d9)
      - lkup_top_eco
      - ECO revision on top-route-11's routed database (the rebuild) at eight threads: pins, buffering, route of the changed nets (clean in attempt 4, checks 20, 6, 2), extraction, final swap (12 cells to SLVT); ECO checks (0.22% of cells changed) and their self-test, scan shift and flat timing (4 of 4) pass; no sign-off run yet
      - +3.7 (SS, flow); +1.5 (flat timing, SS func)

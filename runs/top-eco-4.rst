@@ -4,7 +4,7 @@ ECO revision on top-route-11
 top-eco-4 builds the ECO revision (result lanes on the east half of the north edge,
 key inputs at 688 ps and result outputs at 625 ps) on the routed base database of
 top-route-11, in that run's rebuild on a new machine, with ``FLOW_THREADS=8 make
-flow-top-eco handoff-top-eco flow-top-eco-scan`` at commit 96fdf5a (flow and ECO
+flow-top-eco handoff-top-eco flow-top-eco-scan`` at commit 1a5aa55 (flow and ECO
 scripts as at 013f5d9). It ran beside the base top's sign-off. The build is not
 signed off: its sign-off run had not started when the working session ended.
 

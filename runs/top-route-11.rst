@@ -246,8 +246,9 @@ Rebuild on a new machine
 
 The build folder of this run, with the ECO revision's partial build in it, did not
 outlast the machine: the next working session ran on a new one with an empty build
-folder. Both levels were built again from committed files, at commit 1a5aa55, whose
-flow inputs are those of 013f5d9:
+folder. Both levels were built again from committed files, from commit d3c4cf1 on (the
+commit 1a5aa55 made during the build changes documents only); their flow inputs are
+those of 013f5d9:
 
 - the tile, ``make flow-tile flow-tile-scan handoff-tile flow-tile-check
   flow-tile-check-routed`` at eight threads, 23 minutes; its scan shift (4 chains, 0

@@ -43,7 +43,7 @@ and its ECO revision is not built.**
   level's sign-off run (commit 65163a9).
 - **lkup_tile: SIGNOFF PASS**, run tile-route-6 (commit 65163a9), recorded in
   runs/signoff.csv. Rebuilt from an empty folder on new machines in runs top-route-10
-  and top-route-11 (at 1a5aa55), it signed off again each time with the same figures
+  and top-route-11 (at d3c4cf1), it signed off again each time with the same figures
   (not recorded).
 - **lkup_top, base revision: SIGNOFF PASS**, run top-route-10 (layout at ad4f81c, repair
   route with commit 8d26db7, sign-off at 517c247), recorded in runs/signoff.csv: setup
@@ -70,7 +70,7 @@ and its ECO revision is not built.**
   and hold +5.7 ps (estimates), and the scan shift (16 chains), `make flow-top-check`,
   `make flow-top-check-routed`, `make xcheck` and `make flat-timing` (4 of 4 sessions)
   pass. Its first sign-off run was stopped without a verdict, and its build folder was
-  then lost with the machine. Rebuilt from an empty folder at commit 1a5aa55 (the top
+  then lost with the machine. Rebuilt from an empty folder at commit d3c4cf1 (the top
   at twelve threads), it gave the same figures at every stage, the same layout
   picture, and the same results of the scan shift and of the checks above. Its
   sign-off (`signoff run signoff/lkup_top.toml --record`) was running at this writing,
