@@ -46,8 +46,8 @@ tile's recorded run. The two top layouts are of the RTL before commit 5b88c0c, w
 mover takes the next bank above the start threshold in circular order, so both still
 stall relocation while the table is written: with an INSERT or DELETE more often than
 a bank scan takes, their mover keeps to the lowest bank above the start threshold. The
-top's layout at the current RTL has no sign-off yet, and its ECO revision is not
-built. The figures below come from the sign-off runs named here.
+top's layout at the current RTL and its ECO revision are built, and neither has a
+sign-off verdict yet. The figures below come from the sign-off runs named here.
 
 .. list-table:: Measured results
    :header-rows: 1

@@ -340,6 +340,6 @@ FF; these rest on the fakeram views and are estimates. The run prints the bench'
 figures only at its end; ``signoff run signoff/lkup_top.toml --only
 lock,design,bench,coverage,mutants`` on the same RTL and bench (commit d3c4cf1), run
 the same day, read 1.958 keys a cycle, 2.000 for one repeated key and 11 cycles of
-latency, with mutant survivors 27 and 101 as before. IR, DRC, routing, clocks,
-sdc, constrained, exceptions, levels, goals, faults and record had not reported, so
-this is not a sign-off.
+latency, with mutant survivors 27 and 101 as before. IR, DRC (127 of its 512 windows
+done), routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record
+had not reported, so this is not a sign-off.

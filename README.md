@@ -25,8 +25,9 @@ and signed off are the base revision of run top-route-10 (layout at commit ad4f8
 its ECO revision, run top-eco-3. Both hold the RTL before commit 5b88c0c, so both still
 stall relocation while the table is written: with an INSERT or DELETE more often than a
 bank scan takes, the mover scans the lowest bank above the start threshold again and
-again and never reaches the banks above it. The top at the current RTL has no sign-off,
-and its ECO revision is not built.**
+again and never reaches the banks above it. The top at the current RTL and its ECO
+revision are built and pass the project's own checks, but neither has a sign-off
+verdict.**
 
 - **RTL.** top-route-10 and top-eco-3 hold the command fields' crossing copy, which the
   CMD write loads and presetn does not reset, with the acknowledge's error flag kept
@@ -73,11 +74,11 @@ and its ECO revision is not built.**
   then lost with the machine. Rebuilt from an empty folder at commit d3c4cf1 (the top
   at twelve threads), it gave the same figures at every stage, the same layout
   picture, and the same results of the scan shift and of the checks above. Its
-  sign-off (`signoff run signoff/lkup_top.toml --record`) was running at this writing,
-  with no verdict: lock to slack had passed, LVS and the electrical, power and corner
-  items among them, and its STA tables read setup +4.3 ps at SS and hold +5.7 ps at
-  FF (estimates); DRC, IR, routing and the clock and constraint items had not
-  reported (runs/top-route-11.rst).
+  sign-off (`signoff run signoff/lkup_top.toml --record`) was stopped by the end of the
+  working session, with no verdict. By then 21 groups had passed, LVS, slack and the
+  electrical, power and corner items among them, and its STA tables read setup +4.3 ps
+  at SS and hold +5.7 ps at FF (estimates). DRC (127 of 512 windows done), IR, routing
+  and the clock and constraint items had not reported (runs/top-route-11.rst).
 - **lkup_top ECO revision at the current RTL: built, not signed off.** Run top-eco-4
   builds it on top-route-11's rebuilt database: its route of the changed nets was
   clean in attempt 4, the flow reads setup +3.7 ps and hold +6.4 ps (estimates), and
