@@ -331,8 +331,18 @@ when the working session ended, and its end stops the run. By then it had report
          bench (16 of 16), coverage (3 of 3), crossings (8 of 8), grid (7 of 7),
          macros (7 of 7), gatesim (24 of 24), rtl (7 of 7), mutants (2 of 2),
          lvs (7 of 7), placement (4 of 4), power (4 of 4), electrical (13 of 13),
-         parasitics (3 of 3), slack (33 of 33), corners (11 of 11)
+         parasitics (3 of 3), slack (33 of 33), corners (11 of 11), exceptions,
+         (3 of 3), constrained (19 of 19), sdc (21 of 21), ir (2 of 2),
+         routing (6 of 6)
+   FAIL  clocks       15 of 16 items passed, 2892 s
+         fail port_skew/func/SS/clk: 0.063267 ns (at most 0.0625), port_valid[1]_reg/CLK at 0.7502, mean 0.687; 2 of 297 port registers over
    N/A   frozen, antenna
+
+The clocks group fails: at SS two of the 297 port registers are clocked more than
+62.5 ps from the mean clk arrival at the port registers, the worst port_valid[1]_reg at
+63.3 ps after it (top-route-10's sign-off read 44.0 ps). So this layout would not sign
+off as it is. The flow's own checks do not measure this figure. The cause, the second
+register and a mend in the flow have not been looked at yet.
 
 Its STA tables (build/signoff/lkup_top/timing, the worst slack of each session) read
 setup +4.3 ps (func) and +901.8 ps (shift) at SS, hold +12.2 ps at SS and +5.7 ps at
@@ -340,6 +350,6 @@ FF; these rest on the fakeram views and are estimates. The run prints the bench'
 figures only at its end; ``signoff run signoff/lkup_top.toml --only
 lock,design,bench,coverage,mutants`` on the same RTL and bench (commit d3c4cf1), run
 the same day, read 1.958 keys a cycle, 2.000 for one repeated key and 11 cycles of
-latency, with mutant survivors 27 and 101 as before. IR, DRC (127 of its 512 windows
-done), routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record
-had not reported, so this is not a sign-off.
+latency, with mutant survivors 27 and 101 as before. DRC (251 of its 512 windows
+done at 20:04 UTC), levels, goals, faults and record had not reported, so this is not a
+sign-off.

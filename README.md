@@ -75,10 +75,13 @@ verdict.**
   at twelve threads), it gave the same figures at every stage, the same layout
   picture, and the same results of the scan shift and of the checks above. Its
   sign-off (`signoff run signoff/lkup_top.toml --record`) was stopped by the end of the
-  working session, with no verdict. By then 21 groups had passed, LVS, slack and the
-  electrical, power and corner items among them, and its STA tables read setup +4.3 ps
-  at SS and hold +5.7 ps at FF (estimates). DRC (127 of 512 windows done), IR, routing
-  and the clock and constraint items had not reported (runs/top-route-11.rst).
+  working session, with no verdict. It had failed one item: port registers from the
+  mean clock arrival, 63.3 ps at SS against 62.5 ps (port_valid[1]_reg; 2 of 297 port
+  registers over). So this layout would not sign off as it is, and the cause is not yet
+  found or mended. Every other group that reported passed, LVS, slack, IR, routing and
+  the electrical and constraint items among them, and its STA tables read setup +4.3
+  ps at SS and hold +5.7 ps at FF (estimates). DRC had done 251 of its 512 windows
+  (runs/top-route-11.rst).
 - **lkup_top ECO revision at the current RTL: built, not signed off.** Run top-eco-4
   builds it on top-route-11's rebuilt database: its route of the changed nets was
   clean in attempt 4, the flow reads setup +3.7 ps and hold +6.4 ps (estimates), and
@@ -172,7 +175,7 @@ top-route-11 and the ECO revision on it, run top-eco-4, are signed off.
 | key input, result output budgets | 500 ps (ECO 688 and 625 ps) |  | met, top-route-10 sign-off | met, top-eco-3 sign-off (res0_valid +20.4 ps) | met before 5b88c0c |
 | signal slew and capacitance | Liberty limits | no pin over | no pin over, top-route-10 sign-off | no pin over, top-eco-3 sign-off | met before 5b88c0c |
 | clock pin slew at TT | 60 ps | 48.4 ps | 50.9 ps, top-route-10 sign-off | 50.9 ps, top-eco-3 sign-off | met before 5b88c0c |
-| port registers from the mean clock arrival | 62.5 ps | 35.2 ps | 44.0 ps (SS), top-route-10 sign-off | 43.4 ps (SS), top-eco-3 sign-off | met before 5b88c0c |
+| port registers from the mean clock arrival | 62.5 ps | 35.2 ps | 44.0 ps (SS), top-route-10 sign-off | 43.4 ps (SS), top-eco-3 sign-off | met before 5b88c0c; not met at the current RTL: 63.3 ps (SS) in top-route-11's unfinished sign-off |
 | static IR drop (estimate) | 0.4% tile, 1.6% top | 0.21% | 1.08% VDD, 1.04% VSS, top-route-10 sign-off | 1.08% VDD, 1.04% VSS, top-eco-3 sign-off | met before 5b88c0c |
 | power at 800 MHz (estimate) |  | 32.4 mW | 263.7 mW with the eight tiles, top-route-10 sign-off | 263.7 mW, top-eco-3 sign-off |  |
 | DRC and LVS | clean | clean (LVS traced) | clean (DRC on 512 of 2,556 windows, LVS traced), top-route-10 sign-off | clean (DRC on 512 of 2,556 windows, LVS traced), top-eco-3 sign-off | met before 5b88c0c |
