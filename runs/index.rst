@@ -471,7 +471,7 @@ is an estimate.
    * - top-route-11
      - 5b88c0c; port stage and final stage at 013f5d9; rebuilt at d3c4cf1
      - lkup_top
-     - the circular relocation choice, on tile-route-6's tile: global route without overflow, detailed route to 0 violations, post-route repair (41 nets to route), repair route clean in attempt 12 (checks 33, 11, 16, 11, 6, 10, 7, 11, 4, 3, 4); final stage stopped on test_mode's slew (405 ps), so a port stage was added (repeater on test_mode, then hold cells on scan_en to two pclk registers after flat timing failed in shift mode, -19.8 ps); final swap to +3 ps; scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck and flat timing (4 of 4) pass; sign-off stopped without a verdict, then the build folder was lost with the machine; rebuilt from an empty folder at d3c4cf1 (tile SIGNOFF PASS with tile-route-6's figures, not recorded; top at twelve threads) with the same figures at every stage through the final stage; no sign-off verdict yet
+     - the circular relocation choice, on tile-route-6's tile: global route without overflow, detailed route to 0 violations, post-route repair (41 nets to route), repair route clean in attempt 12 (checks 33, 11, 16, 11, 6, 10, 7, 11, 4, 3, 4); final stage stopped on test_mode's slew (405 ps), so a port stage was added (repeater on test_mode, then hold cells on scan_en to two pclk registers after flat timing failed in shift mode, -19.8 ps); final swap to +3 ps; scan shift through 16 chains, flow-top-check, flow-top-check-routed, xcheck and flat timing (4 of 4) pass; sign-off stopped without a verdict, then the build folder was lost with the machine; rebuilt from an empty folder at d3c4cf1 (tile SIGNOFF PASS with tile-route-6's figures, not recorded; top at twelve threads) with the same figures at every stage through the final stage; sign-off stopped in DRC without a verdict, having failed port register clock arrival (63.3 ps against 62.5 ps at SS)
      - +4.3 (SS, flow); +4.3 (flat timing, SS func)
      - 0
      - +5.7 (FF, flow); +5.5 (flat timing, FF)
